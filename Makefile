@@ -40,6 +40,8 @@ include tools/tools.mk
 include flow/$(LEVEL).mk
 -include model/model.mk
 -include tests/formal/formal.mk
+# The project's own sign-off scripts, each with its make fragment
+-include $(sort $(wildcard scripts/*.mk))
 
 # Unit benches and the engine's pipeline model run in their own make, since
 # their fragments share target names
@@ -178,11 +180,16 @@ $(B)/final.gds: $(B)/9_final.odb flow/common/9_final_gds.py
 	@mv $@.part $@
 	@tail -n 1 $(B)/logs/9_final_gds.log
 
-.PHONY: cts groute route final
+# Netlist of the final layout, for the level's own simulations and timing
+$(B)/final.v: $(B)/9_final.odb
+	$(call run_stage,write_final_netlist)
+
+.PHONY: cts groute route final netlist
 cts: $(B)/6_cts.odb
 groute: $(B)/7_groute.odb
 route: $(B)/8_route.odb
 final: $(B)/final.def $(B)/final.gds
+netlist: $(B)/final.v
 
 # The placed design as DEF, for the early sign-off and the floorplan check
 $(B)/5_place.def: $(B)/5_place.odb
@@ -199,16 +206,17 @@ $(B)/reports/6_report.done: $(B)/stamps/6_report.sha
 
 # Views for the level above: the abstract and a timing model for each
 # corner, each corner in a session of its own (a session with several
-# corners gives every model the slow clock-to-output). Until the block is
-# routed they come from its placed database.
-VIEWS_FROM = $(B)/5_place.odb
+# corners gives every model the slow clock-to-output). A level sets
+# VIEWS_FROM to its routed database once it has one.
+VIEWS_FROM ?= $(B)/5_place.odb
+VIEWS_ROUTED ?= 0
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 VIEWS := $(B)/views/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(B)/views/$(TOP)_$(firstword $(subst :, ,$(c))).lib)
-export VIEWS_FROM
+export VIEWS_FROM VIEWS_ROUTED
 corner_libs = $(subst _SS_,_$(1)_,$(LIB_FILES))
 
 $(B)/stamps/views.sha: $(VIEWS_FROM) FORCE
-	$(call stamp,$(VIEWS_FROM) flow/common/write_views.tcl flow/common/init.tcl $(SDC_DEPS) $(foreach c,$(VIEW_CORNERS),$(call corner_libs,$(lastword $(subst :, ,$(c))))),VIEW_CORNERS)
+	$(call stamp,$(VIEWS_FROM) flow/common/write_views.tcl flow/common/init.tcl $(SDC_DEPS) $(foreach c,$(VIEW_CORNERS),$(call corner_libs,$(lastword $(subst :, ,$(c))))),VIEW_CORNERS VIEWS_ROUTED)
 
 $(VIEWS) &: $(B)/stamps/views.sha
 	@mkdir -p $(B)/logs $(B)/views

@@ -117,3 +117,7 @@ ROUTE_HOLD_MARGIN := 8
 # Each threshold flavour needs fillers of its own implant
 ROUTE_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# Views for the top, from the routed plane with extracted wires
+VIEWS_FROM := $(B)/9_final.odb
+VIEWS_ROUTED := 1

@@ -11,9 +11,23 @@ set views [build_file views]
 file mkdir $views
 
 read_db $::env(VIEWS_FROM)
+# From a routed database the clocks are propagated through the tree and the
+# wires are extracted; from a placed one the clocks are ideal and the wires
+# estimated
+set routed [expr {[setting VIEWS_ROUTED 0] == 1}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [build_file views/$corner.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 
 # The abstract is the same at every corner and is written with the slow one
