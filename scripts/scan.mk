@@ -1,0 +1,79 @@
+# Scan shift simulation through every chain of both levels, on their layout
+# netlists with the kit's cell models
+
+ifndef GATE_SIM
+include tools/sim_checks.mk
+endif
+
+# The names avoid the SCAN_ prefix, which the layout stages stamp.
+SHIFT_DIR ?= build/own/scan
+SHIFT_PLANE_NETLIST ?= build/plane/final.v
+# The top's final netlist once it exists, else one written here from the
+# placed database
+SHIFT_TOP_DATABASE ?= build/cresset/5_place.odb
+SHIFT_TOP_NETLIST ?= $(if $(wildcard build/cresset/final.v),build/cresset/final.v,$(SHIFT_DIR)/cresset_place.v)
+SHIFT_CELL_MODELS ?= $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+  SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+SHIFT_SRAM_MODELS ?= tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+SHIFT_TIMEOUT ?= 1800
+
+# One level: $(1) module, $(2) chains, $(3) folder, $(4) netlists
+shift_level = python3 scripts/scan_chains.py run $(4) --top $(1) --chains $(2) --dir $(3) \
+  --sim "$(GATE_SIM)" --models $(SHIFT_CELL_MODELS) $(SHIFT_SRAM_MODELS) \
+  --timeout $(SHIFT_TIMEOUT) --report $(3)/report.txt > $(3).log 2>&1
+
+.PHONY: signoff-scan selftest-scan shift-top-netlist
+
+# The placed top's netlist. Its database is read only, never rebuilt, so it
+# is no prerequisite.
+$(SHIFT_DIR)/cresset_place.v: scripts/scan_netlist.tcl
+	@mkdir -p $(SHIFT_DIR)
+	@test -f $(SHIFT_TOP_DATABASE) || { echo "FAIL scan: no $(SHIFT_TOP_DATABASE)"; exit 1; }
+	@SHIFT_DATABASE=$(SHIFT_TOP_DATABASE) SHIFT_NETLIST=$@ $(PNR_RUN) scripts/scan_netlist.tcl \
+	  > $(SHIFT_DIR)/cresset_place.log 2>&1 || { tail -n 20 $(SHIFT_DIR)/cresset_place.log; exit 1; }
+shift-top-netlist: $(SHIFT_DIR)/cresset_place.v
+
+signoff-scan:
+	@mkdir -p $(SHIFT_DIR)
+	@rm -f $(SHIFT_DIR)/report.txt
+	@$(if $(filter $(SHIFT_DIR)/cresset_place.v,$(SHIFT_TOP_NETLIST)),$(MAKE) --no-print-directory -B shift-top-netlist &&) true
+	@status=0; \
+	for netlist in $(SHIFT_PLANE_NETLIST) $(SHIFT_TOP_NETLIST); do \
+	  test -f $$netlist || { echo "FAIL scan: no netlist $$netlist" > $(SHIFT_DIR)/report.txt; cat $(SHIFT_DIR)/report.txt; exit 1; }; \
+	done; \
+	$(call shift_level,cresset_plane,4,$(SHIFT_DIR)/plane,$(SHIFT_PLANE_NETLIST)) || status=1; \
+	$(call shift_level,cresset,25,$(SHIFT_DIR)/cresset,$(SHIFT_TOP_NETLIST) $(SHIFT_PLANE_NETLIST)) || status=1; \
+	{ echo "plane: $(SHIFT_PLANE_NETLIST)"; cat $(SHIFT_DIR)/plane/report.txt 2>/dev/null || tail -n 5 $(SHIFT_DIR)/plane.log; \
+	  echo; echo "top: $(SHIFT_TOP_NETLIST) with the plane's $(SHIFT_PLANE_NETLIST)"; \
+	  cat $(SHIFT_DIR)/cresset/report.txt 2>/dev/null || tail -n 5 $(SHIFT_DIR)/cresset.log; echo; } > $(SHIFT_DIR)/report.txt; \
+	plane=$$(tail -n 1 $(SHIFT_DIR)/plane/report.txt 2>/dev/null); \
+	top=$$(tail -n 1 $(SHIFT_DIR)/cresset/report.txt 2>/dev/null); \
+	if [ $$status -eq 0 ] && [[ "$$plane" == "PASS scan:"* ]] && [[ "$$top" == "PASS scan:"* ]]; then \
+	  echo "PASS scan: $${plane#PASS scan: }; $${top#PASS scan: }" >> $(SHIFT_DIR)/report.txt; \
+	else \
+	  echo "FAIL scan: plane: $${plane:-no report}; top: $${top:-no report}" >> $(SHIFT_DIR)/report.txt; \
+	  status=1; \
+	fi; \
+	cat $(SHIFT_DIR)/report.txt; \
+	exit $$status
+
+# Each broken copy of the plane's netlist (scripts/scan_break.py) must fail
+# the check, on the chain that was broken
+SHIFT_BROKEN_CHAIN := 2
+SHIFT_FAULTS := cut enable swap
+selftest-scan:
+	@mkdir -p $(SHIFT_DIR)/selftest
+	@test -f $(SHIFT_PLANE_NETLIST) || { echo "selftest-scan: no $(SHIFT_PLANE_NETLIST)"; exit 1; }
+	@for fault in $(SHIFT_FAULTS); do \
+	  folder=$(SHIFT_DIR)/selftest/$$fault; \
+	  mkdir -p $$folder; \
+	  python3 scripts/scan_break.py $$fault $(SHIFT_PLANE_NETLIST) --top cresset_plane --chains 4 \
+	    --chain $(SHIFT_BROKEN_CHAIN) --out $$folder/broken.v || exit 1; \
+	  if $(call shift_level,cresset_plane,4,$$folder,$$folder/broken.v); then \
+	    echo "selftest-scan: the check passed a plane netlist with a $$fault fault"; exit 1; \
+	  fi; \
+	  tail -n 1 $$folder/report.txt; \
+	  tail -n 1 $$folder/report.txt | grep -q '^FAIL scan: .*chain $(SHIFT_BROKEN_CHAIN)\|^FAIL scan: .*on no chain' || \
+	    { echo "selftest-scan: the $$fault fault failed for another reason"; exit 1; }; \
+	done
+	@echo "selftest-scan: every broken copy fails the check, as it must"
