@@ -1,0 +1,86 @@
+# One corner and mode of the whole hierarchy, planes linked from their own netlists
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $::env(FLAT_DESIGN)
+
+# Parasitics
+# FLAT_SPEFS pairs an instance path with its file; "-" is the top itself
+set planes {}
+foreach {path spef} $::env(FLAT_SPEFS) {
+  if {$path eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+    lappend planes $path
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# Plane exceptions at the top
+# The top's constraints see each plane as a timing model, so its lane and
+# core crossings and its reset pins carry no exception there. In the flat
+# netlist those paths reach real registers, so we give them the bounds of
+# the plane's functional constraints: 640 ps on every crossing between a
+# lane and the core, and on every reset pin, without a hold check. A mode
+# in which one clock reaches all three pins (scan shift) has no crossing
+# and gets nothing.
+foreach plane $planes {
+  set core [get_property [get_pins $plane/clk_core] clocks]
+  set crossings 0
+  foreach lane_pin {clk_lane0 clk_lane1} {
+    set lane [get_property [get_pins $plane/$lane_pin] clocks]
+    if {[llength $lane] != 1 || [llength $core] != 1} {
+      puts "FLAT-ERROR: $plane/$lane_pin or $plane/clk_core has no single clock"
+      exit 1
+    }
+    if {[get_name $lane] eq [get_name $core]} {
+      continue
+    }
+    set_max_delay 640 -ignore_clock_latency -from $lane -to $core
+    set_max_delay 640 -ignore_clock_latency -from $core -to $lane
+    set_false_path -hold -from $lane -to $core
+    set_false_path -hold -from $core -to $lane
+    incr crossings
+  }
+  if {$crossings > 0} {
+    set reset_pins [get_pins "$plane/rst_core_n $plane/rst_lane0_n $plane/rst_lane1_n"]
+    set_max_delay 640 -ignore_clock_latency -through $reset_pins
+    set_false_path -hold -through $reset_pins
+  }
+}
+
+# Nets that drive a load and have no parasitics
+# Unloaded outputs (such as an adder's unused carry) are not counted.
+proc unannotated_nets {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      lappend missing "$name (unknown driver)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend missing $name
+    }
+  }
+  if {[regexp {Found ([0-9]+) partially unannotated} $text -> partial] && $partial > 0} {
+    lappend missing "$partial partially annotated drivers"
+  }
+  return $missing
+}
