@@ -8,10 +8,10 @@ endif
 # The names avoid the SCAN_ prefix, which the layout stages stamp.
 SHIFT_DIR ?= build/own/scan
 SHIFT_PLANE_NETLIST ?= build/plane/final.v
-# The top's final netlist once it exists, else one written here from the
-# placed database
+# The top's final netlist once it exists, else one written here from a
+# layout database, the placed one unless another stage is named
 SHIFT_TOP_DATABASE ?= build/cresset/5_place.odb
-SHIFT_TOP_NETLIST ?= $(if $(wildcard build/cresset/final.v),build/cresset/final.v,$(SHIFT_DIR)/cresset_place.v)
+SHIFT_TOP_NETLIST ?= $(if $(wildcard build/cresset/final.v),build/cresset/final.v,$(SHIFT_DIR)/cresset_layout.v)
 SHIFT_CELL_MODELS ?= $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
   SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 SHIFT_SRAM_MODELS ?= tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
@@ -24,19 +24,19 @@ shift_level = python3 scripts/scan_chains.py run $(4) --top $(1) --chains $(2) -
 
 .PHONY: signoff-scan selftest-scan shift-top-netlist
 
-# The placed top's netlist. Its database is read only, never rebuilt, so it
-# is no prerequisite.
-$(SHIFT_DIR)/cresset_place.v: scripts/scan_netlist.tcl
+# The top's netlist from its layout database, which is read only and never
+# rebuilt here, so it is no prerequisite
+$(SHIFT_DIR)/cresset_layout.v: scripts/scan_netlist.tcl
 	@mkdir -p $(SHIFT_DIR)
 	@test -f $(SHIFT_TOP_DATABASE) || { echo "FAIL scan: no $(SHIFT_TOP_DATABASE)"; exit 1; }
 	@SHIFT_DATABASE=$(SHIFT_TOP_DATABASE) SHIFT_NETLIST=$@ $(PNR_RUN) scripts/scan_netlist.tcl \
-	  > $(SHIFT_DIR)/cresset_place.log 2>&1 || { tail -n 20 $(SHIFT_DIR)/cresset_place.log; exit 1; }
-shift-top-netlist: $(SHIFT_DIR)/cresset_place.v
+	  > $(SHIFT_DIR)/cresset_layout.log 2>&1 || { tail -n 20 $(SHIFT_DIR)/cresset_layout.log; exit 1; }
+shift-top-netlist: $(SHIFT_DIR)/cresset_layout.v
 
 signoff-scan:
 	@mkdir -p $(SHIFT_DIR)
 	@rm -f $(SHIFT_DIR)/report.txt
-	@$(if $(filter $(SHIFT_DIR)/cresset_place.v,$(SHIFT_TOP_NETLIST)),$(MAKE) --no-print-directory -B shift-top-netlist &&) true
+	@$(if $(filter $(SHIFT_DIR)/cresset_layout.v,$(SHIFT_TOP_NETLIST)),$(MAKE) --no-print-directory -B shift-top-netlist &&) true
 	@status=0; \
 	for netlist in $(SHIFT_PLANE_NETLIST) $(SHIFT_TOP_NETLIST); do \
 	  test -f $$netlist || { echo "FAIL scan: no netlist $$netlist" > $(SHIFT_DIR)/report.txt; cat $(SHIFT_DIR)/report.txt; exit 1; }; \
