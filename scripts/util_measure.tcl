@@ -1,4 +1,4 @@
-# Cell area against the rows, per region and between macros: util_measure.tcl LEVEL DEF OUT
+# Cell area against the rows, per region and between macros: util_measure.tcl LEVEL DEF|ODB OUT
 # The LEFs come from TECH_LEF, SC_LEFS and MACRO_LEFS in the environment; the
 # top's regions from flow/cresset/geometry.tcl and its FLOORPLAN_* settings.
 
@@ -8,11 +8,16 @@ if {$out_file eq ""} {
   exit 2
 }
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
+# A layout database carries its own LEFs
+if {[file extension $def_file] eq ".odb"} {
+  read_db $def_file
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $def_file
 }
-read_def $def_file
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
