@@ -21,6 +21,11 @@ def main():
              "and no wire or cell delays. Each core word is timed from the lane clock edge that takes the",
              "earlier of its two lane words to the core clock edge that launches it on cell_word. The bound",
              "is 12 core cycles plus the time by which the later lane word came after the earlier one.",
+             "Stimulus (tests/latency/latency_tb.sv): 80 cells of random words with format code 0x5C, a marker",
+             "on both lanes every fourth cell, lane 0 at -100 ppm and lane 1 at +100 ppm, a word every 1281 ps",
+             "on each lane, and one lane held back by the given number of words for the whole run.",
+             "Without delays each synchronizer passes a pointer at the first core edge after it changes, so",
+             "silicon can take up to one core cycle more per crossing than these figures.",
              "",
              f"{'skewed lane':<12}{'skew words':>11}{'seed':>6}{'cells':>7}{'worst ps':>10}{'cycles':>8}"
              f"{'skew ps':>9}{'margin ps':>10}{'errors':>8}"]
