@@ -1,6 +1,4 @@
 # Arrival of each Gray pointer bit at its synchronizer, at one corner
-# Settings from the environment: GRAY_CORNER, GRAY_LIBS, GRAY_NETLIST,
-# GRAY_SPEF, GRAY_SDC, GRAY_TOP, GRAY_BUSES (cell patterns), GRAY_OUT
 
 foreach lib $::env(GRAY_LIBS) {
   read_liberty $lib

@@ -1,6 +1,4 @@
 # Cell area against the rows, per region and between macros: util_measure.tcl LEVEL DEF|ODB OUT
-# The LEFs come from TECH_LEF, SC_LEFS and MACRO_LEFS in the environment; the
-# top's regions from flow/cresset/geometry.tcl and its FLOORPLAN_* settings.
 
 lassign $argv level def_file out_file
 if {$out_file eq ""} {
