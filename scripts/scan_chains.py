@@ -22,6 +22,7 @@ import subprocess
 import sys
 
 SCAN_FLOP = re.compile(r"SDFH")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 BUFFER = re.compile(r"^(BUFx|HB\dxp|CKBUF)")
 INVERTER = re.compile(r"^(INVx|CKINVDC)")
 
@@ -166,6 +167,7 @@ class Connectivity:
         self.loads = {}
         self.outputs = {}
         self.scan_flops = []
+        self.plain_flops = []
         for cell, name, pins in module["insts"]:
             for pin, bits in pins.items():
                 for index, bit in enumerate(bits):
@@ -173,6 +175,8 @@ class Connectivity:
                     self.loads.setdefault(self.net(bit), []).append((cell, name, bit_pin))
             if SCAN_FLOP.search(cell):
                 self.scan_flops.append(name)
+            elif PLAIN_FLOP.search(cell):
+                self.plain_flops.append(name)
             elif "SI" in pins:
                 raise NetlistError(f"{name} ({cell}) has a scan input but is no known scan flop")
         self.pins = {name: (cell, pins) for cell, name, pins in module["insts"]}
@@ -234,7 +238,8 @@ def trace_module(modules, name, chains, traced):
             for inner_index in range(len(pins["scan_in"])):
                 if f"{instance}/chain{inner_index}" not in on_chain:
                     orphans.append(f"{instance}/chain{inner_index}")
-    traced[name] = {"chains": result, "orphans": orphans, "scan_flops": len(wiring.scan_flops)}
+    traced[name] = {"chains": result, "orphans": orphans, "scan_flops": len(wiring.scan_flops),
+                    "plain_flops": len(wiring.plain_flops)}
     return traced[name]
 
 
@@ -326,7 +331,8 @@ def trace(arguments):
     for port, direction in sorted(ports.items()):
         if direction == "input" and port not in clocks and port not in ("scan_en", "scan_in"):
             inputs.append(port)
-    blocks = {name: {"scan_flops": data["scan_flops"], "orphans": data["orphans"]}
+    blocks = {name: {"scan_flops": data["scan_flops"], "plain_flops": data["plain_flops"],
+                     "orphans": data["orphans"]}
               for name, data in traced.items() if name != arguments.top}
     summary = {
         "top": arguments.top,
@@ -334,6 +340,7 @@ def trace(arguments):
         "clocks": clocks,
         "inputs": inputs,
         "scan_flops": top["scan_flops"],
+        "plain_flops": top["plain_flops"],
         "orphans": top["orphans"],
         "blocks": blocks,
         "chains": top["chains"],
@@ -499,7 +506,10 @@ def judge(arguments):
         report.append(f"{index:>5} {netlist_length:>8} {inverts:>8} {measured:>9} {compared:>9}  {result}")
     report.append("")
     blocks = "".join(f", {data['scan_flops']} in each {block}" for block, data in summary["blocks"].items())
-    report.append(f"{summary['scan_flops']} scan flops in {summary['top']} itself{blocks}")
+    report.append(f"{summary['scan_flops']} scan flops in {summary['top']} itself{blocks}, every one on a chain "
+                  "unless listed below")
+    plain = "".join(f", {data['plain_flops']} in each {block}" for block, data in summary["blocks"].items())
+    report.append(f"flops without scan, off the chains: {summary['plain_flops']} in {summary['top']} itself{plain}")
     report.append(f"{cycles} shift cycles of {SCAN_PERIOD} ps; the samples before a chain's first "
                   "pattern bit arrives hold its unknown start state and are not judged")
     if failures:
