@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of a layout netlist with one scan chain broken, for selftest-scan.
-
-  scan_break.py cut|enable|swap NETLIST --top MODULE --chains N --chain C --out COPY
-
-cut:    the middle flop of chain C takes its SI from its own D net
-enable: the middle flop of chain C has SE tied low, so it never shifts
-swap:   two flops of chain C, a quarter and three quarters along, exchange
-        their SI nets, so the chain skips the flops between them
-"""
+"""A copy of a layout netlist with one scan chain broken, for selftest-scan."""
 
 import argparse
 import os
@@ -62,6 +54,9 @@ def main():
     with open(arguments.netlist) as handle:
         text = handle.read()
 
+    # cut: the middle flop takes SI from its own D net. enable: its SE is tied
+    # low. swap: two flops a quarter and three quarters along exchange their
+    # SI nets, so the chain skips the flops between them, which form a loop.
     middle = flops[len(flops) // 2]
     if arguments.fault == "cut":
         text = set_pin(text, middle, "SI", pin_net(text, middle, "D"))

@@ -1,21 +1,10 @@
 #!/usr/bin/env python3
-"""Scan chains of a layout netlist, and a shift testbench through them.
-
-  scan_chains.py trace NETLIST... --top MODULE --chains N --out CHAINS.json
-  scan_chains.py bench CHAINS.json --out BENCH.sv
-  scan_chains.py judge CHAINS.json SIM.log --report REPORT.txt
-  scan_chains.py run NETLIST... --top MODULE --chains N --dir DIR --sim COMMAND --models FILE...
-
-The chains are read from the netlist by following each scan input through
-buffers and inverters to a scan flop's SI pin, and on from that flop's QN. A
-hardened block's chain is traced inside its own module and counted where its
-instance sits on the top's chain.
-"""
+"""Scan chains of a layout netlist, and a shift testbench through them."""
 
 import argparse
 import json
-import random
 import os
+import random
 import re
 import shlex
 import subprocess
@@ -208,7 +197,7 @@ class Connectivity:
         return bit
 
     def output_net(self, name, pin):
-        cell, pins = self.pins[name]
+        pins = self.pins[name][1]
         if pin.endswith("]"):
             base, index = pin[:-1].split("[")
             bits = pins.get(base, [])
@@ -219,6 +208,9 @@ class Connectivity:
         return self.net(bits[0]) if bits else None
 
 
+# A chain is followed from its scan input through buffers and inverters to a
+# scan flop's SI, and on from that flop's QN. A hardened block's chain is
+# traced once inside its own module and counted where its instance sits.
 def trace_module(modules, name, chains, traced):
     """Chains 0 to chains-1 of a module; a block's count is its scan_in width."""
     if name in traced:

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check: judging a bench log, and its broken inputs.
-
-  xreset.py judge LOG --level NAME --control PORT... --report REPORT.txt [--status N]
-  xreset.py unreset FILE REGISTER --out COPY
-  xreset.py flavours NETLIST --out COPY
-"""
+"""Four-state reset check: the judge of a bench log, and its broken inputs."""
 
 import argparse
 import re
