@@ -31,15 +31,30 @@ read_sdc $::env(FLAT_SDC)
 # lane and the core, and on every reset pin, without a hold check. A mode
 # in which one clock reaches all three pins (scan shift) has no crossing
 # and gets nothing.
+#
+# The clock at a plane pin is read from the cells that the pin's net inside
+# the plane reaches, because a hierarchical pin does not always report it.
+proc plane_clock {plane port} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $plane/$port]] {
+    if {![get_property $pin is_hierarchical]} {
+      foreach clock [get_property $pin clocks] {
+        dict set found [get_name $clock] $clock
+      }
+    }
+  }
+  if {[dict size $found] != 1} {
+    puts "FLAT-ERROR: $plane/$port has [dict size $found] clocks ([dict keys $found]), not one"
+    exit 1
+  }
+  return [lindex [dict values $found] 0]
+}
+
 foreach plane $planes {
-  set core [get_property [get_pins $plane/clk_core] clocks]
+  set core [plane_clock $plane clk_core]
   set crossings 0
   foreach lane_pin {clk_lane0 clk_lane1} {
-    set lane [get_property [get_pins $plane/$lane_pin] clocks]
-    if {[llength $lane] != 1 || [llength $core] != 1} {
-      puts "FLAT-ERROR: $plane/$lane_pin or $plane/clk_core has no single clock"
-      exit 1
-    }
+    set lane [plane_clock $plane $lane_pin]
     if {[get_name $lane] eq [get_name $core]} {
       continue
     }
