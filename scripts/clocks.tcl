@@ -149,6 +149,7 @@ if {$level eq "plane"} {
   }
   set arrivals [sinks [get_clocks core]]
   row core all $arrivals
+  puts $out "core: the plane's share of the core tree, judged from the block pin in the flat session"
 }
 
 # Top alone, planes and SRAMs as their timing models
@@ -165,6 +166,9 @@ if {$level eq "top"} {
       if {[dict exists $kinds $kind]} {
         row $name $label [dict get $kinds $kind]
       }
+    }
+    if {[string match lane* $name]} {
+      puts $out "$name: reaches only a plane pin here, judged from that pin in the plane and flat sessions"
     }
     if {$name eq "core"} {
       set own [dict merge {} {*}[lmap kind {register sram} {expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : {}}}]]

@@ -12,6 +12,8 @@ FLAT_PLANE_SPEF ?= $(FLAT_PLANE_DIR)/parasitics/%.spef
 FLAT_PLANES ?= u_plane0 u_plane1 u_plane2 u_plane3
 FLAT_SRAM_LIBS ?= $(foreach m,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 FLAT_TIMEOUT ?= 900
+# The layout tool by default; OPENROAD_RUN for the open timer
+FLAT_RUN ?= $(PNR_RUN)
 
 # FLAT_LEVEL=plane times the plane alone in its own constraints
 FLAT_LEVEL ?= cresset
@@ -31,8 +33,9 @@ endif
 FLAT_SESSIONS ?= func:SS:setup,hold func:FF:hold shift:SS:setup,hold shift:FF:hold
 
 flat_libs = $(subst _SS_,_$(1)_,$(LIB_FILES)) $(FLAT_SRAM_LIBS)
-flat_spef_files = $(foreach i,$(shell seq 2 2 $(words $(FLAT_SPEFS))),$(word $(i),$(FLAT_SPEFS)))
-flat_inputs = $(FLAT_NETLISTS) $(sort $(foreach corner,SS FF,$(subst %,$(corner),$(flat_spef_files)))) \
+# The files of a list of instance and file pairs
+flat_files = $(foreach i,$(shell seq 2 2 $(words $(1))),$(word $(i),$(1)))
+flat_inputs = $(FLAT_NETLISTS) $(sort $(foreach corner,SS FF,$(subst %,$(corner),$(call flat_files,$(FLAT_SPEFS))))) \
   $(foreach pair,$(FLAT_SDCS),$(lastword $(subst :, ,$(pair))))
 
 # One session: $(1) mode, $(2) corner, $(3) checks, $(4) output folder
@@ -41,7 +44,7 @@ FLAT_LIBS="$(call flat_libs,$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_DESIGN=
   FLAT_SPEFS="$(subst %,$(2),$(FLAT_SPEFS))" \
   FLAT_SDC=$(lastword $(subst :, ,$(filter $(1):%,$(FLAT_SDCS)))) \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SIDES="$(subst $(comma), ,$(3))" FLAT_OUT=$(4)/$(1)_$(2).txt \
-  timeout $(FLAT_TIMEOUT) $(PNR_RUN) scripts/flat.tcl > $(4)/$(1)_$(2).log 2>&1
+  timeout $(FLAT_TIMEOUT) $(FLAT_RUN) scripts/flat.tcl > $(4)/$(1)_$(2).log 2>&1
 endef
 comma := ,
 flat_field = $(word $(1),$(subst :, ,$(2)))

@@ -33,20 +33,20 @@ foreach line [lrange $lines 0 19] {
 set result "RESULT mode=$mode corner=$corner unannotated=[llength $missing] unconstrained=$count"
 foreach side $sides {
   set kind [dict get {setup max hold min} $side]
-  with_output_to_variable text {report_worst_slack -$kind -digits 2}
+  with_output_to_variable text [list report_worst_slack -$kind -digits 2]
   if {![regexp "worst slack $kind (\\S+)" $text -> worst]} {
     set worst unparsed
   }
-  with_output_to_variable text {report_tns -$kind -digits 2}
+  with_output_to_variable text [list report_tns -$kind -digits 2]
   if {![regexp "tns $kind (\\S+)" $text -> total]} {
     set total unparsed
   }
   append result " ${side}_wns=$worst ${side}_tns=$total"
   puts $out ""
   puts $out "$side: worst slack $worst ps, total negative slack $total ps"
-  with_output_to_variable text {report_checks -path_delay $kind -group_path_count 10 -format end -digits 2}
+  with_output_to_variable text [list report_checks -path_delay $kind -group_path_count 10 -format end -digits 2]
   puts $out [string trim $text]
-  with_output_to_variable text {report_checks -path_delay $kind -digits 2 -fields {slew cap fanout}}
+  with_output_to_variable text [list report_checks -path_delay $kind -digits 2 -fields {slew cap fanout}]
   puts $out [string trim $text]
 }
 

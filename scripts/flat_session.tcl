@@ -6,7 +6,10 @@ foreach lib $::env(FLAT_LIBS) {
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design -hier $::env(FLAT_DESIGN)
+# The open timer keeps the hierarchy without being asked and has no -hier
+if {[catch {link_design -hier $::env(FLAT_DESIGN)}]} {
+  link_design $::env(FLAT_DESIGN)
+}
 
 # Parasitics
 # FLAT_SPEFS pairs an instance path with its file; "-" is the top itself
