@@ -39,9 +39,8 @@ clock_sdc_flat = $(CLOCK_TOP_SDC)
 clock_libs_flat = $(call flat_libs,$(1))
 
 clock_sessions = $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(level):$(corner)))
-clock_inputs = $(sort $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),\
-  $(clock_netlists_$(level)) $(call flat_files,$(call clock_spefs_$(level),$(corner))) $(clock_sdc_$(level)) \
-  $(filter $(CLOCK_PLANE_VIEWS)/%,$(call clock_libs_$(level),$(corner))))))
+clock_inputs = $(clock_netlists_$(1)) $(call flat_files,$(call clock_spefs_$(1),$(2))) $(clock_sdc_$(1)) \
+  $(filter $(CLOCK_PLANE_VIEWS)/%,$(call clock_libs_$(1),$(2)))
 
 # One session: $(1) level, $(2) corner
 define clock_session
@@ -53,18 +52,24 @@ FLAT_LIBS="$(call clock_libs_$(1),$(2))" FLAT_NETLISTS="$(clock_netlists_$(1))" 
   timeout $(CLOCK_TIMEOUT) $(PNR_RUN) scripts/clocks.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1
 endef
 
+# A session whose inputs are missing is skipped and fails the check, so
+# that the levels that exist are still measured
+define clock_guarded
+missing=""; \
+for file in $(call clock_inputs,$(1),$(2)); do test -s $$file || missing="$$missing $$file"; done; \
+if [ -n "$$missing" ]; then \
+  echo "$(1) $(2) missing input$$missing" >> $(CLOCK_DIR)/stopped.txt; \
+else \
+  $(call clock_session,$(1),$(2)) || echo "session $(1):$(2) stopped with exit $$?" >> $(CLOCK_DIR)/stopped.txt; \
+fi;
+endef
+
 .PHONY: signoff-clocks selftest-clocks
 
 signoff-clocks:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/report.txt $(CLOCK_DIR)/stopped.txt $(CLOCK_DIR)/*_SS.txt $(CLOCK_DIR)/*_FF.txt
-	@missing=""; \
-	for file in $(clock_inputs); do test -s $$file || missing="$$missing $$file"; done; \
-	if [ -n "$$missing" ]; then \
-	  echo "FAIL clocks: missing input$$missing" | tee $(CLOCK_DIR)/report.txt; exit 1; \
-	fi
-	@$(foreach session,$(clock_sessions),$(call clock_session,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session)))) || \
-	  echo "session $(session) stopped with exit $$?" >> $(CLOCK_DIR)/stopped.txt;)
+	@$(foreach session,$(clock_sessions),$(call clock_guarded,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session)))))
 	@tclsh scripts/clocks_report.tcl $(CLOCK_DIR)/report.txt $(CLOCK_DIR) "$(clock_sessions)"
 
 # The check on a small hierarchy whose lane 0 input register is late and
