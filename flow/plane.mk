@@ -44,8 +44,10 @@ FLOORPLAN_PIN_CORNER_AVOIDANCE := 2
 FLOORPLAN_PIN_MIN_DISTANCE := 0.144
 
 # Power grid
-# The M5 straps repeat at the pitch of the top's M8 and M9 over the planes,
-# so that the top's via stacks land on a strap pair. M4 forms the ring only
+# The M5 straps repeat at half the pitch of the top's M8 over the planes, so
+# that every strap crosses each M8 strap of its net and takes a via stack
+# there. At the full pitch of 10.8 um the drop along the rails between
+# straps was 0.82% (runs/plane-signoff.rst). M4 forms the ring only
 # (flow/plane/3_pdn.tcl says why).
 PDN_RAIL_WIDTH := 0.018
 PDN_RING_WIDTH := 0.12
@@ -53,7 +55,7 @@ PDN_RING_SPACING := 0.072
 PDN_RING_OFFSET := 0.084
 PDN_M5_WIDTH := 0.12
 PDN_M5_SPACING := 0.072
-PDN_M5_PITCH := 10.8
+PDN_M5_PITCH := 5.4
 PDN_M5_OFFSET := 2.7
 
 # Scan: chain number and the clock port of its domain

@@ -100,17 +100,7 @@ foreach lane {0 1} {
     [llength $registers] [get_full_name $branch] [$best getName] $spread]
 }
 
-# Port buffers
-# Sign-off wants a buffer between every port and the logic. The last flop of
-# a scan chain drives its scan_out pin directly, so such ports get one here.
-foreach port [get_ports $::env(CTS_BUFFERED_PORTS)] {
-  set net [get_nets -of_objects $port]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER) -net $net -buffer_name port_buffer -net_name port_net
-    puts "port buffer on [get_full_name $port]"
-  }
-}
+source $::env(FLOW_COMMON)/port_buffers.tcl
 detailed_placement
 estimate_parasitics -placement
 
