@@ -63,14 +63,19 @@ signoff-flat:
 	  echo "session $(session) stopped with exit $$?" >> $(FLAT_DIR)/stopped.txt;)
 	@tclsh scripts/flat_report.tcl $(FLAT_DIR)/report.txt "$(FLAT_SESSIONS)" $(FLAT_DIR)
 
-# Until the top is routed: its netlist and parasitics estimated from a
-# placed database, for FLAT_TOP_NETLIST and FLAT_TOP_SPEF
+# Until the sign-off has run on the top: its netlist and parasitics from a
+# database of the flow, for FLAT_TOP_NETLIST and FLAT_TOP_SPEF. A routed
+# database (FLAT_ESTIMATE_FROM=routes) is extracted with the kit's rules,
+# without the sign-off's via resistances, and any other is estimated from
+# its placement. The file is the same at every corner.
 FLAT_ESTIMATE_DB ?= build/cresset/5_place.odb
+FLAT_ESTIMATE_FROM ?= placement
 FLAT_ESTIMATE_DIR ?= $(FLAT_DIR)/estimate
 FLAT_ESTIMATE_LIBS ?= $(LIB_FILES) $(FLAT_SRAM_LIBS) build/plane/views/cresset_plane_slow.lib
 flat-estimate:
 	@mkdir -p $(FLAT_ESTIMATE_DIR)
 	@FLAT_LIBS="$(FLAT_ESTIMATE_LIBS)" FLAT_DATABASE=$(FLAT_ESTIMATE_DB) FLAT_ESTIMATE_DIR=$(FLAT_ESTIMATE_DIR) \
+	  FLAT_ESTIMATE_FROM=$(FLAT_ESTIMATE_FROM) \
 	  $(PNR_RUN) scripts/flat_estimate.tcl > $(FLAT_ESTIMATE_DIR)/estimate.log 2>&1 || \
 	  { tail -n 20 $(FLAT_ESTIMATE_DIR)/estimate.log; exit 1; }
 	@echo "flat-estimate: $(FLAT_ESTIMATE_DIR)/cresset.v and cresset.spef from $(FLAT_ESTIMATE_DB)"
