@@ -45,6 +45,16 @@
     wait_table_ready(label);
   endtask
 
+  // Until a plane has seen a marker after reset, the bench cannot tell
+  // whether its cells are taken, so the model accepts either. Short traffic
+  // aligns every plane before a directed case whose cells must all count.
+  task automatic align_planes(string label);
+    traffic_start(16, 2);
+    cells(10.0);
+    wait_aligned(label);
+    checkpoint({label, ": planes aligned"});
+  endtask
+
   // Lane pin to egress with nothing else in flight, per plane
   task automatic measure_latency();
     cell_rec probe [4];
@@ -332,6 +342,7 @@
     watchdog_ns = 60000.0;
     bring_up("order");
     set_times(16, 8);
+    align_planes("order");
     for (int i = 0; i < 16; i++) begin
       key[i] = fresh_key();
     end
