@@ -127,8 +127,12 @@ module cresset_tb;
   key_solver solver;
 
   longint cyc = 0;
-  bit table_closed = 1'b0;
-  realtime table_edge_at = -1000.0;
+  // The last disable of the table and the enable after it, each from the
+  // cycle its register write began to the cycle it ended
+  longint close_from = -1000;
+  longint close_until = -1000;
+  longint open_from = -1000;
+  longint open_until = -1000;
   longint hold_base = 0;
   longint age_base = 0;
 
@@ -260,7 +264,13 @@ module cresset_tb;
     model.core_reset(hold_base, age_base);
     model.reset_settings();
     gen.restart();
-    table_closed = 1'b0;
+    if (close_until > cyc) begin
+      close_until = cyc;
+    end
+    if (open_until > cyc) begin
+      open_from = cyc;
+      open_until = cyc;
+    end
     reset_tallies();
     warn_threshold = 10;
     busy_threshold = 15;
@@ -434,11 +444,15 @@ module cresset_tb;
         plane_crc_lo[p]++;
       end
     end
-    if ($realtime - table_edge_at < 60.0) begin
+    // A cell whose last word left the pins well before a disable began is
+    // judged, one after the disable ended and well before the enable began
+    // is dropped, and one close to either write may go either way
+    if (item.t_last >= close_from - 64 && item.t_last <= close_until + 4) begin
       item.optional = 1'b1;
-    end
-    if (table_closed) begin
+    end else if (item.t_last > close_until + 4 && item.t_last < open_from - 64) begin
       item.expect_noroom = 1'b1;
+    end else if (item.t_last >= open_from - 64 && item.t_last <= open_until + 64) begin
+      item.optional = 1'b1;
     end
     model.feed(item);
   endfunction

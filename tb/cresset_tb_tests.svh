@@ -127,9 +127,13 @@
   task automatic change_seeds(bit [15:0] new_seed0, bit [15:0] new_seed1, string label);
     bit [31:0] data;
     int polls;
-    table_closed = 1'b1;
-    table_edge_at = $realtime;
+    close_from = cyc;
+    close_until = 64'h7FFF_FFFF_FFFF;
+    open_from = 64'h7FFF_FFFF_FFFF;
+    open_until = 64'h7FFF_FFFF_FFFF;
     cfg_write(RegCtrl, 32'd0);
+    close_until = cyc;
+    flush_pending(1'b1);
     model.drain_table(hold_base, age_base);
     cfg_read(RegState, data);
     if (data[1] !== 1'b1) begin
@@ -156,10 +160,10 @@
     seed0 = new_seed0;
     seed1 = new_seed1;
     solver = new(seed0, seed1);
+    open_from = cyc;
     cfg_write(RegCtrl, 32'd1);
+    open_until = cyc;
     wait_table_ready(label);
-    table_closed = 1'b0;
-    table_edge_at = $realtime;
   endtask
 
   // Run: sustained workload -----------------------------------------------------
@@ -1064,6 +1068,7 @@
     end
     cells(4.0);
     checkpoint("errors: drain returns every pointer");
+    drain_backlog_case("errors: drain over a backlog of descriptors");
 
     // Under the new seeds, single-row flows on plane 0 fill their row and
     // the CAM, and the 21st finds no room. A wrong row index on that plane
@@ -1092,6 +1097,51 @@
     cells(30.0);
     set_thresholds(10, 15);
     checkpoint("errors: settings during traffic");
+  endtask
+
+  // Disabling the table over a backlog of descriptors. Twelve flows hold
+  // seven cells each behind a missing number, and the twelve missing cells
+  // come three to a plane, so that each lookup releases a run of eight and
+  // the release jobs hold the engine back. With traffic behind them,
+  // descriptors queue up, and the table is disabled while they wait: the
+  // drain must judge every queued one before it empties the windows. The
+  // traffic stops once the planes show Busy, so that the table is empty
+  // again after the drain.
+  task automatic drain_backlog_case(string label);
+    bit [27:0] key [12];
+    cell_rec gate [12];
+    set_thresholds(40, 48);
+    for (int f = 0; f < 12; f++) begin
+      key[f] = fresh_key();
+      void'(send(f % 4, key[f], 0, 1'b1));
+    end
+    for (int n = 2; n <= 8; n++) begin
+      for (int f = 0; f < 12; f++) begin
+        void'(send((f + n) % 4, key[f], n, 1'b0));
+      end
+    end
+    drain_queues();
+    for (int f = 0; f < 12; f++) begin
+      gate[f] = send(f % 4, key[f], 1, 1'b0);
+    end
+    traffic_start(32, 2);
+    while (gate[0].t_last == 0) begin
+      wait_core(1);
+    end
+
+    // About 60 cycles after the first run reaches the engine
+    wait_core(88);
+    fork
+      change_seeds(seed0, seed1, label);
+      begin
+        while (status[0] !== StatusBusy) begin
+          wait_core(1);
+        end
+        gen.enabled = 1'b0;
+      end
+    join
+    set_thresholds(10, 15);
+    checkpoint(label);
   endtask
 
   // Run: core reset ----------------------------------------------------------------
