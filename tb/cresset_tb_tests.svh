@@ -664,18 +664,126 @@
     end
   endtask
 
+  // Row 150 and the CAM hold the 20 single-row flows of the first load
+  // case (the first four in the row). Two residents of the row and two CAM
+  // flows hold a cell behind a lost number, so that both row windows expire
+  // on one visit of the walk and the CAM windows are skipped as well. Then
+  // every context ages out, the CAM ones included, and 20 new flows of the
+  // same row fit again while the 21st finds no room.
+  task automatic cam_timeout_case(bit [27:0] single_keys [$]);
+    bit [27:0] fresh_keys [$];
+    bit [31:0] data;
+    cell_rec item;
+    int polls;
+    void'(send(0, single_keys[0], 42, 1'b0));
+    void'(send(1, single_keys[1], 42, 1'b0));
+    void'(send(2, single_keys[4], 42, 1'b0));
+    void'(send(3, single_keys[5], 42, 1'b0));
+    cells(3.0);
+    set_times(1, 4);
+
+    // CNT_LOST reaches 4 once all four windows are skipped
+    polls = 0;
+    do begin
+      wait_core(256);
+      cfg_read(RegCntLost, data);
+      polls++;
+    end while (data[15:0] < 4 && polls < 40);
+    if (data[15:0] != 4) begin
+      fail($sformatf("load: CNT_LOST reads %0d after the hold time of four windows in row 150 and the CAM, not 4", data[15:0]));
+    end
+    wait_core(2 * 1024 + 4096 + 256);
+    set_times(5, 32);
+
+    solver.find(8'd150, 8'd150, 21, key_used, fresh_keys);
+    foreach (fresh_keys[i]) begin
+      item = send(i % 4, fresh_keys[i], 7, 1'b1);
+      if (i == 20) begin
+        item.expect_noroom = 1'b1;
+      end
+      cells(1.0);
+    end
+    cells(4.0);
+    checkpoint("load: windows and contexts of the CAM time out");
+  endtask
+
+  // A CAM flow moves to its second row once that row has room. Rows A and
+  // B are full of single-row flows and flow F (h0 = A, h1 = B) goes to the
+  // CAM. The flows of A and F keep sending while those of B age out, so
+  // relocation must place F in B. Then a row C and the CAM take 20 new
+  // single-row flows, which fit only if F has left the CAM.
+  task automatic second_row_case();
+    bit [7:0] row_a;
+    bit [7:0] row_b;
+    bit [7:0] row_c;
+    bit [27:0] keys_a [$];
+    bit [27:0] keys_b [$];
+    bit [27:0] keys_c [$];
+    bit [27:0] key_f;
+    cell_rec item;
+    row_a = 8'd200;
+    while (!solver.reachable(row_a, row_a)) begin
+      row_a++;
+    end
+    row_b = partner(row_a, row_a + 8'd1);
+    row_c = partner(row_b, row_b + 8'd1);
+    if (row_c == row_a) begin
+      row_c = partner(row_b, row_c + 8'd1);
+    end
+    set_times(2, 32);
+    solver.find(row_a, row_a, 4, key_used, keys_a);
+    solver.find(row_b, row_b, 4, key_used, keys_b);
+    key_f = key_for(row_a, row_b);
+    for (int i = 0; i < 4; i++) begin
+      void'(send(i, keys_a[i], 0, 1'b1));
+      cells(0.5);
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(send(i, keys_b[i], 0, 1'b1));
+      cells(0.5);
+    end
+    void'(send(0, key_f, 0, 1'b1));
+    cells(2.0);
+
+    // About 1,000 cycles a round, within the aging time of 2,048 cycles
+    for (int round = 1; round <= 8; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(send(i, keys_a[i], round, 1'b0));
+      end
+      void'(send(round % 4, key_f, round, 1'b0));
+      cells(44.0);
+    end
+    for (int round = 9; round <= 11; round++) begin
+      void'(send(round % 4, key_f, round, 1'b0));
+      cells(1.0);
+    end
+
+    solver.find(row_c, row_c, 21, key_used, keys_c);
+    foreach (keys_c[i]) begin
+      item = send(i % 4, keys_c[i], 3, 1'b1);
+      if (i == 20) begin
+        item.expect_noroom = 1'b1;
+      end
+      cells(1.0);
+    end
+    cells(4.0);
+    set_times(5, 32);
+    checkpoint("load: a CAM flow moves to its second row");
+  endtask
+
   task automatic test_load();
     bit [27:0] full_keys [$];
+    bit [27:0] single_keys [$];
     int live;
     watchdog_ns = 90000.0;
     bring_up("load");
     set_times(5, 32);
+    align_planes("load");
 
     // Single-row flows fill their row and the CAM, and the 21st finds no
     // room. A wrong seed moves every row by a constant, which turns these
     // into two-row flows that would all fit.
     begin
-      bit [27:0] single_keys [$];
       cell_rec item;
       solver.find(8'd150, 8'd150, 21, key_used, single_keys);
       foreach (single_keys[i]) begin
@@ -688,6 +796,7 @@
       cells(4.0);
     end
     checkpoint("load: single-row flows fill the CAM");
+    cam_timeout_case(single_keys);
     change_seeds(16'h0000, 16'h5A5A, "load: table cleared");
 
     // Relocation and forwarding cases on an empty table
@@ -696,6 +805,7 @@
       forwarding_case(8'd60 + 8'(6 * offset), offset);
     end
     checkpoint("load: relocation and forwarding");
+    second_row_case();
 
     // The hash decides the rows: 24 flows fill two rows and the CAM, the 25th finds no room
     change_seeds(16'($urandom), 16'($urandom), "load seeds");
