@@ -541,6 +541,14 @@
     void'(send(2, key[11], 12, 1'b0));
     void'(send(3, key[12], 13, 1'b0));
 
+    // Flow start far ahead of a waiting context: 10 waits, flow start on 30
+    // releases 30 and drops 10 as late
+    void'(send(0, key[14], 10, 1'b0));
+    cells(2.0);
+    void'(send(1, key[14], 30, 1'b1));
+    cells(2.0);
+    void'(send(2, key[14], 31, 1'b0));
+
     // After the hold time: the late 2, and 2 to 7 behind the CRC-error 8
     wait_core(8 * 64 + 4160 + 200);
     void'(send(2, key[0], 2, 1'b0));
