@@ -564,6 +564,39 @@
     checkpoint("order: lost count stops at 0xFFFF");
   endtask
 
+  // Run: flow start on a number that a waiting context already holds.
+  // Two copies of one number meet here, and the interface gives two rules
+  // for them: the first copy taken stays, and a flow-start cell is released.
+  // The model follows the second, so the flow-start copy leaves and the held
+  // copy is counted as a duplicate.
+  task automatic test_start_copy();
+    bit [27:0] key [2];
+    watchdog_ns = 20000.0;
+    bring_up("start_copy");
+    set_times(16, 8);
+
+    align_planes("start_copy");
+    key[0] = fresh_key();
+    key[1] = fresh_key();
+
+    // 20 and 21 wait, then 21 again with flow start: 20 is late
+    void'(send(3, key[0], 20, 1'b0));
+    cells(1.0);
+    void'(send(0, key[0], 21, 1'b0));
+    cells(2.0);
+    void'(send(1, key[0], 21, 1'b1));
+    cells(2.0);
+    void'(send(2, key[0], 22, 1'b0));
+
+    // 40 waits alone, then 40 again with flow start
+    void'(send(2, key[1], 40, 1'b0));
+    cells(2.0);
+    void'(send(3, key[1], 40, 1'b1));
+    cells(2.0);
+    void'(send(0, key[1], 41, 1'b0));
+    cells(4.0);
+  endtask
+
   // Run: 75% context load ---------------------------------------------------------
 
   // Rows chosen by the bench: a flow for (row0, row1) under the current seeds
@@ -1565,6 +1598,7 @@
       "reset_lane": test_reset_lane();
       "reset_cfg": test_reset_cfg();
       "reset_all": test_reset_all();
+      "start_copy": test_start_copy();
       default: fail({"unknown test ", test_name});
     endcase
     checkpoint("end of run");
