@@ -70,12 +70,14 @@ signoff-flat:
 # its placement. The file is the same at every corner.
 FLAT_ESTIMATE_DB ?= build/cresset/5_place.odb
 FLAT_ESTIMATE_FROM ?= placement
+# For example -allow_connection_faults, on a route that is not yet clean
+FLAT_EXTRACT_OPTIONS ?=
 FLAT_ESTIMATE_DIR ?= $(FLAT_DIR)/estimate
 FLAT_ESTIMATE_LIBS ?= $(LIB_FILES) $(FLAT_SRAM_LIBS) build/plane/views/cresset_plane_slow.lib
 flat-estimate:
 	@mkdir -p $(FLAT_ESTIMATE_DIR)
 	@FLAT_LIBS="$(FLAT_ESTIMATE_LIBS)" FLAT_DATABASE=$(FLAT_ESTIMATE_DB) FLAT_ESTIMATE_DIR=$(FLAT_ESTIMATE_DIR) \
-	  FLAT_ESTIMATE_FROM=$(FLAT_ESTIMATE_FROM) \
+	  FLAT_ESTIMATE_FROM=$(FLAT_ESTIMATE_FROM) FLAT_EXTRACT_OPTIONS="$(FLAT_EXTRACT_OPTIONS)" \
 	  $(PNR_RUN) scripts/flat_estimate.tcl > $(FLAT_ESTIMATE_DIR)/estimate.log 2>&1 || \
 	  { tail -n 20 $(FLAT_ESTIMATE_DIR)/estimate.log; exit 1; }
 	@echo "flat-estimate: $(FLAT_ESTIMATE_DIR)/cresset.v and cresset.spef from $(FLAT_ESTIMATE_DB)"

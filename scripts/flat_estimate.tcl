@@ -10,7 +10,7 @@ write_verilog $::env(FLAT_ESTIMATE_DIR)/cresset.v
 set spef $::env(FLAT_ESTIMATE_DIR)/cresset.spef
 if {$::env(FLAT_ESTIMATE_FROM) eq "routes"} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(FLAT_EXTRACT_OPTIONS)
   write_spef $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
