@@ -15,7 +15,7 @@ save_stage 8_1_route
 # The estimates of global routes leave hold at the fast corner some ps short
 # of the margin, so hold is repaired once more on the extracted route and the
 # changed nets are routed again.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+time_extracted_wires 8_1_route
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
@@ -38,7 +38,7 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "route_drc_violations=$violations"
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+time_extracted_wires 8_route
 report_clock_latency -scenes func_slow
 report_clock_latency -scenes func_fast
 report_clock_skew -scenes func_slow

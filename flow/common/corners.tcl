@@ -70,3 +70,12 @@ proc write_summary {name} {
   puts $out $summary
   close $out
 }
+
+# Extracted wires for timing: the timer sees an extraction only once it is
+# written out and read back
+proc time_extracted_wires {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [build_file $name.spef]
+  write_spef $spef
+  read_spef $spef
+}
