@@ -1,0 +1,318 @@
+# Clock trees of the top: registers, clock gates and the planes' clock pins
+# balanced together, the SRAMs hung on the register tree afterwards
+
+source $::env(FLOW_COMMON)/corners.tcl
+load_stage 5_place
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own, which clocks the SRAMs
+# well ahead of the registers that take their data. The pins are taken off
+# the clock net here and joined to the register tree after it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match $::env(CTS_SRAM_MASTERS) [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm $::env(CTS_SRAM_CLOCK_PIN)]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    fail "[$inst getName] has no clock net"
+  }
+  set clock [get_property [get_pins [$inst getName]/$::env(CTS_SRAM_CLOCK_PIN)] clocks]
+  if {[llength $clock] != 1} {
+    fail "[$inst getName]: [llength $clock] clocks at its clock pin"
+  }
+  $pin disconnect
+  lappend srams [list $inst [get_name $clock] [$net getName]]
+}
+puts "[llength $srams] SRAM clock pins taken off the tree"
+
+# The planes' clock pins are sinks with the insertion delay of their timing
+# models, so the tree clocks them ahead of the top's registers by the plane's
+# own tree. The tree's nets keep the default rule: with wider spacing on
+# half its levels, the global route overflowed at the SRAM columns' ends.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
+
+# Tree helpers
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+      if {$cell ne "" && [get_property $cell is_buffer]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+# The net at the head of a net's chain of tree buffers: the clock port's net,
+# or a clock gate's output
+proc tree_source {net} {
+  while {[set driver [tree_driver $net]] ne ""} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Buffers of the tree that a source net heads, as {instance x y arrival}
+proc tree_nodes {source} {
+  set nodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    if {[tree_source [[$inst findITerm A] getNet]] ne $source} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend nodes [list $inst $x $y [pin_arrival [$inst getName]/Y]]
+  }
+  return $nodes
+}
+
+# Branch: a new buffer at a location drives the given clock pins, fed from
+# the tree node that brings their mean arrival closest to the target. Nodes
+# further than CTS_BRANCH_REACH are left out, because a long wire from them
+# costs the time that the branch is meant to save.
+proc branch {pins location target cell name nodes} {
+  set block [ord::get_db_block]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -load_pins_on_diff_nets \
+    -location $location -buffer_name $name -net_name $name]
+  set inst [$block findInst [get_full_name $buffer]]
+  set input [$inst findITerm A]
+  estimate_parasitics -placement
+  set delay [expr {[mean_pin_arrival $pins] - [pin_arrival [$inst getName]/A]}]
+  lassign $location x y
+  set reach [dbu $::env(CTS_BRANCH_REACH)]
+  set candidates {}
+  foreach node $nodes {
+    lassign $node node_inst node_x node_y arrival
+    if {abs($node_x - [dbu $x]) + abs($node_y - [dbu $y]) > $reach} {
+      continue
+    }
+    lappend candidates [list [expr {abs($arrival + $delay - $target)}] $node_inst]
+  }
+  # The estimate leaves out the wire to the node, so the nearest few by
+  # estimate are each tried on the placement's wires
+  set best ""
+  set best_error 0
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(CTS_BRANCH_TRIES) - 1}]] {
+    set node [lindex $candidate 1]
+    $input disconnect
+    $input connect [[$node findITerm Y] getNet]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_pin_arrival $pins] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $node
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    fail "$name: no tree node within $::env(CTS_BRANCH_REACH) um"
+  }
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  return [list $inst [mean_pin_arrival $pins]]
+}
+
+# Tree buffers that drive nothing any more
+proc remove_idle_tree_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# SRAMs onto the register tree
+# Each SRAM is clocked from the tree of its own clock net (behind the same
+# clock gate or none) through a buffer beside its clock pin, CTS_SRAM_EARLY
+# ahead of the register nearest that pin. Its inputs need about 50 ps of
+# hold, and they come straight from registers with time to spare for setup.
+foreach entry $srams {
+  lassign $entry inst clock source_net
+  set pin [$inst findITerm $::env(CTS_SRAM_CLOCK_PIN)]
+  set pin_box [$pin getBBox]
+  set best ""
+  set best_distance 0
+  foreach register_pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set register [$block findInst [get_full_name [get_cells -of_objects $register_pin]]]
+    if {[is_macro $register]} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[tree_source [$block findNet [get_full_name [get_nets -of_objects $register_pin]]]] eq $source_net} {
+      set best $register_pin
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "[$inst getName]: no register on the tree of $source_net"
+  }
+  $pin connect [$block findNet [get_full_name [get_nets -of_objects $best]]]
+  set target [expr {[pin_arrival [get_full_name $best]] - $::env(CTS_SRAM_EARLY)}]
+  set location [list [expr {[microns [$pin_box xCenter]] - 1.0}] [microns [$pin_box yCenter]]]
+  lassign [branch [list [$inst getName]/$::env(CTS_SRAM_CLOCK_PIN)] $location $target \
+    $::env(CTS_SRAM_BUFFER) sram_clock [tree_nodes $source_net]] buffer arrival
+  puts [format "%s: clock at %.1f ps, %.1f ps ahead of %s" [$inst getName] $arrival \
+    [expr {[pin_arrival [get_full_name $best]] - $arrival}] [get_full_name $best]]
+}
+
+# Feedthrough columns
+# The bus's ports are budgeted from the core tree's mean arrival with a hold
+# of 0, and without common path between the reference register and a port
+# register the derates alone take some 30 ps of that. The west column is
+# clocked from branches of its own, one a band of rows, CTS_FEED_EARLY ahead
+# of the mean. The east column's leaves get CTS_FEED_LATE_BUFFERS buffers more
+# in front, for hold at fwd_out. The column-to-column path has most of a
+# cycle to spare.
+set core_registers {}
+foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $::env(CTS_BALANCE_REFERENCE)] -edge_triggered] \
+  -filter "is_register_clock == 1"] {
+  if {![is_macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]]} {
+    lappend core_registers [get_full_name $pin]
+  }
+}
+set core_mean [mean_pin_arrival $core_registers]
+set core_nodes [tree_nodes [[[$block findBTerm $::env(CTS_FEED_CLOCK_PORT)] getNet] getName]]
+
+set west_pins [lmap pin [get_pins -of_objects [get_cells $::env(CTS_FEED_WEST)] -filter "is_register_clock == 1"] {get_full_name $pin}]
+set core_box [$block getCoreArea]
+set band_height [expr {double([$core_box dy]) / $::env(CTS_FEED_BANDS)}]
+set bands [dict create]
+foreach pin $west_pins {
+  lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+  dict lappend bands [expr {int(($y - [$core_box yMin]) / $band_height)}] $pin
+}
+dict for {band pins} $bands {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [microns [expr {$sum_x / [llength $pins]}]] [microns [expr {$sum_y / [llength $pins]}]]]
+  lassign [branch $pins $location [expr {$core_mean - $::env(CTS_FEED_EARLY)}] \
+    $::env(CTS_FEED_BUFFER) feed_west $core_nodes] buffer arrival
+  puts [format "feedthrough band %d: %d west registers at %.1f ps, core mean %.1f ps" $band [llength $pins] $arrival $core_mean]
+}
+puts "tree buffers left idle and removed: [remove_idle_tree_buffers]"
+
+set leaves {}
+foreach pin [get_pins -of_objects [get_cells $::env(CTS_FEED_EAST)] -filter "is_register_clock == 1"] {
+  set driver [tree_driver [$block findNet [get_full_name [get_nets -of_objects $pin]]]]
+  if {$driver ne ""} {
+    dict set leaves [$driver getName] 1
+  }
+}
+foreach leaf [dict keys $leaves] {
+  for {set i 0} {$i < $::env(CTS_FEED_LATE_BUFFERS)} {incr i} {
+    insert_buffer -buffer_cell $::env(CTS_FEED_LATE_BUFFER) -load_pins [get_pins $leaf/A] \
+      -buffer_name feed_east -net_name feed_east
+  }
+}
+estimate_parasitics -placement
+set east_pins [lmap pin [get_pins -of_objects [get_cells $::env(CTS_FEED_EAST)] -filter "is_register_clock == 1"] {get_full_name $pin}]
+puts [format "feedthrough: east registers at %.1f ps behind %d leaves" [mean_pin_arrival $east_pins] [dict size $leaves]]
+
+# Register port tree
+# In the shift mode one scan clock drives every clock port, and the paths
+# between the register port's registers and the core's are timed as paths of
+# one clock. The register port's tree is small and early, so its root gets
+# a chain of buffers that brings its mean arrival to the core tree's, and
+# those paths then meet hold without hold buffers.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    if {[is_macro [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set core_mean [mean_arrival [get_clocks $::env(CTS_BALANCE_REFERENCE)]]
+set port [get_ports $::env(CTS_BALANCE_PORT)]
+set bpin_box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+set location [list [expr {[microns [$bpin_box xCenter]] + 2.0}] [microns [$bpin_box yCenter]]]
+set added 0
+while {[mean_arrival [get_clocks $::env(CTS_BALANCE_CLOCK)]] < $core_mean - $::env(CTS_BALANCE_TOLERANCE)} {
+  if {$added >= $::env(CTS_BALANCE_MAX_BUFFERS)} {
+    fail "$::env(CTS_BALANCE_CLOCK) still early after $added buffers"
+  }
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [get_nets -of_objects $port] \
+    -location $location -buffer_name $::env(CTS_BALANCE_CLOCK)_delay -net_name $::env(CTS_BALANCE_CLOCK)_delay
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "%s: %d buffers at the root, mean arrival %.1f ps, %s %.1f ps" $::env(CTS_BALANCE_CLOCK) $added \
+  [mean_arrival [get_clocks $::env(CTS_BALANCE_CLOCK)]] $::env(CTS_BALANCE_REFERENCE) $core_mean]
+
+source $::env(FLOW_COMMON)/port_buffers.tcl
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency
+
+# Repair in both modes at both corners
+define_scenes
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_latency -scenes func_slow
+report_clock_latency -scenes func_fast
+write_summary 6_cts
+
+save_stage 6_cts
