@@ -150,17 +150,19 @@ $(foreach s,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(s))))
 # Clock tree and routing, each from the last one's result. These stages time
 # both modes at the slow and the fast corner in one session, for repair in
 # all four.
-ROUTE_STAGES := 6_cts 7_groute 8_route 9_final
+ROUTE_STAGES := 6_cts 7_groute 8_route 8_eco 9_final
 FAST_LIB_FILES = $(call corner_libs,FF)
 export FAST_LIB_FILES
-export $(call own_vars,$(filter CTS_% GROUTE_% ROUTE_%,$(.VARIABLES)))
+export $(call own_vars,$(filter CTS_% GROUTE_% ROUTE_% ECO_%,$(.VARIABLES)))
 input_6_cts := $(B)/5_place.odb
 input_7_groute := $(B)/6_cts.odb
 input_8_route := $(B)/7_groute.odb
-input_9_final := $(B)/8_route.odb
+input_8_eco := $(B)/8_route.odb
+input_9_final := $(B)/8_eco.odb
 prefix_6_cts := CTS FAST
 prefix_7_groute := CTS GROUTE FAST
 prefix_8_route := CTS GROUTE ROUTE FAST
+prefix_8_eco := ROUTE ECO FAST
 prefix_9_final :=
 define route_stage
 $(B)/stamps/$(1).sha: $(input_$(1)) FORCE
@@ -173,9 +175,9 @@ $(foreach s,$(ROUTE_STAGES),$(eval $(call route_stage,$(s))))
 
 $(B)/final.def: $(B)/9_final.odb
 
-$(B)/final.gds: $(B)/9_final.odb flow/common/9_final_gds.py
+$(B)/final.gds: $(B)/9_final.odb flow/common/9_final_gds.py $(FINAL_GDS_MACROS)
 	@echo "$(LEVEL) GDS"
-	@$(PYTHON_EXE) flow/common/9_final_gds.py $(B)/final.def $@.part > $(B)/logs/9_final_gds.log 2>&1 || \
+	@FINAL_GDS_MACROS="$(abspath $(FINAL_GDS_MACROS))" FINAL_GDS_EMPTY="$(FINAL_GDS_EMPTY)" MACRO_LEFS="$(abspath $(MACRO_LEFS))" $(PYTHON_EXE) flow/common/9_final_gds.py $(B)/final.def $@.part > $(B)/logs/9_final_gds.log 2>&1 || \
 	  { cat $(B)/logs/9_final_gds.log; echo "$(LEVEL) GDS failed"; rm -f $@.part; exit 1; }
 	@mv $@.part $@
 	@tail -n 1 $(B)/logs/9_final_gds.log
@@ -184,8 +186,9 @@ $(B)/final.gds: $(B)/9_final.odb flow/common/9_final_gds.py
 $(B)/final.v: $(B)/9_final.odb
 	$(call run_stage,write_final_netlist)
 
-.PHONY: cts groute route final netlist
+.PHONY: cts groute route eco final netlist
 cts: $(B)/6_cts.odb
+eco: $(B)/8_eco.odb
 groute: $(B)/7_groute.odb
 route: $(B)/8_route.odb
 final: $(B)/final.def $(B)/final.gds
@@ -295,9 +298,10 @@ ci-flow:
 	exit $$status
 
 # The project's test, as CI runs it from a clean checkout: the function
-# checks of both levels, beside the plane through placement and the early
-# sign-off of both levels on what the flow built (the top synthesized on the
-# plane's views). It fails when any part fails.
+# checks of both levels, beside the plane through placement with its checks,
+# the plane on to its final layout for the own checks' self-tests, and the
+# early sign-off of both levels on what the flow built (the top synthesized
+# on the plane's views). It fails when any part fails.
 SIGNOFF_RUN = signoff run -j $(THREADS)
 CI_DIR := build/ci
 
@@ -309,8 +313,9 @@ check:
 	exit $$status
 
 # The function checks of both levels run side by side. Mutants run from the
-# first landing whose bench passes; their misses stand in signoff/pending.
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+# first landing whose bench passes, coverage from the first full pass; their
+# misses stand in signoff/pending.
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CI_FUNCTION_THREADS := 5
 ci-function:
 	@mkdir -p $(CI_DIR); \
@@ -326,6 +331,8 @@ ci-function:
 ci-layout:
 	@status=0; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory LEVEL=plane BUILD_DIR=build/plane final netlist || status=1; \
+	$(MAKE) --no-print-directory selftest || status=1; \
 	$(SIGNOFF_RUN) signoff/plane.toml --early build/plane/5_place.def --out $(CI_DIR)/plane-early || status=1; \
 	if $(MAKE) --no-print-directory LEVEL=cresset BUILD_DIR=build/cresset synth; then \
 	  $(SIGNOFF_RUN) signoff/cresset.toml --early build/cresset/synth.v --out $(CI_DIR)/cresset-early || status=1; \
@@ -334,13 +341,51 @@ ci-layout:
 	fi; \
 	exit $$status
 
+# Sign-off: each level rebuilt from its sources to GDS, the sign-off command
+# on each (the plane first, since the top reads its run), then the project's
+# own checks of what the command does not measure. It fails when any part
+# fails, and runs every part regardless.
+SIGNOFF_LEVELS := plane cresset
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := scan xreset flat clocks gray latency util vt
+.PHONY: signoff selftest
+signoff:
+	@mkdir -p build/signoff; status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(call make_level,$$level,build/$$level) final netlist views || status=1; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run -j $(SIGNOFF_THREADS) signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.txt 2>&1 || status=1; \
+	  tail -n 1 build/signoff/$$level.txt; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory signoff-$$check > build/signoff/own-$$check.txt 2>&1 || status=1; \
+	  tail -n 1 build/signoff/own-$$check.txt; \
+	done; \
+	exit $$status
+
+# Each own check on its bad input, which it must fail
+selftest:
+	@mkdir -p build/own
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory selftest-$$check > build/own/selftest-$$check.txt 2>&1; then \
+	    echo "selftest-$$check: the check fails its bad input"; \
+	  else \
+	    tail -n 5 build/own/selftest-$$check.txt; echo "selftest-$$check failed"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # A level's results that another level reads come from a make of that
 # level, which takes none of this make's command-line settings, so that its
 # content stamps stay the same whichever level asks
-make_level = env -u SYNTH_DEFINES -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory LEVEL=$(1) BUILD_DIR=$(2)
+make_level = env -u SYNTH_DEFINES -u THREADS -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory LEVEL=$(1) BUILD_DIR=$(2)
 LEVELS := plane cresset
 define other_level
-build/$(1)/%.odb build/$(1)/%.def build/$(1)/views/%: FORCE
+$(foreach pattern,%.odb %.def %.gds %.v views/%,
+build/$(1)/$(pattern): FORCE
 	@$$(call make_level,$(1),build/$(1)) $$@
+)
 endef
 $(foreach level,$(filter-out $(LEVEL),$(LEVELS)),$(eval $(call other_level,$(level))))

@@ -48,6 +48,10 @@ FLOORPLAN_SRAM_PAIRS := u_cell_ram0+u_cell_ram4 u_cell_ram1+u_cell_ram5 \
   u_ctx_ram0/u_rob_ram0+u_ctx_ram1/u_rob_ram1 u_ctx_ram2/u_rob_ram2+u_ctx_ram3/u_rob_ram3 \
   u_cell_ram2+u_cell_ram6 u_cell_ram3+u_cell_ram7
 FLOORPLAN_MIDDLE_BAY := 2
+# Two SRAMs stacked in a column stand 12 M4 tracks apart: abutted, the top pin
+# of the lower one had no legal access beside the upper one's obstruction
+# (runs/cresset-first-route.rst)
+FLOORPLAN_SRAM_STACK_GAP := 0.576
 FLOORPLAN_HALO := 0.54 0.27
 FLOORPLAN_ROW_MIN_WIDTH := 1.08
 FLOORPLAN_TAP_DISTANCE := 25
@@ -133,3 +137,59 @@ $(B)/picture.png: $(B)/5_place.def flow/cresset/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/cresset/picture.tcl > $(B)/logs/picture.log 2>&1 || \
 	  { tail -n 20 $(B)/logs/picture.log; exit 1; }
 	@magick $(B)/picture_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@
+
+# Clock tree
+# Clock wires are estimated with the values of M5, as in the plane. The tree
+# is built of LVT buffers: with RVT it reached 500 ps, and the 5% derates on
+# that much tree, where launch and capture part early, cost hold margin at
+# every register pair (runs/cresset-first-tree.rst).
+CTS_WIRE_LAYER := M5
+CTS_SHIFT_SDC := constraints/cresset_shift.sdc
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW := 60
+CTS_NDR := none
+CTS_SRAM_MASTERS := fakeram_*
+CTS_SRAM_CLOCK_PIN := clk
+CTS_SRAM_EARLY := 100
+CTS_SRAM_BUFFER := BUFx6f_ASAP7_75t_L
+CTS_BRANCH_REACH := 150
+CTS_BRANCH_TRIES := 12
+CTS_FEED_CLOCK_PORT := clk_core
+CTS_FEED_WEST := u_feedthrough.west*
+CTS_FEED_EAST := u_feedthrough.east_n*
+CTS_FEED_BANDS := 32
+CTS_FEED_EARLY := 100
+CTS_FEED_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_FEED_LATE_BUFFERS := 2
+CTS_FEED_LATE_BUFFER := BUFx4f_ASAP7_75t_R
+# The register port's tree is brought to the core tree's mean arrival
+CTS_BALANCE_CLOCK := cfg
+CTS_BALANCE_PORT := clk_cfg
+CTS_BALANCE_REFERENCE := core
+CTS_BALANCE_TOLERANCE := 20
+CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_R
+CTS_BALANCE_MAX_BUFFERS := 40
+CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
+CTS_BUFFERED_PORTS := scan_out*
+CTS_SETUP_MARGIN := 10
+CTS_HOLD_MARGIN := 10
+
+# Global route
+GROUTE_ADJUSTMENT := 0.25
+GROUTE_SETUP_MARGIN := 5
+
+# ECO on the routed database
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 4
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
+# Detailed route
+ROUTE_TIME_LIMIT := 3600
+ROUTE_HOLD_MARGIN := 8
+ROUTE_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# GDS: the planes' own layouts merged in; the kit's SRAMs have none
+FINAL_GDS_MACROS := $(PLANE_BUILD_DIR)/final.gds
+FINAL_GDS_EMPTY := fakeram_*

@@ -69,6 +69,12 @@ ports = ["scan_en", "scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow, after synthesis"
 
+# Coverage
+[[coverage.exclude]]
+module = "cresset_ctx_engine"
+text = ["default: begin"]
+reason = "both cases are full: the update stage's operation is one of the nine kinds that the issue stage writes whenever u_valid is set, and the mode register takes only the six mode codes, from its reset or from mode_next"
+
 # The elastic buffer's shallowest depth, for the ppm and skew runs; the
 # default build is the deepest, 24
 [[extra_bench]]

@@ -78,6 +78,8 @@ proc floorplan_geometry {} {
   set strip_y [expr {$margin + $plane_h}]
   set sram_y [expr {$strip_y + $strip}]
   set pairs $::env(FLOORPLAN_SRAM_PAIRS)
+  set stack_gap $::env(FLOORPLAN_SRAM_STACK_GAP)
+  set column_height [expr {84.0 + $stack_gap}]
   set middle $::env(FLOORPLAN_MIDDLE_BAY)
   set sram_w [lindex [master_size fakeram_256x128] 0]
 
@@ -106,10 +108,10 @@ proc floorplan_geometry {} {
       foreach name [lreverse [split $names /]] {
         lassign [master_size [sram_master $name]] w h
         dict set srams $name [list $x_column $y $orient]
-        set y [expr {$y + $h}]
+        set y [expr {$y + $h + $stack_gap}]
       }
     }
-    lappend channels [list [expr {$x + $sram_w}] $sram_y $x_east [expr {$sram_y + 84.0}]]
+    lappend channels [list [expr {$x + $sram_w}] $sram_y $x_east [expr {$sram_y + $column_height}]]
     set pair_end [expr {$x_east + $sram_w}]
     lappend pair_boxes [list $x $sram_y $pair_end $core_top]
     if {$i < [llength $pairs] - 1} {
@@ -153,7 +155,7 @@ proc floorplan_geometry {} {
   # North band: the rows between the SRAMs' tops and the north edge. Above a
   # cell-buffer pair they hold that pair's egress lane, under its pins, and
   # above the context pairs they belong to the engine.
-  set sram_top [expr {$sram_y + 84.0}]
+  set sram_top [expr {$sram_y + $column_height}]
   set north_band [expr {$core_top - $sram_top >= 1.0 ? $core_top - $sram_top : 0.0}]
   if {$north_band > 0} {
     foreach pair $pairs box $pair_boxes {
