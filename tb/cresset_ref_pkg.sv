@@ -6,6 +6,9 @@
 // taken in either order, a hold-time skip or an aging step may fall anywhere
 // in its allowed interval, and a cell marked optional may or may not be taken.
 // Cells seen at egress prune the set; a flow whose set runs empty is an error.
+// Candidates with equal states are merged, but each keeps up to max_orders
+// other recent take orders. Orders beyond that are dropped, which can only
+// make the model stricter.
 package cresset_ref_pkg;
   import cresset_cell_pkg::*;
 
@@ -48,6 +51,11 @@ package cresset_ref_pkg;
     int count_hi [CountKinds];
     cell_rec hist_cell [$];
     flow_cand hist_state [$];
+
+    // Other recent take orders that led to this same state. Only their
+    // history is used, because a later cell can be moved back into one
+    // order where it cannot in another.
+    flow_cand alt [$];
 
     function flow_cand copy(bit with_history);
       flow_cand other;
@@ -134,6 +142,18 @@ package cresset_ref_pkg;
       end
       return 1;
     endfunction
+
+    function bit same_history(flow_cand other);
+      if (hist_cell.size() != other.hist_cell.size()) begin
+        return 0;
+      end
+      for (int i = 0; i < hist_cell.size(); i++) begin
+        if (hist_cell[i] != other.hist_cell[i] || !hist_state[i].same(other.hist_state[i])) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
   endclass
 
   typedef flow_cand cand_q [$];
@@ -155,6 +175,10 @@ package cresset_ref_pkg;
     int errors;
     int notes;
     int max_candidates;
+
+    // Every order kept is replayed for each later cell of its flow
+    int max_orders;
+    longint orders_dropped;
 
     // Take order is open for cells of different planes whose last words
     // reach the pins closer than this, in core cycles.
@@ -181,6 +205,8 @@ package cresset_ref_pkg;
       age_early = 1024;
       age_late = 1024 + 4096;
       max_candidates = 256;
+      max_orders = 4;
+      orders_dropped = 0;
       hold_time_at.push_back(0);
       hold_time_value.push_back(32 * 64);
       age_time_at.push_back(0);
@@ -438,21 +464,21 @@ package cresset_ref_pkg;
         end
       end else if (arrival.flow_start()) begin
         for (int i = 0; i < 8; i++) begin
-          if (s.slot[i] != null) begin
-            distance = int'(12'(s.slot[i].seq - arrival.seq));
-            if (distance == 0) begin
-              s.count(CountDup);
-              s.slot[i] = null;
-            end else if (distance >= 2048) begin
-              s.count(CountLate);
-              s.slot[i] = null;
-            end
+          if (s.slot[i] != null && int'(12'(s.slot[i].seq - arrival.seq)) >= 2048) begin
+            s.count(CountLate);
+            s.slot[i] = null;
           end
         end
         s.in_seq = 1'b1;
         s.e = arrival.seq;
-        emit(s, arrival, 1'b0);
-        s.e = arrival.seq + 12'd1;
+
+        // A good copy already held leaves first, and the flow-start copy is the duplicate
+        if (s.slot[index] != null && s.slot[index].seq == arrival.seq) begin
+          s.count(CountDup);
+        end else begin
+          emit(s, arrival, 1'b0);
+          s.e = arrival.seq + 12'd1;
+        end
         release_run(s);
 
         // Below the held span: E moves on until the highest held cell is at E + 7
@@ -661,6 +687,19 @@ package cresset_ref_pkg;
       end
       foreach (list[i]) begin
         if (list[i].same(cand)) begin
+          if (list[i].same_history(cand)) begin
+            return;
+          end
+          foreach (list[i].alt[j]) begin
+            if (list[i].alt[j].same_history(cand)) begin
+              return;
+            end
+          end
+          if (list[i].alt.size() < max_orders) begin
+            list[i].alt.push_back(cand);
+          end else begin
+            orders_dropped++;
+          end
           return;
         end
       end
@@ -677,6 +716,13 @@ package cresset_ref_pkg;
         foreach (flow.cands[i].hist_state[j]) begin
           if (flow.cands[i].hist_state[j].consumed < oldest) begin
             oldest = flow.cands[i].hist_state[j].consumed;
+          end
+        end
+        foreach (flow.cands[i].alt[a]) begin
+          foreach (flow.cands[i].alt[a].hist_state[j]) begin
+            if (flow.cands[i].alt[a].hist_state[j].consumed < oldest) begin
+              oldest = flow.cands[i].alt[a].hist_state[j].consumed;
+            end
           end
         end
       end
@@ -713,38 +759,46 @@ package cresset_ref_pkg;
         return;
       end
       foreach (flow.cands[ci]) begin
-        cand = flow.cands[ci];
-        depth = cand.hist_cell.size();
-        movable = 0;
-        while (movable < depth && cand.hist_cell[depth - 1 - movable].plane != arrival.plane
-               && arrival.t_last - cand.hist_cell[depth - 1 - movable].t_last < ambig) begin
-          movable++;
-        end
-        for (int k = 0; k <= movable; k++) begin
-          current.delete();
-          if (k == 0) begin
-            current.push_back(cand);
+        for (int order = -1; order < flow.cands[ci].alt.size(); order++) begin
+          if (order < 0) begin
+            cand = flow.cands[ci];
           end else begin
-            base = cand.hist_state[depth - k].copy(0);
-            for (int j = 0; j < depth - k; j++) begin
-              base.hist_cell.push_back(cand.hist_cell[j]);
-              base.hist_state.push_back(cand.hist_state[j]);
+            cand = flow.cands[ci].copy(0);
+            cand.hist_cell = flow.cands[ci].alt[order].hist_cell;
+            cand.hist_state = flow.cands[ci].alt[order].hist_state;
+          end
+          depth = cand.hist_cell.size();
+          movable = 0;
+          while (movable < depth && cand.hist_cell[depth - 1 - movable].plane != arrival.plane
+                 && arrival.t_last - cand.hist_cell[depth - 1 - movable].t_last < ambig) begin
+            movable++;
+          end
+          for (int k = 0; k <= movable; k++) begin
+            current.delete();
+            if (k == 0) begin
+              current.push_back(cand);
+            end else begin
+              base = cand.hist_state[depth - k].copy(0);
+              for (int j = 0; j < depth - k; j++) begin
+                base.hist_cell.push_back(cand.hist_cell[j]);
+                base.hist_state.push_back(cand.hist_state[j]);
+              end
+              current.push_back(base);
             end
-            current.push_back(base);
-          end
-          stepped.delete();
-          foreach (current[x]) begin
-            stepped = {stepped, step(current[x], arrival)};
-          end
-          for (int j = depth - k; j < depth; j++) begin
-            current = stepped;
             stepped.delete();
             foreach (current[x]) begin
-              stepped = {stepped, step(current[x], cand.hist_cell[j])};
+              stepped = {stepped, step(current[x], arrival)};
             end
-          end
-          foreach (stepped[x]) begin
-            add_unique(flow, next, stepped[x]);
+            for (int j = depth - k; j < depth; j++) begin
+              current = stepped;
+              stepped.delete();
+              foreach (current[x]) begin
+                stepped = {stepped, step(current[x], cand.hist_cell[j])};
+              end
+            end
+            foreach (stepped[x]) begin
+              add_unique(flow, next, stepped[x]);
+            end
           end
         end
       end

@@ -1065,6 +1065,9 @@ module cresset_tb;
 
   task automatic finish_run();
     errors += model.errors;
+    if (model.orders_dropped > 0) begin
+      note($sformatf("the model dropped %0d take orders beyond its limit of %0d for one outcome", model.orders_dropped, model.max_orders));
+    end
     $display("FIGURE cycles %0d", cyc);
     finished = 1'b1;
     if (errors == 0) begin

@@ -564,11 +564,8 @@
     checkpoint("order: lost count stops at 0xFFFF");
   endtask
 
-  // Run: flow start on a number that a waiting context already holds.
-  // Two copies of one number meet here, and the interface gives two rules
-  // for them: the first copy taken stays, and a flow-start cell is released.
-  // The model follows the second, so the flow-start copy leaves and the held
-  // copy is counted as a duplicate.
+  // Run: flow start on a number that a waiting context already holds. The
+  // held copy leaves and the flow-start copy is counted as a duplicate.
   task automatic test_start_copy();
     bit [27:0] key [2];
     watchdog_ns = 20000.0;
@@ -579,18 +576,23 @@
     key[0] = fresh_key();
     key[1] = fresh_key();
 
+    // The two copies of a number reach the pins three cell times apart, well
+    // beyond the take-order window of the model. Closer, the model may take
+    // the flow-start copy first, and then either copy leaving would pass.
+
     // 20 and 21 wait, then 21 again with flow start: 20 is late
     void'(send(3, key[0], 20, 1'b0));
     cells(1.0);
     void'(send(0, key[0], 21, 1'b0));
-    cells(2.0);
+    cells(3.0);
     void'(send(1, key[0], 21, 1'b1));
     cells(2.0);
     void'(send(2, key[0], 22, 1'b0));
+    cells(2.0);
 
     // 40 waits alone, then 40 again with flow start
     void'(send(2, key[1], 40, 1'b0));
-    cells(2.0);
+    cells(3.0);
     void'(send(3, key[1], 40, 1'b1));
     cells(2.0);
     void'(send(0, key[1], 41, 1'b0));
