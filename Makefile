@@ -186,6 +186,17 @@ $(B)/final.gds: $(B)/9_final.odb flow/common/9_final_gds.py $(FINAL_GDS_MACROS)
 $(B)/final.v: $(B)/9_final.odb
 	$(call run_stage,write_final_netlist)
 
+# Picture of the final layout for the run records, drawn at
+# PICTURE_RESOLUTION um a pixel and scaled to PICTURE_WIDTH pixels
+PICTURE_RESOLUTION ?= 0.05
+PICTURE_WIDTH ?= 600
+$(B)/picture_final.png: $(B)/final.def flow/common/picture.tcl
+	@mkdir -p $(B)/logs
+	@PICTURE_DEF=$< PICTURE_FILE=$(B)/picture_final_full.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/common/picture.tcl > $(B)/logs/picture_final.log 2>&1 || \
+	  { tail -n 20 $(B)/logs/picture_final.log; exit 1; }
+	@magick $(B)/picture_final_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@
+
 .PHONY: cts groute route eco final netlist
 cts: $(B)/6_cts.odb
 eco: $(B)/8_eco.odb

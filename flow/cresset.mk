@@ -1,6 +1,9 @@
 # Top (cresset) on four hardened planes and sixteen SRAMs, settings by stage
 
 TOP := cresset
+# Results repeat exactly only at one thread count, and the top's stages run
+# at eight; the plane's make keeps its own four
+THREADS := 8
 RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SDC_FILE := constraints/cresset_func.sdc
 
@@ -93,6 +96,7 @@ PLACE_DENSITY := 0.47
 PLACE_PAD := 0
 PLACE_FEED_FLOP := SDFHx4_ASAP7_75t_R
 PLACE_FEED_REPEATER := BUFx4f_ASAP7_75t_R
+PLACE_FEED_CHANNELS := 0 1 2
 # Each lane's share of the egress buffer held in the north band above its pair
 PLACE_EGRESS_IN_BAND := 1
 PLACE_TIMING_DRIVEN := 1
@@ -131,10 +135,10 @@ CHECK_PIN_TOLERANCE := 0.5
 # where every cell still shows, then scaled down
 PICTURE_RESOLUTION := 0.1
 PICTURE_WIDTH := 900
-$(B)/picture.png: $(B)/5_place.def flow/cresset/picture.tcl
+$(B)/picture.png: $(B)/5_place.def flow/common/picture.tcl
 	@mkdir -p $(B)/logs
 	@PICTURE_DEF=$< PICTURE_FILE=$(B)/picture_full.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/cresset/picture.tcl > $(B)/logs/picture.log 2>&1 || \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/common/picture.tcl > $(B)/logs/picture.log 2>&1 || \
 	  { tail -n 20 $(B)/logs/picture.log; exit 1; }
 	@magick $(B)/picture_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@
 
@@ -171,7 +175,9 @@ CTS_BALANCE_TOLERANCE := 20
 CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_R
 CTS_BALANCE_MAX_BUFFERS := 40
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
-CTS_BUFFERED_PORTS := scan_out*
+# Every port that switches gets a buffer, sign-off's rule
+CTS_BUFFERED_PORTS := *
+CTS_UNBUFFERED_PORTS := clk_* scan_en
 CTS_SETUP_MARGIN := 10
 CTS_HOLD_MARGIN := 10
 

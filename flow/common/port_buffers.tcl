@@ -1,20 +1,64 @@
 # Port buffers
-# Sign-off wants a buffer between every port and the logic. The last flop of
-# a scan chain drives its scan_out pin directly, so such ports get one here.
-foreach port [get_ports $::env(CTS_BUFFERED_PORTS)] {
-  set net [get_nets -of_objects $port]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    # A chain may end on a held net, such as a feedthrough wire; the hold
-    # passes to both halves
-    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
-    set held [$db_net isDoNotTouch]
-    $db_net setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER) -net $net -buffer_name port_buffer -net_name port_net]
-    if {$held} {
-      $db_net setDoNotTouch 1
-      [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setDoNotTouch 1
-    }
-    puts "port buffer on [get_full_name $port]"
-  }
+# Sign-off wants a buffer between every port that switches and the logic.
+# Ports that meet only macro pins, and those already behind a buffer, are
+# left as they are. A port may sit on a held net, such as a feedthrough
+# wire, and the hold then passes to both halves.
+proc is_buffer_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  return [expr {![get_property $cell is_macro] && [string match BUF* [get_property $cell ref_name]]}]
 }
+
+set buffered 0
+foreach port [get_ports $::env(CTS_BUFFERED_PORTS)] {
+  set name [get_full_name $port]
+  set skip 0
+  foreach pattern [setting CTS_UNBUFFERED_PORTS] {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+  } else {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == output"]
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  if {[llength $pins] == 1 && [is_buffer_pin $pins]} {
+    continue
+  }
+  set logic 0
+  foreach pin $pins {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      set logic 1
+    }
+  }
+  if {!$logic && [get_property $port direction] eq "input"} {
+    continue
+  }
+  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+  set held [$db_net isDoNotTouch]
+  $db_net setDoNotTouch 0
+  # Beside the pin, so that the port's wire stays its own
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER) -net $net -buffer_name port_buffer \
+    -net_name port_net -location [list [microns $x] [microns $y]]]
+  if {$held} {
+    $db_net setDoNotTouch 1
+    [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setDoNotTouch 1
+  }
+  incr buffered
+}
+puts "port buffers: $buffered"

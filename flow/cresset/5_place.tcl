@@ -125,8 +125,8 @@ proc pin_y {bterm} {
 }
 
 # Feedthrough: a fixed column of flops along each edge, each flop beside its
-# pin, and one fixed repeater per bit in the middle column between the
-# planes. The repair leaves these wires alone, since a buffer of its own
+# pin, and fixed repeaters per bit in columns between the planes. The repair
+# leaves these wires alone, since a buffer of its own
 # would land over a plane or an SRAM and be pulled far off its line.
 set block [ord::get_db_block]
 set west_flops {}
@@ -165,32 +165,50 @@ foreach column {feed_west feed_east} {
   $blockage setSoft
 }
 
+# Repeaters: one a bit in each of the channels between the planes that
+# PLACE_FEED_CHANNELS names, west to east, each column over the core's whole
+# height. With the middle channel alone the two halves of 200 um each reached
+# 745 ps of slew at sign-off (runs/cresset-signoff.rst).
 set repeater_master [[ord::get_db] findMaster $::env(PLACE_FEED_REPEATER)]
-set repeaters {}
+lassign [dict get [floorplan_geometry] core] - core_y0 - core_y1
+set channels [dict get [floorplan_geometry] plane_channels]
 set middle_y {}
-set wires {}
-foreach flop $west_flops flop_y $west_y other_y $east_y {
-  set net [[$flop findITerm QN] getNet]
-  set name [$flop getName]
-  set repeater [odb::dbInst_create $block $repeater_master "feed_repeater_[llength $repeaters]"]
-  set far [odb::dbNet_create $block "feed_middle_[llength $repeaters]"]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $far
-    }
-  }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $far
-  lappend repeaters $repeater
+foreach flop_y $west_y other_y $east_y {
   lappend middle_y [expr {($flop_y + $other_y) / 2}]
-  lappend wires [$net getName] [$far getName]
+}
+set drivers {}
+foreach flop $west_flops {
+  lappend drivers [list $flop QN]
+}
+set wires {}
+set count 0
+foreach channel $::env(PLACE_FEED_CHANNELS) {
+  set column {}
+  set next {}
+  foreach driver $drivers {
+    lassign $driver inst pin
+    set net [[$inst findITerm $pin] getNet]
+    set repeater [odb::dbInst_create $block $repeater_master "feed_repeater_$count"]
+    set far [odb::dbNet_create $block "feed_wire_$count"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $far
+      }
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far
+    lappend column $repeater
+    lappend next [list $repeater Y]
+    lappend wires [$net getName] [$far getName]
+    incr count
+  }
+  lassign [lindex $channels $channel] x0 - x1
+  place_in_column $column $middle_y [list $x0 $core_y0 $x1 $core_y1] FIRM
+  set drivers $next
 }
 global_connect
-lassign [lindex [dict get [floorplan_geometry] plane_channels] 1] middle_x0 - middle_x1
-lassign [dict get [floorplan_geometry] core] - core_y0 - core_y1
-place_in_column $repeaters $middle_y [list $middle_x0 $core_y0 $middle_x1 $core_y1] FIRM
-set_dont_touch [get_nets $wires]
+set_dont_touch [get_nets [lsort -unique $wires]]
 puts "feedthrough: [llength $west_flops] bits, flops and repeaters placed"
 
 # Staging slots below their SRAMs: slot m of every intake waits for SRAM m,

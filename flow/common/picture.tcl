@@ -1,4 +1,4 @@
-# Picture of a placed top, drawn from its DEF
+# Picture of a level, drawn from its DEF
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
