@@ -159,7 +159,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_lane +seed=9",
       "+test=reset_cfg +seed=10",
-      "+test=reset_all +seed=11"
+      "+test=reset_all +seed=11",
+      "+test=start_copy +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,8 +47,9 @@ Outline
      - derivation
    * - die height
      - 208.440
-     - 2.16 margin + 82.08 plane + 12.00 strip + 84.00 SRAM + 26.04 north band
-       + 2.16 margin, set by the worst vertical cut (see Middle cut)
+     - 2.16 margin + 82.08 plane + 12.00 strip + 84.576 SRAM column + 25.464
+       north band + 2.16 margin, set by the worst vertical cut (see Middle
+       cut)
    * - die width
      - 416.880
      - 2 x 2.16 margin + 2 x 6.48 feedthrough column + 399.6 between the
@@ -191,6 +192,9 @@ below them is exactly 12.00 um tall. The cell-buffer pairs have SRAM ``j`` in
 MY on the west and SRAM ``j+4`` in R0 on the east, so that both pin edges face
 channel ``j``. The context and reorder SRAMs stand two high (context bank over
 reorder bank) in the same way, banks 0 and 2 in MY and banks 1 and 3 in R0.
+The two banks of a column stand 0.576 um (12 M4 tracks) apart. Abutted, the
+top pin of the reorder bank lay 12 nm below the context bank's obstruction,
+and the router found no legal access to it (Runs, Top: first route).
 A channel is 11.954 um wide, the largest width up to 12 um that keeps the
 east SRAM's origin on the site grid.
 
@@ -240,8 +244,8 @@ engine the room that the 12 um strip alone cannot give (see Regions). The
 middle bay is centred on the die's axis and takes whatever width the pairs,
 the 6.48 um bays and the 8.64 um ends of the row leave.
 
-Above the SRAMs, from y = 180.24 to the core's top edge at 206.28, runs the
-north band, 26.04 um of the top's rows over the whole width between the
+Above the SRAMs, from y = 180.816 to the core's top edge at 206.28, runs the
+north band, 25.464 um of the top's rows over the whole width between the
 columns. Above each cell-buffer pair it holds that lane's share of the egress
 buffer (five entries of 128 bits) and its copy of the read pointer, right
 under the lane's egress pins. Above the context pairs it belongs to the
@@ -303,21 +307,21 @@ cresset-outline-engine).
      - 5,883
      - 43.0%
    * - egress lane j (j = 0 to 3)
-     - north band over pair j, 180.24 to 206.28
+     - north band over pair j, 180.816 to 206.28
      - 1,182 each
      - lane ``j``'s five entries of the egress buffer and its copy of the read
        pointer (645 flops), held there
      - 236 to 239
      - 20.0% to 20.2%
    * - channels 0 to 3
-     - between each cell-buffer pair, 96.24 to 180.24
+     - between each cell-buffer pair, 96.24 to 180.816
      - 1,004 each
      - last write stage and read return of both SRAMs, SRAM hold buffers, and
        in channel 0 the egress buffer's header bits
      - 296 to 372
      - 29.5% to 37.0%
    * - channels A and B
-     - between each context pair, 96.24 to 180.24
+     - between each context pair, 96.24 to 180.816
      - 1,004 each
      - the engine's read return and write stages, SRAM hold buffers
      - 305, 424

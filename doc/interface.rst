@@ -288,6 +288,12 @@ numbers passed are counted as lost. For example, with 10 held and nothing
 else, flow start on 1 releases 1 and moves ``E`` to 3, so 2 is counted as
 lost and 10 stays held.
 
+If the waiting context already holds a good copy of the flow-start cell's
+number, the held copy stays, as for any second copy: ``E`` becomes that
+number, held cells behind it are dropped as late, the run from ``E`` is
+released with the held copy first, and the flow-start copy is dropped and
+counted as a duplicate.
+
 Flow start on a cell of a flow whose context is already in sequence is
 ignored, and the cell is judged by its number. This happens when the sender
 was idle longer than the aging time but the context was kept, for example

@@ -318,7 +318,7 @@ pair ``j`` is SRAM ``j`` and ``j+4``. The context and reorder SRAMs stand two
 high in two pairs on either side of a middle bay, which holds most of the
 engine, with the engine's read return and write stages in their channels. A
 12 um strip between the planes and the SRAMs holds the staging, the CAM and
-its windows, and a 26.04 um band of the top's rows between the SRAMs and the
+its windows, and a 25.464 um band of the top's rows between the SRAMs and the
 north edge holds each lane's egress buffer right under its pins. A column of
 feedthrough flops lines each of the west and east edges, the register port
 sits at the west end and the status logic at the east end.
