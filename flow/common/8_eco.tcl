@@ -1,5 +1,5 @@
-# Last repairs on the routed database: setup and hold on extracted wires in
-# every scene, the changed nets routed again, fill put back
+# Last repairs on the routed database: slew, setup and hold on extracted
+# wires in every scene, the changed nets routed again, fill put back
 
 source $::env(FLOW_COMMON)/corners.tcl
 load_routed_stage 8_route
@@ -8,6 +8,12 @@ write_summary 8_eco_before
 
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance on the extracted wires. The nets that the flow holds,
+# such as the feedthrough's, stay as they are: let go here, their 200 new
+# buffers left 94 shorts and spacing faults that the router did not clear.
+repair_design
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -1,7 +1,7 @@
 # Port buffers
-# Sign-off wants a buffer between every port that switches and the logic.
-# Ports that meet only macro pins, and those already behind a buffer, are
-# left as they are. A port may sit on a held net, such as a feedthrough
+# Sign-off wants a buffer between every port that switches and the logic, a
+# hardened block's pins included. Ports already behind a buffer are left as
+# they are. A port may sit on a held net, such as a feedthrough
 # wire, and the hold then passes to both halves.
 proc is_buffer_pin {pin} {
   set cell [get_cells -of_objects $pin]
@@ -33,15 +33,6 @@ foreach port [get_ports $::env(CTS_BUFFERED_PORTS)] {
     continue
   }
   if {[llength $pins] == 1 && [is_buffer_pin $pins]} {
-    continue
-  }
-  set logic 0
-  foreach pin $pins {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
-      set logic 1
-    }
-  }
-  if {!$logic && [get_property $port direction] eq "input"} {
     continue
   }
   set db_net [[ord::get_db_block] findNet [get_full_name $net]]
