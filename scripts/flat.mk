@@ -10,6 +10,10 @@ FLAT_PLANE_NETLIST ?= $(FLAT_PLANE_DIR)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/parasitics/%.spef
 FLAT_PLANE_SPEF ?= $(FLAT_PLANE_DIR)/parasitics/%.spef
 FLAT_PLANES ?= u_plane0 u_plane1 u_plane2 u_plane3
+# The registers from which the plane's crossings start, as its sign-off
+# configuration declares them; the shift mode leaves their hold out
+FLAT_PLANE_CROSSINGS ?= g_lane*.u_buffer.u_write_pointer.gray g_lane*.u_buffer.u_read_pointer.gray \
+  u_flush.flush_request g_lane*.u_rx.hold g_lane*.u_buffer.overflow g_lane*.u_buffer.g_entry*.entry
 FLAT_SRAM_LIBS ?= $(foreach m,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 FLAT_TIMEOUT ?= 900
 # The layout tool by default; OPENROAD_RUN for the open timer
@@ -43,7 +47,7 @@ define flat_session
 FLAT_LIBS="$(call flat_libs,$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_DESIGN=$(FLAT_DESIGN) \
   FLAT_SPEFS="$(subst %,$(2),$(FLAT_SPEFS))" \
   FLAT_SDC=$(lastword $(subst :, ,$(filter $(1):%,$(FLAT_SDCS)))) \
-  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SIDES="$(subst $(comma), ,$(3))" FLAT_OUT=$(4)/$(1)_$(2).txt \
+  FLAT_PLANE_CROSSINGS="$(FLAT_PLANE_CROSSINGS)" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SIDES="$(subst $(comma), ,$(3))" FLAT_OUT=$(4)/$(1)_$(2).txt \
   timeout $(FLAT_TIMEOUT) $(FLAT_RUN) scripts/flat.tcl > $(4)/$(1)_$(2).log 2>&1
 endef
 comma := ,

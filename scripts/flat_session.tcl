@@ -75,19 +75,24 @@ foreach plane $planes {
   } else {
     # Shift mode: one clock reaches the lane and core pins alike, but the top
     # clocks the lane pins some 230 ps ahead of the core pins, as its lane
-    # budgets ask. The paths between a plane's domains end only on the first
-    # stages of its synchronizers, data and reset, which take asynchronous
-    # inputs by design, so their hold and removal are left out here as in
-    # the functional mode. In this mode the data synchronizers' first stages
-    # take their scan inputs, and the scan shift check shows every chain
-    # shifting its pattern.
-    set first_stages [get_pins -quiet "$plane/*u_sync.stage1*/D"]
-    set reset_stages [get_pins -quiet "$plane/*_reset_*.stage*/RESETN"]
-    if {[llength $first_stages] == 0 || [llength $reset_stages] == 0} {
-      puts "FLAT-ERROR: no synchronizer stages found in $plane"
+    # budgets ask. The paths between a plane's domains start only at the
+    # registers that the plane's sign-off configuration declares as its
+    # crossings (Gray pointers, flush handshake, overflow flag and buffer
+    # words), and end at synchronizers or at registers qualified by them,
+    # which take asynchronous inputs by design. Their hold is left out here
+    # as in the functional mode, and so is the removal of the reset
+    # synchronizers. In this mode the scan flops take their scan inputs, and
+    # the scan shift check shows every chain shifting its pattern.
+    set sources {}
+    foreach pattern $::env(FLAT_PLANE_CROSSINGS) {
+      set sources [concat $sources [get_cells -quiet "$plane/$pattern*"]]
+    }
+    set reset_stages [get_pins -quiet "$plane/*_reset*.stage*/RESETN"]
+    if {[llength $sources] == 0 || [llength $reset_stages] == 0} {
+      puts "FLAT-ERROR: no crossing registers or reset synchronizers found in $plane"
       exit 1
     }
-    set_false_path -hold -to $first_stages
+    set_false_path -hold -from $sources
     set_false_path -hold -to $reset_stages
   }
 }
