@@ -177,11 +177,13 @@ First review
        line, with 3,361 usable tracks.
      - Middle-cut count in the floorplan check. Global route of the top over
        the plane views with no overflow, before RTL freeze.
-     - passing at placement: worst line 2,833 nets for 3,361 tracks, global
-       route without overflow (Runs, Top: the outline for the context
-       engine), and 3,229 nets on the RTL of 092dcab (Runs, Top: placement
-       of the trial netlist). The margin of 4 to 16% moves between
-       placements. The check on a routed top is planned.
+     - passing at placement, open after the tree: the worst line carries
+       3,147 nets for 3,361 tracks and the global route after placement has
+       no overflow (``make LEVEL=cresset report`` on the routed top's
+       placement). After the tree and hold repair the route stage's global
+       route leaves 10,513 to 15,563 tracks of overflow, mostly M6 at the
+       SRAM columns' ends, and detailed routing still closes with no
+       violation (Runs, Top: first route).
    * - DR-13
      - The SRAM channels (12 x 84 um) were given the staging, egress and CAM
        registers, 62% to 89% of their area before any logic, against 52%.
@@ -190,9 +192,12 @@ First review
        stages and hold buffers stay in the channels. Each region has an area
        budget, none above 52%.
      - Region densities in the top's report stage after global placement.
-     - passing at placement, every region at most 43.0% (Runs, Top: the
-       outline for the context engine), at most 42.1% on the RTL of 092dcab
-       (Runs, Top: placement of the trial netlist)
+     - open: passing at placement (at most 43.0%), but on the routed top
+       five regions are over 52%: the west feedthrough column 71.7%,
+       channels 0, B and 1 at 57.6, 55.8 and 52.8%, and the channel between
+       planes 2 and 3 at 55.7%, filled by hold buffers and the feedthrough's
+       repeaters; the top as a whole is at 44.3% (``make signoff-util`` on
+       the routed top of 7bf9f37)
    * - DR-14
      - Planes sized at 58% from their first synthesis end at 67% to 72% once
        scan flops, the tree and repair are in.
@@ -201,18 +206,24 @@ First review
        scan netlist plus 8 to 24% growth.
      - Utilization in the floorplan check of the placed plane. The routed
        plane's utilization in the README.
-     - passing at placement, 57.024 x 82.080 um placed at 48.4% in its band
-       of 46.8 to 53.7% (Runs, Plane: the top's outline at elastic buffer
-       depth 24), routed figure planned
+     - passing routed: 56.0% in sign-off's placement check and in the
+       utilization check, against 58% (Runs, Plane: first whole sign-off
+       runs, SIGNOFF PASS on the plane)
    * - DR-15
      - The IR split missed the drop along the plane's M5 straps. Fed at all
        its M5 pins, the plane's run sees none of it, nor does the top's. With
        M8 every 20 um that is about 0.6% beyond both shares.
      - serious
      - The M8 and M9 pitch over the planes is fixed at 10.8 um, and the
-       plane's IR run is fed only where the top's via stacks land.
+       plane's IR run is fed only where the top's via stacks land. The
+       plane's M5 straps repeat every 5.4 um, so that each crosses every M8
+       strap of its net.
      - The plane's sign-off IR run with those sources, within 0.5%.
-     - open: planned (sources not set, no routed plane)
+       ``scripts/plane_ir_sources.py`` writes the sources from the top's DEF
+       and checks the configuration against it.
+     - passing: 0.405% with 96 VDD and 84 VSS feed points; 0.82% with the
+       straps every 10.8 um, which failed (Runs, Plane: first whole
+       sign-off runs)
    * - DR-16
      - A core reset in mid-cell leaves egress without ``tlast``, and the
        receiver joins the next cell to the cut one.

@@ -353,6 +353,28 @@ check counts cells other than buffers and ties against 1.5 times 38,000 and
 has not run yet. All these figures are estimates from placement, with ideal
 clocks and the plane's views from placement.
 
+Outline for the limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline that joins the limits at RTL freeze is 416.88 x 208.44 um, a
+die area of 86,894 um2. Its height comes from the worst vertical cut and not
+from area. Every horizontal wire that crosses a plane or an SRAM column has
+only M6 there, and the north band and the strip add M4 and M2 tracks. At
+208.44 um the worst line has 3,361 usable tracks, and the routed top's
+placement puts 3,147 nets across it (Runs, Top: first route), a margin of
+6%. The count moves by 5 to 10% between placements of nearly the same
+netlist, and a shorter die loses M6 tracks on every line in proportion, so
+the height stays. The width is twice the height (the 2:1 aspect). The area then
+meets the utilization targets in total: the routed top's own cells fill
+44.3% of its rows, under 52%, and each plane is 57.024 x 82.080 um at 56.0%
+routed, under 58% (Runs, Plane: first whole sign-off runs, and the
+utilization check on the routed top). What binds is local. Five regions of
+the routed top are over 52%: the west feedthrough column (71.7%), SRAM
+channels 0, 1 and B (52.8 to 57.6%) and the channel between planes 2 and 3
+(55.7%), all filled by hold buffers and the feedthrough's repeaters. A
+larger outline would not relieve them, so the outline stays and the regions
+are closure work.
+
 Power grid
 ----------
 
@@ -890,55 +912,67 @@ Sign-off
 
 The installed ``signoff`` command is our sign-off. Its configurations
 ``signoff/plane.toml`` and ``signoff/cresset.toml`` include the locked limits
-and add the modes, the plane's port budgets, the crossings and the inserted
-scan ports. ``--only lock,design,bench`` passes on both levels (Testbench
-runs), and so does ``--only mutants``. In the early runs so far (Timing
-constraints, section Checks run) the plane passes the sdc, constrained and
-exceptions checks and the crossings, and the top with plane views passes the
-constrained check. The crossings of the top fail on the views of an unstitched
-plane. Every other check waits for a routed layout or a final netlist, and
-each stands with its reason in the open items of ``signoff/pending``. Coverage
-has not run.
+and add the modes, the plane's port budgets, the crossings, the inserted
+scan ports and the plane's IR feed points. ``make signoff`` rebuilds both
+levels to GDS, runs the command on the plane and then on the top, and then
+our own scripts. The plane passes in full (SIGNOFF PASS, Runs, Plane: first
+whole sign-off runs). What the top still fails stands with its figure in
+``signoff/pending`` and in the README.
 
 Our own scripts
 ~~~~~~~~~~~~~~~
 
-These cover what the sign-off command does not measure.
+These cover what the sign-off command does not measure. Each has a make
+target ``signoff-NAME`` that writes ``build/own/NAME/report.txt`` and fails
+on a missed target or on any input it cannot read, and a ``selftest-NAME``
+that runs it on a bad input from ``tests/cases`` and passes only when the
+check fails there (``make selftest``, in CI).
 
 .. list-table::
    :header-rows: 1
 
    * - script
      - what it checks
-     - state
-   * - scan shift simulation
-     - a pattern shifted through every chain of the final netlist, each in
-       its own domain
-     - planned
-   * - four-state reset simulation
-     - no control output of the top is unknown after each reset, from an
-       unknown start
-     - planned
-   * - flat timing
-     - the top read flat with the planes' parasitics, against the timing
-       through the planes' models
-     - planned
-   * - Gray report
-     - per Gray bus, the delay and the bit spread at its synchronizer
-     - planned
-   * - insertion delay and skew
-     - 595 ps and 100 ps across planes for the core, 350 ps and 80 ps for
-       each lane domain
-     - planned
-   * - utilization
-     - the floorplan check above
-     - passing at placement on both levels, routed figures planned
-   * - SLVT share
-     - the report stage above
-     - passing on the plane
-   * - latency
-     - lane pin to ``cell_word``, in the plane unit bench
-     - passing
+     - bad input it fails on
+   * - ``signoff-scan``
+     - traces every chain of each level's final netlist and shifts a
+       non-periodic pattern through all of them with the kit's cell models
+       (the planes' netlists inside the top); length and polarity must match
+       the netlist
+     - a cut link, a tied scan enable, two swapped links
+   * - ``signoff-xreset``
+     - four-state simulation from an unknown start with minimum-length
+       resets; every control output of the plane and the top stays known
+       for 600 and 1,200 idle core cycles, on RTL and final netlists
+     - a copy of the RTL with the reset of ``cell_valid`` or ``cfg_ack``
+       removed
+   * - ``signoff-flat``
+     - the top's and the planes' final netlists linked flat, each with its
+       own parasitics, in both modes, setup at SS and hold at SS and FF
+     - a small hierarchy with a late path, a short one, an unconstrained
+       end and unannotated nets
+   * - ``signoff-clocks``
+     - insertion delay and skew per clock on each level and across the
+       hierarchy (core 595 ps and 100 ps across the planes, lanes 350 ps and
+       80 ps), and the lane input registers ahead of their tree (DR-11)
+     - a small design with a late lane tree and a skewed core
+   * - ``signoff-gray``
+     - per Gray bus, each bit's arrival at its synchronizer, the spread
+       (under 200 ps) and the delay (under 640 ps), at SS and FF; this report
+       is a hand-off item
+     - a bus with one bit delayed
+   * - ``signoff-latency``
+     - lane pin to ``cell_word`` on the plane's final netlist, in core
+       cycles, with no skew and with the full deskew range on either lane
+     - the netlist behind five extra output stages
+   * - ``signoff-util``
+     - utilization of the routed plane (58%), the routed top and each of
+       its regions (52%), and the widest channel (12 um)
+     - a packed plane and a 20 um SRAM channel
+   * - ``signoff-vt``
+     - the SLVT share of the cells of each level and of the whole design
+       (25%)
+     - a plane with half its cells SLVT
 
 Known weaknesses
 ----------------
@@ -952,24 +986,40 @@ Known weaknesses
   aging time base keeps running. A release port blocked for more than
   131,072 cycles with no plane Busy could therefore make an expired stamp
   look young again, and the context would be kept.
-* The middle cut holds with a margin of 4 to 16%, and the count moves by 5
-  to 10% between placements of nearly the same netlist. Growth of the
-  engine or the tree's buffers can use it up.
-* The top bench does not check the plane's latency bound, which only the
-  plane's unit bench measures.
-* The egress outputs miss by 18.9 ps at placement on the current RTL, and
-  they are the top's worst paths.
+* The middle cut holds with a margin of 6% at placement (3,147 nets for
+  3,361 tracks), and the count moves by 5 to 10% between placements of
+  nearly the same netlist. After the tree and hold repair the global route
+  overflows on M6 at the SRAM columns' ends, and only the detailed router's
+  own detours close it.
+* The top bench does not check the plane's latency bound, which the plane's
+  unit bench and the latency check on the plane's final netlist measure.
+* Hold repair adds about 19,000 buffers to the top. At the tree stage about
+  half of the endpoints that missed hold before repair were scan inputs
+  between neighbours on different leaves of the tree, because the chains
+  are stitched by location before the tree is built (Runs, Top: first
+  clock tree).
+* The feedthrough's outer wires (the west flop to the first repeater, the
+  last repeater to the east flop) are about 130 um long and break the 320 ps
+  slew limit on 89 pins at the slow corner.
+* The top's static IR drop (2.58% VDD, 3.05% VSS) is worst in the west
+  feedthrough column, where 1,088 flops, their port buffers and hold buffers
+  switch every cycle of the workload.
+* Flat timing takes its port budgets from a mean clock arrival that counts
+  the planes' registers too, a few ps away from the top's own; its shift
+  mode misses of up to 45.7 ps are at the top's register port, which the
+  top's own timing passes.
+* The reference model keeps at most four take orders per merged outcome and
+  drops the rest (44,418 in order seed 24). That can only make it stricter,
+  so it can give a false failure but never a false pass. Its 32-cycle window
+  in which cells of different planes may be taken in either order is a
+  bench assumption.
 
 What is not built yet
 ---------------------
 
-* Clock trees, routing, fill, the final netlist and GDS of either level, the
-  plane's views from a routed layout and every hand-off view.
-* The full sign-off runs of both levels, gate-level simulation and coverage.
+* A top that passes sign-off: the size, slew, IR and hold items of
+  ``signoff/pending``.
+* Chains stitched again by leaf after the tree, and repeaters on the
+  feedthrough's outer wires.
 * Better tests for the mutants that still survive (Testbench runs).
-* The project's own sign-off scripts: scan shift simulation, four-state reset
-  simulation, flat timing, the Gray report and the insertion delay and skew
-  report.
-* Lane input hold at the top (DR-11), which waits for the lane trees.
-* The plane's IR run with sources at the via-stack landing points (DR-15).
 * Top bench builds at depths 12 and 16.

@@ -2,14 +2,16 @@ Runs
 ====
 
 Every layout run that decided something has a record beside this page. The
-table gives the figures of each, at the slow corner with wire estimates
-from placement (clocks ideal, 5% derate and the constraints' uncertainties
-in). Hold is before any hold repair, except in the routed run, whose
-figures come after repair and from extracted wires. Only that run has a DRC
-count. Overflow is the final overflow of global placement, or,
-where the run went on to a global route, the gcell edges that the route
-left with overflow. Cell area is that of all cells in the plane, and of the
-top's own cells at the top (planes and SRAMs left out).
+table gives the figures of each, at the slow corner. Up to placement they
+come with wire estimates from placement (clocks ideal, 5% derate and the
+constraints' uncertainties in), and hold is before any hold repair. From
+the clock tree on, clocks are propagated and hold is after repair; the
+routed runs' figures come from extracted wires, and only they have a DRC
+count. Overflow is the final overflow of global placement, or, where the
+run went on to a global route, what that route left with overflow (gcell
+edges up to the trial netlist, tracks after). Cell area is that of all
+cells in the plane, and of the top's own cells at the top (planes and SRAMs
+left out) unless the row says otherwise.
 
 Each row names the commit that the run used. For the runs recorded before
 plane-top-outline, it is the commit that recorded the run, which may have
@@ -281,6 +283,46 @@ has the engine's committed RTL.
      - none (route)
      - 0
      - 2,422
+   * - `plane-signoff <plane-signoff.rst>`_
+     - plane
+     - 22b3a41
+     - sign-off, SIGNOFF PASS
+     - +90.3 (sign-off)
+     - 0
+     - +32.4 (+10.2 fast, sign-off)
+     - none (route)
+     - 0
+     - 2,430
+   * - `cresset-first-tree <cresset-first-tree.rst>`_
+     - top
+     - 9a6a548
+     - clock tree
+     - -39.9
+     - -557
+     - -38.8 (-28.2 fast)
+     - not routed
+     - not routed
+     - 50,190 with planes and SRAMs
+   * - `cresset-first-route <cresset-first-route.rst>`_ (first route)
+     - top
+     - b432137
+     - ECO, GDS, first sign-off run
+     - -0.3
+     - -1
+     - +14.6 (+0.8 fast)
+     - 10,513 tracks (global), 0 after detailed route
+     - 0
+     - 50,963 with planes and SRAMs
+   * - `cresset-first-route <cresset-first-route.rst>`_ (port buffers, three repeater columns)
+     - top
+     - 7bf9f37
+     - ECO, GDS, sign-off
+     - +2.5
+     - 0
+     - +23.3 (+3.5 fast)
+     - 15,563 tracks (global), 0 after detailed route
+     - 0
+     - 51,431 with planes and SRAMs
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the
@@ -294,7 +336,10 @@ does the same for the top, on the plane's views from ``make LEVEL=plane
 views``, and adds ``reports/6_regions.rpt`` and the global route. ``make
 check-floorplan`` holds either level to the floorplan and scan targets, and
 ``make check`` runs everything that CI runs and prints its own time.
-``make LEVEL=plane final`` takes the placed plane on through the clock tree
-and the global and detailed route to ``final.def`` and ``final.gds``,
-and each of these stages writes its figures to a summary of its own, such
-as ``reports/8_route_summary.txt``.
+``make LEVEL=plane final`` (or ``LEVEL=cresset``) takes the placed level on
+through the clock tree, the global and detailed route and the ECO stage to
+``final.def`` and ``final.gds``, and each of these stages writes its figures
+to a summary of its own, such as ``reports/8_eco_summary.txt``. From the
+routed runs on, the table's figures are those summaries, or sign-off's
+where it says so. ``make signoff`` rebuilds both levels and runs the
+sign-off command and the own checks.
