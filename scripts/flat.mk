@@ -91,6 +91,7 @@ flat-estimate:
 # for each of those reasons.
 FLAT_CASE := tests/cases/flat_bad
 selftest-flat:
+	@mkdir -p $(FLAT_DIR)
 	@if $(MAKE) --no-print-directory signoff-flat FLAT_DIR=$(FLAT_DIR)/selftest FLAT_LEVEL=cresset \
 	  FLAT_DESIGN=flat_case_top FLAT_NETLISTS="$(FLAT_CASE)/plane.v $(FLAT_CASE)/top.v" \
 	  FLAT_SPEFS="- $(FLAT_CASE)/top.spef u_plane0 $(FLAT_CASE)/plane.spef" \
