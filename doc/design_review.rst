@@ -165,7 +165,12 @@ First review
      - The plane's sign-off configuration, lane budgets against the pin.
        Hold on the lane inputs in the plane's and the top's timing after the
        tree. Flat timing.
-     - open: configuration written, timing planned (no clock tree yet)
+     - passing: the plane's lane input registers are 21 to 24 ps ahead of
+       the rest of their tree and its sign-off passes (hold +10.2 ps); at the
+       top every lane input meets hold in sign-off (the top's two hold misses
+       are scan inputs), and the lane trees measure 180.8 ps and 30.2 ps of
+       skew across the hierarchy (``make signoff-clocks``; Runs, Top: first
+       route)
    * - DR-12
      - No strip was sized. Every vertical cut carries about 1,900 horizontal
        wires on M6 alone, against about 1,755 usable tracks in a die 150 um
@@ -193,11 +198,11 @@ First review
        budget, none above 52%.
      - Region densities in the top's report stage after global placement.
      - open: passing at placement (at most 43.0%), but on the routed top
-       five regions are over 52%: the west feedthrough column 71.7%,
-       channels 0, B and 1 at 57.6, 55.8 and 52.8%, and the channel between
-       planes 2 and 3 at 55.7%, filled by hold buffers and the feedthrough's
-       repeaters; the top as a whole is at 44.3% (``make signoff-util`` on
-       the routed top of 7bf9f37)
+       six regions are over 52%: the register port 62.9%, channels 0, B and
+       2 at 59.8, 56.1 and 52.2%, the channel between planes 2 and 3 at
+       57.4% and the west feedthrough column at 53.2%, filled by hold and
+       port buffers and the feedthrough's repeaters; the top as a whole is
+       at 44.8% (``make signoff-util`` on the routed top of 22b3a41)
    * - DR-14
      - Planes sized at 58% from their first synthesis end at 67% to 72% once
        scan flops, the tree and repair are in.

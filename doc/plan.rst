@@ -366,14 +366,14 @@ placement puts 3,147 nets across it (Runs, Top: first route), a margin of
 netlist, and a shorter die loses M6 tracks on every line in proportion, so
 the height stays. The width is twice the height (the 2:1 aspect). The area then
 meets the utilization targets in total: the routed top's own cells fill
-44.3% of its rows, under 52%, and each plane is 57.024 x 82.080 um at 56.0%
+44.8% of its rows, under 52%, and each plane is 57.024 x 82.080 um at 56.0%
 routed, under 58% (Runs, Plane: first whole sign-off runs, and the
-utilization check on the routed top). What binds is local. Five regions of
-the routed top are over 52%: the west feedthrough column (71.7%), SRAM
-channels 0, 1 and B (52.8 to 57.6%) and the channel between planes 2 and 3
-(55.7%), all filled by hold buffers and the feedthrough's repeaters. A
-larger outline would not relieve them, so the outline stays and the regions
-are closure work.
+utilization check on the routed top). What binds is local. Six regions of
+the routed top are over 52%: the register port (62.9%), SRAM channels 0, B
+and 2 (52.2 to 59.8%), the channel between planes 2 and 3 (57.4%) and the
+west feedthrough column (53.2%), filled by hold and port buffers and the
+feedthrough's repeaters. A larger outline would not relieve them, so the
+outline stays and the regions are closure work.
 
 Power grid
 ----------
@@ -1017,8 +1017,10 @@ Known weaknesses
 What is not built yet
 ---------------------
 
-* A top that passes sign-off: the size, slew, IR and hold items of
-  ``signoff/pending``.
+* A top that passes sign-off: the size, slew, IR, hold and clock items of
+  ``signoff/pending``. The west feedthrough column's early branches, which
+  break sign-off's port-register skew and clock-pin slew, can go now that
+  port buffers give ``fwd_in`` its hold.
 * Chains stitched again by leaf after the tree, and repeaters on the
   feedthrough's outer wires.
 * Better tests for the mutants that still survive (Testbench runs).

@@ -323,6 +323,16 @@ has the engine's committed RTL.
      - 15,563 tracks (global), 0 after detailed route
      - 0
      - 51,431 with planes and SRAMs
+   * - `cresset-first-route <cresset-first-route.rst>`_ (lane ports buffered, slew repair in the ECO)
+     - top
+     - 22b3a41
+     - sign-off, SIGNOFF FAIL
+     - +11.9 (sign-off)
+     - 0
+     - +4.5 (-1.5 fast, sign-off)
+     - 0 after detailed route
+     - 0
+     - 15,648
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the

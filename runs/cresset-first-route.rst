@@ -110,3 +110,43 @@ which endpoints they were was not looked at stage by stage. Hold
 repair added about 19,000 buffers over the stages of that layout (11,728 at
 the tree, 4,381 at global route, 2,908 after detailed route, 119 in the
 ECO), which is most of the growth of the top's own cells.
+
+Whole sign-off run of the final layout
+--------------------------------------
+
+With the lane ports buffered too and slew repair in the ECO stage (commit
+22b3a41), the top ended its ECO stage at WNS +0.8 ps, hold +6.8 ps slow and
++0.2 ps fast, with no routing violation. Its whole sign-off run (one hour
+at eight threads, most of it in the clock audit and DRC) ended SIGNOFF FAIL
+on these items, each now in ``signoff/pending``:
+
+::
+
+   fail cells: 58571 cells (at most 57000), buffers and ties aside; 38000 planned
+   fail slew/func/SS: 89 pins over; worst feed_repeater_468/A 0.4721 ns (at most 0.32)
+   fail hold/func/FF: -0.001529 ns, u_feedthrough.west[474]$_DFF_P_/QN to u_regs.rdata_core[12]$_DFFE_PP_/SI
+   fail drop/VDD: 2.5767 % (at most 2), 18 mV at port_buffer17171 (2.403, 54.27)
+   fail drop/VSS: 3.0499 % (at most 2), 21.3 mV at port_buffer18901 (2.403, 2.7)
+   fail port_skew/func/SS/core: 0.10089 ns (at most 0.045714), u_feedthrough.west[1071]$_DFF_P_/CLK at 0.291, mean 0.3919
+   fail slew/func/TT: 85.583 ps (at most 60), u_feedthrough.west[102]$_DFF_P_/CLK; 273 of 21878 pins over
+
+Setup passes (+11.9 ps at SS), and so do routing, DRC, LVS, equivalence,
+the RTL and structure checks, crossings, gate simulation, the grid, power
+(175.6 mW), coverage (100% of lines and branches) and mutants (93.3%, 95.0%
+in control logic). The port buffers cleared the 1,623 ports of the first
+run. What the items point to:
+
+* The clocks items come from the early branches of the west feedthrough
+  column (Top: first clock tree): sign-off holds port registers to 5% of the
+  period around the mean arrival. The port buffers now give ``fwd_in`` its
+  hold, so the branches can go.
+* The slew misses are all on the feedthrough's outer wires, about 130 um
+  from a flop to the first repeater and from the last repeater to a flop.
+* The IR drop is worst at the west edge, among the feedthrough column's
+  flops and buffers.
+* The two hold ends are scan inputs behind a feedthrough flop, where the
+  layout tool read +0.2 ps and sign-off -1.5 ps.
+
+Pictures: ``cresset-first-route.png`` (top) and ``plane-signoff.png``
+(plane), from ``make LEVEL=cresset build/cresset/picture_final.png`` and
+the same for the plane.
