@@ -150,3 +150,10 @@ run. What the items point to:
 Pictures: ``cresset-first-route.png`` (top) and ``plane-signoff.png``
 (plane), from ``make LEVEL=cresset build/cresset/picture_final.png`` and
 the same for the plane.
+
+Rebuilt in a clean clone of commit 77361bb with ``make LEVEL=cresset final
+netlist views`` (which builds the plane first), both levels' final DEFs came
+out identical to the ones signed off here, byte for byte; the GDS files
+differ only in their header's date. ``make signoff`` as one run, from a
+clean checkout through both sign-off runs and the own checks, has not been
+made: its parts were run one after another in the working tree.
