@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000                  # ceiling: twice the top's own 19,000
+cells = 118000                 # ceiling: twice the corrected own 59,000
 
 [limits]
 ir_drop_pct = 2.0              # top share of the 2.5% static drop
@@ -32,7 +32,7 @@ period_ns = 4.0
 uncertainty_ns = [0.008, 0.120]
 
 [[timing.clock]]
-name = ["scan"]
+name = ["scan*"]                # one scan clock, or one a clock port
 modes = ["shift"]
 period_ns = 10.0               # shift only
 uncertainty_ns = [0.008, 0.1]
@@ -89,3 +89,7 @@ load_ff = 5.0
 [[goal]]                       # FIGURE sustained_gbps of the workload run
 figure = "bench_sustained_gbps"
 min = 400.0
+
+[[goal]]                       # outline 416.88 x 208.44 um, fixed at RTL freeze
+figure = "die_area_um2"
+max = 86900.0
