@@ -36,3 +36,38 @@ formal-gray-plain:
 	test -s $(GRAY_PLAIN)/failed_lines
 	test -z "$$(comm -23 $(GRAY_PLAIN)/failed_lines $(GRAY_PLAIN)/one_bit_lines)"
 	@echo "plain Gray code fails at depth 12 as expected"
+
+# Release of the reset synchronizer at any time against its clock, with a
+# removal violation at each flop
+RESET_SBY := tests/formal/reset/reset.sby
+RESET_BUILD := $(FORMAL_BUILD)/reset
+
+.PHONY: formal-reset formal-reset-bad
+
+formal-reset:
+	rm -rf $(RESET_BUILD)/prove $(RESET_BUILD)/cover
+	mkdir -p $(RESET_BUILD)
+	sby -f -d $(RESET_BUILD)/prove $(RESET_SBY) prove
+	grep -q '^PASS' $(RESET_BUILD)/prove/status
+	sby -f -d $(RESET_BUILD)/cover $(RESET_SBY) cover
+	grep -q '^PASS' $(RESET_BUILD)/cover/status
+
+# The synchronizer with its second stage taken out, so that the output flop
+# is the one that can go metastable. The target passes only if the proof
+# fails, and only on output_resolved.
+RESET_BAD := $(RESET_BUILD)/bad
+
+formal-reset-bad:
+	rm -rf $(RESET_BAD)
+	mkdir -p $(RESET_BAD)
+	sed -e 's/assign rst_out_n = stage2;/assign rst_out_n = stage1;/' -e '/stage2/d' \
+	  rtl/common/cresset_reset_sync.sv > $(RESET_BAD)/cresset_reset_sync.sv
+	grep -q 'assign rst_out_n = stage1;' $(RESET_BAD)/cresset_reset_sync.sv
+	sed 's#^rtl/common/#$(RESET_BAD)/#' $(RESET_SBY) > $(RESET_BAD)/reset.sby
+	grep -q '^$(RESET_BAD)/cresset_reset_sync.sv' $(RESET_BAD)/reset.sby
+	! sby -f -d $(RESET_BAD)/prove $(RESET_BAD)/reset.sby prove > $(RESET_BAD)/sby.log 2>&1
+	grep -q 'DONE (FAIL' $(RESET_BAD)/sby.log
+	grep 'summary: *failed assertion' $(RESET_BAD)/sby.log > $(RESET_BAD)/failed
+	test -s $(RESET_BAD)/failed
+	! grep -v 'reset_release_check\.output_resolved ' $(RESET_BAD)/failed
+	@echo "synchronizer without its second stage fails output_resolved as expected"
