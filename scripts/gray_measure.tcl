@@ -3,11 +3,23 @@
 foreach lib $::env(GRAY_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(GRAY_NETLIST)
-link_design $::env(GRAY_TOP)
+foreach netlist $::env(GRAY_NETLISTS) {
+  read_verilog $netlist
+}
+if {[catch {link_design -hier $::env(GRAY_TOP)}]} {
+  link_design $::env(GRAY_TOP)
+}
+
+# GRAY_SPEFS pairs an instance path with its file; "-" is the design itself
+foreach {path spef} $::env(GRAY_SPEFS) {
+  if {$path eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(GRAY_SDC)
-read_spef $::env(GRAY_SPEF)
 
 # Drivers that the parasitics leave out, so that a path through them fails
 sta::redirect_string_begin
@@ -51,12 +63,18 @@ proc clock_pin {cell} {
 }
 
 # Data arrival at the far end of the crossing path from cell, in the frame of
-# the launching edge at 0. The path's first point is the flop's output, whose
-# own arrival checks the frame.
+# the launching edge at the clock's source. The path's first point is the
+# flop's output, whose own arrival checks the frame.
 proc crossing_arrival {cell kind} {
   set launch [clock_of [clock_pin $cell]]
+  set others {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne $launch} {
+      lappend others $clock
+    }
+  }
   set found {}
-  foreach path [find_timing_paths -from $cell -path_delay $kind -group_path_count 1000 \
+  foreach path [find_timing_paths -from $cell -to $others -path_delay $kind -group_path_count 100 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set capture [get_property $path endpoint_clock]
     if {$capture ne "" && [get_name $capture] ne $launch} {
@@ -88,43 +106,52 @@ proc crossing_arrival {cell kind} {
   return [list [get_full_name $endpoint] [get_property $last arrival] [get_name [get_property $path endpoint_clock]]]
 }
 
+# Buses of every instance; GRAY_INSTANCES "-" is the plane alone
 set bits 0
-foreach pattern $::env(GRAY_BUSES) {
-  set cells [get_cells -quiet "${pattern}*"]
-  if {[llength $cells] == 0} {
-    fault "no cells match $pattern"
-    continue
-  }
-  foreach cell $cells {
-    set name [get_full_name $cell]
-    if {![regexp {^(.*)\[(\d+)\][^\[\]]*$} $name -> bus index]} {
-      fault "no bit index in $name"
+foreach instance $::env(GRAY_INSTANCES) {
+  set prefix [expr {$instance eq "-" ? "" : "$instance/"}]
+  foreach pattern $::env(GRAY_BUSES) {
+    set cells [get_cells -quiet "${prefix}${pattern}*"]
+    if {[llength $cells] == 0} {
+      fault "no cells match ${prefix}${pattern}"
       continue
     }
-    set launch_pin [clock_pin $cell]
-    if {$launch_pin eq "" || [clock_of $launch_pin] eq ""} {
-      fault "$name has no single launching clock"
-      continue
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {![regexp {^(.*)\[(\d+)\][^\[\]]*$} $name -> bus index]} {
+        fault "no bit index in $name"
+        continue
+      }
+      set launch_pin [clock_pin $cell]
+      if {$launch_pin eq "" || [clock_of $launch_pin] eq ""} {
+        fault "$name has no single launching clock"
+        continue
+      }
+      if {[catch {
+        lassign [crossing_arrival $cell max] late_end late late_clock
+        lassign [crossing_arrival $cell min] early_end early early_clock
+      } error]} {
+        fault "$name: $error"
+        continue
+      }
+      if {$late_end eq "" || $early_end eq ""} {
+        # crossing_arrival gives the number of crossing endpoints, or why the path is unusable
+        fault "$name: late $late, early $early (one crossing endpoint expected, in frame and with parasitics)"
+        continue
+      }
+      if {$late_end ne $early_end} {
+        fault "$name: early and late paths end at $early_end and $late_end"
+        continue
+      }
+      set sync [get_cells -of_objects [get_pins $late_end]]
+      set capture_pin [clock_pin $sync]
+      puts $out [format "bit %s %s %s %s %s %s %s %.3f %.3f %.3f %.3f %.3f %.3f" $corner $bus $index \
+        $name [get_full_name $sync] [clock_of $launch_pin] $late_clock \
+        [get_property $launch_pin arrival_min_rise] [get_property $launch_pin arrival_max_rise] \
+        $early $late \
+        [get_property $capture_pin arrival_min_rise] [get_property $capture_pin arrival_max_rise]]
+      incr bits
     }
-    lassign [crossing_arrival $cell max] late_end late late_clock
-    lassign [crossing_arrival $cell min] early_end early early_clock
-    if {$late_end eq "" || $early_end eq ""} {
-      # crossing_arrival gives the number of crossing endpoints, or why the path is unusable
-      fault "$name: late $late, early $early (one crossing endpoint expected, in frame and with parasitics)"
-      continue
-    }
-    if {$late_end ne $early_end} {
-      fault "$name: early and late paths end at $early_end and $late_end"
-      continue
-    }
-    set sync [get_cells -of_objects [get_pins $late_end]]
-    set capture_pin [clock_pin $sync]
-    puts $out [format "bit %s %s %s %s %s %s %s %.3f %.3f %.3f %.3f %.3f %.3f" $corner $bus $index \
-      $name [get_full_name $sync] [clock_of $launch_pin] $late_clock \
-      [get_property $launch_pin arrival_min_rise] [get_property $launch_pin arrival_max_rise] \
-      $early $late \
-      [get_property $capture_pin arrival_min_rise] [get_property $capture_pin arrival_max_rise]]
-    incr bits
   }
 }
 puts $out "bits $corner $bits"

@@ -1,11 +1,15 @@
-// A plane cut down to one Gray bus whose bit 5 reaches its synchronizer
-// through a chain of buffers, so that the bus's spread is far over 200 ps
-module cresset_plane (clk_lane0, clk_core, d);
+// A plane cut down to two Gray buses: bit 5 of the write pointer reaches its
+// synchronizer through twelve buffers, and the read pointer crosses on the
+// nets far[5:0], to which spef.py gives wires far too long
+module cresset_plane (clk_lane0, clk_core, d, r);
   input clk_lane0;
   input clk_core;
   input [5:0] d;
+  input [5:0] r;
   wire [5:0] q;
   wire [5:0] s;
+  wire [5:0] far;
+  wire [5:0] t;
   wire [12:0] chain;
 
   DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.u_write_pointer.gray[0]$_DFF_P_  (.CLK(clk_lane0), .D(d[0]), .QN(q[0]));
@@ -35,4 +39,18 @@ module cresset_plane (clk_lane0, clk_core, d);
   DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_write_sync[3].u_sync.stage1$_DFF_P_  (.CLK(clk_core), .D(q[3]), .QN(s[3]));
   DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_write_sync[4].u_sync.stage1$_DFF_P_  (.CLK(clk_core), .D(q[4]), .QN(s[4]));
   DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_write_sync[5].u_sync.stage1$_DFF_P_  (.CLK(clk_core), .D(chain[12]), .QN(s[5]));
+
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.u_read_pointer.gray[0]$_DFF_P_  (.CLK(clk_core), .D(r[0]), .QN(far[0]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.u_read_pointer.gray[1]$_DFF_P_  (.CLK(clk_core), .D(r[1]), .QN(far[1]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.u_read_pointer.gray[2]$_DFF_P_  (.CLK(clk_core), .D(r[2]), .QN(far[2]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.u_read_pointer.gray[3]$_DFF_P_  (.CLK(clk_core), .D(r[3]), .QN(far[3]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.u_read_pointer.gray[4]$_DFF_P_  (.CLK(clk_core), .D(r[4]), .QN(far[4]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.u_read_pointer.gray[5]$_DFF_P_  (.CLK(clk_core), .D(r[5]), .QN(far[5]));
+
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_read_sync[0].u_sync.stage1$_DFF_P_  (.CLK(clk_lane0), .D(far[0]), .QN(t[0]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_read_sync[1].u_sync.stage1$_DFF_P_  (.CLK(clk_lane0), .D(far[1]), .QN(t[1]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_read_sync[2].u_sync.stage1$_DFF_P_  (.CLK(clk_lane0), .D(far[2]), .QN(t[2]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_read_sync[3].u_sync.stage1$_DFF_P_  (.CLK(clk_lane0), .D(far[3]), .QN(t[3]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_read_sync[4].u_sync.stage1$_DFF_P_  (.CLK(clk_lane0), .D(far[4]), .QN(t[4]));
+  DFFHQNx1_ASAP7_75t_R \g_lane[0].u_buffer.g_read_sync[5].u_sync.stage1$_DFF_P_  (.CLK(clk_lane0), .D(far[5]), .QN(t[5]));
 endmodule

@@ -45,14 +45,16 @@ for name, net in nets.items():
     drivers = [n for n, d, _ in nodes if (d == "O") != (n == escape(name))]
     if len(drivers) != 1:
         continue
-    lines.append(f"*D_NET {escape(name)} {0.0005 * len(nodes):.4f}")
+    # The nets far[i] stand for wires across a die: 20 kohm and 50 fF each
+    cap, res = (0.025, 20000) if name.startswith("far[") else (0.0005, 10)
+    lines.append(f"*D_NET {escape(name)} {cap * len(nodes):.4f}")
     lines.append("*CONN")
     lines += [f"{kind} {node} {direction}" for node, direction, kind in nodes]
     lines.append("*CAP")
-    lines += [f"{k + 1} {node} 0.0005" for k, (node, _, _) in enumerate(nodes)]
+    lines += [f"{k + 1} {node} {cap}" for k, (node, _, _) in enumerate(nodes)]
     lines.append("*RES")
     loads = [node for node, _, _ in nodes if node != drivers[0]]
-    lines += [f"{k + 1} {drivers[0]} {load} 10" for k, load in enumerate(loads)]
+    lines += [f"{k + 1} {drivers[0]} {load} {res}" for k, load in enumerate(loads)]
     lines.append("*END")
     lines.append("")
 open(out, "w", encoding="utf-8").write("\n".join(lines))
