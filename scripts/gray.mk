@@ -8,7 +8,7 @@ GRAY_DELAY_LIMIT_PS ?= 640
 GRAY_CORNERS := SS FF
 GRAY_TIMEOUT ?= 900
 
-# Layouts from the sign-off runs; in the parasitics' names % stands for the corner
+# Layouts from the sign-off runs, where % in a parasitics name stands for the corner
 GRAY_TOP_DIR ?= build/signoff/cresset
 GRAY_PLANE_DIR ?= build/signoff/plane
 GRAY_TOP_NETLIST ?= $(GRAY_TOP_DIR)/layout/final.v

@@ -106,7 +106,7 @@ proc crossing_arrival {cell kind} {
   return [list [get_full_name $endpoint] [get_property $last arrival] [get_name [get_property $path endpoint_clock]]]
 }
 
-# Buses of every instance; GRAY_INSTANCES "-" is the plane alone
+# Buses of every instance, where "-" stands for the plane alone
 set bits 0
 foreach instance $::env(GRAY_INSTANCES) {
   set prefix [expr {$instance eq "-" ? "" : "$instance/"}]
