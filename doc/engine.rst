@@ -228,19 +228,45 @@ are counted as lost. A context not yet in sequence is put in sequence at
      - ``egress_stalled``
    * - aging
      - 1,024 core cycles
-     - ``busy_any``
+     - ``busy_any`` or ``egress_stalled``
 
-A stamp has expired when the base is more than the programmed time ahead of
-it, so a context is freed between the programmed time plus one unit and that
-plus one walk, and a gap is skipped within a few slots after that (the eight
-cycles of the CRC record read and the next maintenance slot). One walk takes
-272 steps: 816 cycles with no traffic, and at most 4,080 cycles at full load
-(a step in every fifth slot), plus the revisits and any time the release
-port holds the engine. With the idle slots shared with relocation while the
-CAM holds a flow, these times double at most. The
-walk does not run while ``rel_ready`` holds the engine, but the aging base
-does, so a release port blocked for more than 128 aging units (131,072
-cycles) with no plane Busy could make an expired stamp look young again.
+A stamp has expired when its base is more than the programmed time ahead of
+it. The base counts whole units, so a context is freed after more than the
+programmed time and at most one unit more, plus the wait for the walk. A gap
+is skipped within a few slots after the visit that names it (the eight cycles
+of the CRC record read and the next maintenance slot).
+
+One walk takes 272 steps: 816 cycles with no traffic, and 4,080 cycles at
+full load (a step in every fifth slot). It takes longer in three cases.
+A relocation burst can come between two steps whenever the queues empty
+just before a maintenance slot, which gives up to 36 cycles a step and
+9,792 cycles a walk. Each window whose hold time runs out costs a revisit
+of its row and a skip op. The release unit holds the engine while three
+jobs wait, but it passes one release a cycle, so it adds at most a cycle
+for every cell released or dropped meanwhile. By our count, a walk in which
+the windows that held cells at its start expire (128 pointers at most) ends
+within about 26,000 cycles. This bound is reasoned from the issue rules and
+has not been measured.
+
+Stamps are 8 bits and are compared modulo 256, so a stamp that the walk
+misses for 128 units beyond the largest programmed time reads young again.
+For aging that is 131,072 cycles in which the aging base runs. Both bases
+stop while egress is stalled, so a stall of any length cannot make a stamp
+wrap. The walk itself stops only while the release unit holds the engine,
+and at the top that is always brief. The egress release queue has a place
+for every cell pointer, so ``rel_ready`` is low only while that queue holds
+all 128 pointers, and then no release can be waiting. Outside a stall the
+walk comes back within the 26,000 cycles above, about 25 aging units.
+
+Two cases fall outside these figures. The walk revisits a row for as long as
+another of its windows has expired, and nothing bounds the number of
+revisits. Flows in one row that keep losing cells under a short hold time
+could hold the walk on that row, and a stamp elsewhere would wrap if this
+lasted 128 aging units. The hold stamp also has less margin than the age
+stamp. Its 128 units are only 8,192 cycles, which the longer walks above
+exceed, so a skip can be missed on one visit and made on a later one. With
+a hold time of 102 units or less the 9,792-cycle walk cannot miss it. The
+bench reaches neither case.
 
 Aging counts from the later of the last cell and the release of the last
 held cell, since the stamp is the hold stamp until the window empties.

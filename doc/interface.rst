@@ -332,15 +332,21 @@ at the latest one unit plus 4,096 core cycles after it, because the block
 finds expired windows on a walk through the table that takes 816 cycles with
 no traffic and up to 4,080 at full load.
 
-Aging. A context whose flow has had no cell for longer than the aging time and
-holds no cell is freed. The aging time base stops while any plane reports
-Busy. The aging time counts from the later of the flow's last cell and the
-release of its last held cell. A context is freed by the same walk, from one
-aging unit before its time has passed to one unit plus 4,096 core cycles
-after. The aging time must be longer than the longest time that a cell can
-spend between the sender and reassembly, including its wait for a stopped
-plane. A cell that arrives after its context was freed is judged as a new
-flow, and its number can then leave a second time.
+Aging. A context that holds no cell is freed once its flow has been idle for
+longer than the aging time. The idle time counts from the later of the flow's
+last cell and the release of its last held cell, and only cycles in which the
+aging time base runs count. The aging time base stops while any plane reports
+Busy and in every cycle in which the egress port holds a beat that is not
+taken (``egress_tvalid`` high, ``egress_tready`` low). An egress stall of any
+length therefore adds nothing to a flow's idle time. The context is freed by
+the same walk, after more than the aging time and at most one aging unit
+later, plus the time the walk takes to reach it. That is 816 core cycles with
+no traffic and 4,080 at full load, and longer while relocation and hold-time
+skips share the walk's slots (Context engine, section Aging and hold time).
+The aging time must be longer than the longest time that a cell can spend
+between the sender and reassembly, including its wait for a stopped plane. A
+cell that arrives after its context was freed is judged as a new flow, and its
+number can then leave a second time.
 
 One point is open. "Reports Busy" can mean a status code of Busy or the Busy
 condition, which Error and Out-of-Sync hide with their higher priority. The

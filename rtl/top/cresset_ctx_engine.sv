@@ -208,7 +208,9 @@ module cresset_ctx_engine (
   end
 
   // Time bases. Hold time counts 64-cycle units except while egress is
-  // stalled; aging counts 1,024-cycle units except while a plane is Busy.
+  // stalled. Aging counts 1,024-cycle units and stops both while a plane is
+  // Busy and while egress is stalled, so that an 8-bit age stamp cannot wrap
+  // past its limit during a back-pressure stall of any length.
   logic [5:0]  hold_prescale;
   logic [7:0]  hold_now;
   logic [9:0]  age_prescale;
@@ -227,7 +229,7 @@ module cresset_ctx_engine (
           hold_now <= hold_now + 8'd1;
         end
       end
-      if (!busy_any) begin
+      if (!busy_any & !egress_stalled) begin
         age_prescale <= age_prescale + 10'd1;
         if (age_prescale == 10'd1023) begin
           age_now <= age_now + 8'd1;
