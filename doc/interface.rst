@@ -234,6 +234,14 @@ significant bit first. ``h1`` is the same with polynomial 0x2F
 seeds 0 both indices are 0. If ``h0`` equals ``h1`` the flow has one candidate
 row.
 
+Both polynomials contain the factor ``x + 1``, so the parity of ``h0 ^ h1`` is
+the same for every key. It is the parity of ``{seed0[11:0], seed0} ^
+{seed1[11:0], seed1}``. When that parity is 1, ``h0`` never equals ``h1``.
+When it is 0 (as with the reset value of ``SEED``), about one key in 128 has a
+single candidate row. Only 32,768 of the 65,536 pairs of rows occur. The
+run record Hash allocation study found no allocation failure at 75% context
+load with either parity while the engine relocates CAM flows.
+
 Reassembly
 ----------
 
