@@ -12,13 +12,18 @@ set_clock_uncertainty -setup 38 [get_clocks lane*]
 set_clock_uncertainty -setup 120 [get_clocks cfg]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Before the tree the clocks are ideal at the registers, so that port budgets
-# count from the registers' edge there, as at_mean_arrival makes them count
-# after it.
+# Before the tree the clocks are ideal. The planes' timing models carry
+# their own core insertion (120 to 150 ps at SS), which the tree later
+# matches by clocking the planes' pins that much earlier than the top's
+# registers. Until then the top's registers take the planes' insertion as
+# ideal latency and the planes' clock pins none, so that paths between the
+# levels see the offset that the tree will build.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 } else {
     set_clock_latency 0 [all_clocks]
+    set_clock_latency 135 [get_clocks core]
+    set_clock_latency 0 [get_pins -quiet u_plane*/clk_core]
 }
 
 # On-chip variation
@@ -28,10 +33,17 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAMs have a typical view only, which is used at every corner, so their
-# delays get 10% either way.
+# delays and their setup and hold checks get 10% either way.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# Data slew
+# A quarter of the core period, so that no data pin is slower than the
+# cells' tables are dense (doc/constraints.rst, Slew).
+set_max_transition -data_path 228 [all_clocks]
 
 # Scan enable
 # The chains shift only in the shift mode, so scan_en is held at 0 here.
@@ -108,26 +120,29 @@ time_chain [at_mean_arrival cfg] 24
 
 # Resets
 # Every reset pin is asynchronous and reaches only reset synchronizers, here
-# and inside the planes, whose first stage may go metastable on release. Each
-# is bounded to 640 ps, so that a release reaches every synchronizer well
-# within a core cycle, and hold is not checked.
+# and inside the planes. A release reaches every synchronizer within 640 ps,
+# well within a core cycle, and the removal (hold) check is not timed because
+# a synchronizer releases cleanly one or two edges later whichever edge its
+# first stage takes (proof in tests/formal/reset, doc/constraints.rst,
+# Resets).
 set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Each reset port also gets a zero input delay on the clock of its own
 # domain. The planes' timing models turn their reset recovery checks into
 # setup checks, which the timer leaves unconstrained behind an unclocked
-# port. The 640 ps bounds still decide every reset path.
+# port. The bounds below and above still decide every reset path.
 set_input_delay -clock core 0 [get_ports rst_core_n]
 set_input_delay -clock cfg 0 [get_ports rst_cfg_n]
 foreach lane {0 1 2 3 4 5 6 7} {
     set_input_delay -clock lane$lane 0 [get_ports rst_lane${lane}_n]
 }
 
-# The lane resets go only to the planes. Their bound is set at the plane pins
-# so that it holds whether or not the planes have timing views yet.
+# The planes take 240 ps of the 640 from their pins to their synchronizers,
+# so the top's share to the plane pins is 400 ps. The lane resets go only to
+# the planes.
 set plane_resets [get_pins {u_plane*/rst_core_n u_plane*/rst_lane0_n u_plane*/rst_lane1_n}]
-set_max_delay 640 -ignore_clock_latency -to $plane_resets
+set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_core_n rst_lane*_n}] -to $plane_resets
 set_false_path -hold -to $plane_resets
 
 # Register port crossing

@@ -24,6 +24,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Data slew
+# A quarter of the core period (doc/constraints.rst, Slew).
+set_max_transition -data_path 228 [all_clocks]
+
 # Scan enable
 # The chains shift only in the shift mode, so scan_en is held at 0 here.
 set_case_analysis 0 [get_ports scan_en]
@@ -76,15 +80,17 @@ time_chain $outside 2
 time_chain $outside 3
 
 # Resets
-# Every reset pin is asynchronous and reaches only reset synchronizers, whose
-# first stage may go metastable on release. The pins are bounded to 640 ps, so
-# that a release reaches every synchronizer well within a core cycle, and hold
-# is not checked.
-set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_core_n rst_lane0_n rst_lane1_n}]
+# Every reset pin is asynchronous and reaches only reset synchronizers. Of
+# the block's 640 ps from its reset ports to every synchronizer, the plane
+# takes 240 from its pins and the top 400 to them. The removal (hold) check
+# is not timed because a synchronizer releases cleanly one or two edges later
+# whichever edge its first stage takes (proof in tests/formal/reset,
+# doc/constraints.rst, Resets).
+set_max_delay 240 -ignore_clock_latency -from [get_ports {rst_core_n rst_lane0_n rst_lane1_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_lane0_n rst_lane1_n}]
 
 # Each reset port also gets a zero input delay on the clock of its own
-# domain, as at the top, so that every port has a port delay. The 640 ps
+# domain, as at the top, so that every port has a port delay. The 240 ps
 # bound still decides every reset path.
 set_input_delay -clock core 0 [get_ports rst_core_n]
 set_input_delay -clock lane0 0 [get_ports rst_lane0_n]

@@ -3,7 +3,8 @@ Timing constraints
 
 Both levels are timed in two modes. In ``func`` the core, lane and cfg clocks
 run at their own rates and every crossing between them is bounded. In
-``shift`` one slow clock drives all clock ports and only the scan chains
+``shift`` the tester's slow scan clock reaches every clock port, each port
+has a clock of its own with that one waveform, and only the scan chains
 matter. Each level and mode has its own SDC, in ps and fF:
 
 .. list-table::
@@ -51,25 +52,61 @@ Clocks
      - 4000
      - 120 / 8
      - func, top
-   * - ``scan``
-     - every clock port
+   * - ``scan_core``, ``scan_cfg`` (top), ``scan_lane{i}``
+     - ``clk_core``, ``clk_cfg``, ``clk_lane{i}``
      - 10000
      - 100 / 8
      - shift, both
 
 The lane period is the +100 ppm end of 781.25 MHz, the fastest a lane can
-run. All cells and nets get a 5% derate, early and late. The SRAMs have a
-typical view only, which stands in at every corner, so their cell delays get
-10% either way (``set_timing_derate`` on ``fakeram_256x64`` and
-``fakeram_256x128``). Inputs are driven by ``BUFx4f_ASAP7_75t_R``, clock
+run. All cells and nets get a 5% derate, early and late. Inputs are driven by ``BUFx4f_ASAP7_75t_R``, clock
 ports by ``BUFx8_ASAP7_75t_R``, and outputs load 5 fF.
 
-Before the clock tree exists, every SDC sets a clock latency of 0, so that
-synthesis and placement count port delays from the registers' own edge.
-Once the flow sets ``::clock_tree_built``, the clocks are propagated and the
-port delays count from the mean clock arrival at the registers
-(``at_mean_arrival`` of the sign-off helper, which adds a ``-reference_pin``).
-The flow must therefore source the SDC again after the tree.
+Before the clock tree exists, the clocks are ideal. Once the flow sets
+``::clock_tree_built``, the clocks are propagated and the port delays count
+from the mean clock arrival at the registers (``at_mean_arrival`` of the
+sign-off helper, which adds a ``-reference_pin``). The flow therefore sources
+the SDC again after the tree.
+
+The plane's timing model carries the plane's own core insertion delay in
+its arcs (120 to 150 ps at SS in ``cresset_plane_slow.lib``, 135 ps in the
+middle), and the top's tree later clocks the planes' pins that much ahead of
+the top's registers. With ideal clocks at 0 everywhere, synthesis and
+placement would see the paths from the planes 135 ps too long and the paths
+into them 135 ps too short. So before the tree the top gives ``core`` (and
+``scan_core``) an ideal latency of 135 ps, and the planes' ``clk_core`` pins
+0. The lane clocks have no register at the top and stay at 0. The plane
+itself keeps 0 on every clock.
+
+SRAM views
+~~~~~~~~~~
+
+The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) come with one typical
+view whose tables are flat: 218 ps clock to output, 50 ps setup and 50 ps
+hold at every slew and load. The same view stands in at SS and FF. We derate
+the SRAMs' delays and their setup and hold checks by 10% either way
+(``set_timing_derate -cell_delay`` and ``-cell_check``, early 0.90 and late
+1.10), the sign-off command's rule for an instance with a typical view only.
+For comparison, the kit's ``DFFHQNx1`` moves from 46.9 ps clock to output at
+TT to 68.9 ps at SS (+47%) and 33.8 ps at FF (-28%). A real 256-word memory
+would move about as much, so the 10% is a floor, not a corner model. Its
+effect on the design is small: every SRAM output is registered on return
+and every SRAM input comes straight from a register, and the slack left on
+those paths at SS covers 47% of the 218 ps (about 100 ps) where the run
+record gives it. All SRAM figures are estimates for that reason.
+
+Slew
+~~~~
+
+Liberty's own limit of 320 ps is the last point of the kit's tables, so it
+bounds nothing that the tables can still describe. We limit data
+transitions to a quarter of the core period, 228 ps, in every mode at both
+levels (``set_max_transition -data_path 228``). At that slew a receiving
+``BUFx4f_ASAP7_75t_R`` with 5 fF of load takes about 71 ps at SS against
+28 ps for a sharp input, so one slow edge costs at most about 5% of the
+cycle, and a wire that needs more than that gets a repeater. Clock paths are not given an
+SDC limit. The sign-off command holds clock-pin slew to 60 ps at TT, and the
+tree is built to that.
 
 The drivers sit in ``drivers.tcl``, which the SDC sources unless the
 environment holds ``SDC_NO_DRIVERS``. The plane's timing views are written
@@ -119,10 +156,16 @@ arrival at the top's registers of that clock.
      - 100 / 0
 
 The lane inputs are the exception to the mean arrival. The top has no lane
-register, so there is nothing to take a mean over. Their delays are set on the
-ideal lane clock edge at the port (``-clock lane{i}`` with no reference pin),
-and the paths end in the plane's timing model, whose setup and hold arcs
-already carry the plane's own lane insertion delay.
+register, so there is nothing to take a mean over. At the top the 512 ps and
+50 ps count from the ideal edge of ``clk_lane{i}`` at the block's port
+(``-clock lane{i}`` with no reference pin). The paths run through the top's
+port buffer and wire to the plane's pin and end in the plane's timing
+model, whose setup and hold arcs carry the plane's own lane insertion delay
+from its ``clk_lane`` pin. Inside the plane the same budgets count from the
+edge at the plane's ``clk_lane`` pin. The two levels meet at the plane's
+pins: at the top the clock's own path from the block's port to the plane's
+``clk_lane`` pin is propagated like any clock path, so its delay counts for
+the lane input's setup and against its hold.
 
 Plane budgets
 -------------
@@ -199,8 +242,10 @@ Exceptions
 ----------
 
 Every exception stands in the SDC with its reason right above it. There is
-no multicycle path, no false path inside one clock, no clock group and no
-disabled arc.
+no multicycle path, no clock group and no disabled arc. The one false path
+inside a clock is the hold check of each reset port, which carries an input
+delay on its own domain's clock, and a formal proof covers it (Resets
+below).
 
 .. list-table::
    :header-rows: 1
@@ -217,17 +262,31 @@ disabled arc.
      - both levels, shift
      - every scan flop takes its scan input
      - the scan shift simulation through every chain
-   * - ``set_max_delay 640 -ignore_clock_latency`` and ``set_false_path -hold``
+   * - ``set_max_delay 240 -ignore_clock_latency`` and ``set_false_path -hold``
        from ``rst_core_n``, ``rst_lane0_n``, ``rst_lane1_n``
      - plane, func
-     - asynchronous reset pins that reach only reset synchronizers
-     - sign-off crossings, scheme reset
-   * - the same from ``rst_core_n``, ``rst_cfg_n``, and to the planes'
-       ``rst_*`` pins
+     - asynchronous reset pins that reach only reset synchronizers; the
+       plane's share of the 640 ps release bound
+     - sign-off crossings, scheme reset; the reset release proof
+       (``make formal-reset``, with ``formal-reset-bad`` as its bad input)
+   * - ``set_max_delay 640`` from ``rst_core_n``, ``rst_cfg_n`` to the top's
+       own synchronizers, ``set_max_delay 400`` from ``rst_core_n`` and
+       ``rst_lane*_n`` to the planes' ``rst_*`` pins, each with
+       ``set_false_path -hold``
      - top, func
      - asynchronous reset pins into the top's reset synchronizers and into the
-       planes
-     - sign-off crossings, schemes reset and other; the planes' own runs
+       planes; the top's share of the bound into the planes
+     - sign-off crossings, schemes reset and other; the reset release proof
+   * - ``set_max_delay 10000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between each lane's scan clock and
+       ``scan_core`` (plane), and between ``scan_cfg`` and ``scan_core``
+       (top), both ways
+     - both levels, shift
+     - the functional crossings, which carry no shift data: every chain stays
+       in one domain and ``scan_en`` at 1 selects the scan input at every
+       scan flop
+     - the scan shift simulation through every chain (``make signoff-scan``);
+       the crossings are timed in func
    * - ``set_max_delay 640 -ignore_clock_latency`` and ``set_false_path -hold``
        between ``lane0`` and ``core``, and between ``lane1`` and ``core``, both ways
      - plane, func
@@ -257,22 +316,47 @@ the request needs at least one core cycle through its synchronizer before the
 core takes the held address and data, and the read data waits for the
 acknowledge in the same way on the cfg side.
 
-Each reset pin has a zero input delay on the clock of its own domain
+Resets
+~~~~~~
+
+A release must reach every reset synchronizer of the block within 640 ps of
+the block's reset port, well within a core cycle. The bound is shared between
+the levels so that the two shares add up to it: the top takes 400 ps from
+its ports to the planes' reset pins, and the plane 240 ps from its pins to
+its synchronizers. The top's own synchronizers have the whole 640 ps. The
+routed plane needs far less than its share (the plane's sign-off run gives
+the figure).
+
+Each reset pin also has a zero input delay on the clock of its own domain
 (``rst_core_n`` on ``core``, ``rst_cfg_n`` on ``cfg``, ``rst_lane{i}_n`` on
-``lane{i}``). The planes' timing models turn their reset recovery checks into
-setup checks, which count as unconstrained behind a port without a delay.
-The 640 ps bound still decides every reset path and makes sure that a release
-reaches every reset synchronizer well within a core cycle. Hold is not
-checked, since assertion is asynchronous and release is resynchronized. In shift mode the resets are ordinary inputs with the shift
-budget.
+``lane{i}``), because the planes' timing models turn their reset recovery
+checks into setup checks, which count as unconstrained behind a port
+without a delay. The bounds above still decide every reset path. The hold
+(removal) check of these paths is left out. Assertion is asynchronous, and
+at the release a removal violation can only make the first stage of a
+synchronizer take the release one edge later. The reset release proof
+(``tests/formal/reset``, record in the runs folder) shows that the
+synchronizer's output then still rises once, on a clock edge, two or three
+edges after the release, and is never unresolved, because the second stage
+still has 0 at its input at the first edge. The sign-off crossings check
+shows that every reset port reaches only reset synchronizers. In shift mode
+the resets are ordinary inputs with the shift budget.
 
 Scan
 ----
 
-In shift mode one clock, ``scan``, is created on every clock port, so the
-chains of all domains shift together, and ``scan_en`` is held at 1. Every
-input and output has a budget of 4.0 ns maximum and 0 minimum against the
-mean arrival of ``scan``. The scan ports are declared in the RTL, and the
+In shift mode the tester drives one scan clock at every clock port, so the
+chains of all domains shift together, and ``scan_en`` is held at 1. Each
+clock port has a clock of its own (``scan_core``, ``scan_cfg``,
+``scan_lane{i}``), all with a period of 10 ns and the same waveform, so
+that every domain's chains are timed against their own tree and the
+functional crossings between domains can be left out. Before these clocks
+were split, one clock ``scan`` timed the register port's paths into the
+core as paths within one clock, and the top's tree stage had to chain 16 to
+18 buffers at the ``clk_cfg`` root to give them hold. Every input and output
+has a budget of 4.0 ns maximum and 0 minimum against the mean arrival of its
+own domain's scan clock, and the lane ports and lane chains at the top count
+from the ideal edge of their lane's scan clock, as in func. The scan ports are declared in the RTL, and the
 chains are stitched in the layout, so they are listed under ``[[inserted]]``
 with ``scan_en`` held at 0 for the functional comparisons.
 
@@ -363,17 +447,40 @@ a copy of its SDC, and ``sdc`` then failed on ``u_cell_ram0.u_macro``, as it
 should. The top's crossings must be run again on views written after scan
 stitching. Setup and hold slack were not judged in any of these runs.
 
+Hold margins
+------------
+
+Hold is repaired twice: on the global route's wires and again on the
+extracted route, in the ECO stage. The tree stage repairs setup only, and
+sorts its hold ends by cause for the run records. The margin of each repair
+is what the next reading can take away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - global route
+     - ECO (extracted)
+     - reason
+   * - top
+     - 6 ps
+     - 4 ps
+     - sign-off read a hold end 1.7 ps worse than the layout tool did (-1.5
+       against +0.2 ps); global route to extraction moved hold by under
+       2 ps
+   * - plane
+     - 12 ps
+     - 10 ps
+     - the same, and hold inside a block reads 4 to 6 ps worse in flat timing
+       than in the block's own run, so the plane keeps that much on top
+
+Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
+which every other step leaves alone. One of them gives the delay of two or
+three of the smallest buffers for about 1.4 times the area.
+
 Open points
 -----------
 
-* In shift mode the lane and core trees of a plane are one clock, so the
-  functional crossing paths (Gray pointers, elastic buffer words) get a hold
-  check between two trees that are balanced only within each domain. Those
-  paths are not used while ``scan_en`` is 1. If the tree leaves them short,
-  the flow must repair hold in shift mode too, or we add a shift-only hold
-  exception with its proof.
 * The plane's views are written in functional mode, where ``scan_en`` is a
   constant, so the top's shift mode has no arc for ``scan_en`` into the
   planes.
-* The plane's ``[power]`` sources (the top's via-stack landing points) are
-  not set yet, so its IR run would be fed over every M5 pin.
