@@ -79,8 +79,9 @@ define stamp
 endef
 
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
-# The common scripts that a stage script sources
-stage_common = $(sort $(patsubst %,flow/common/%,$(shell sed -n 's/.*FLOW_COMMON.\/\([A-Za-z0-9_]*\.tcl\).*/\1/p' $(call stage_script,$(1)))))
+# A stage's script with every script that it sources, directly or through
+# another
+stage_sources = $(shell flow/sourced_files $(call stage_script,$(1)))
 
 define run_stage
 @mkdir -p $(B)/logs $(B)/reports
@@ -89,7 +90,8 @@ define run_stage
 if $(PNR_RUN) $(call stage_script,$(1)) > $(B)/logs/$(1).log 2>&1; then \
   echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s"; \
 else \
-  tail -n 30 $(B)/logs/$(1).log; echo "$(LEVEL) $(1) failed, log in $(B)/logs/$(1).log"; exit 1; \
+  tail -n 30 $(B)/logs/$(1).log; echo "$(LEVEL) $(1) failed, log in $(B)/logs/$(1).log"; \
+  if [ -f $@ ]; then mv $@ $@.failed; echo "its database kept as $@.failed"; fi; exit 1; \
 fi
 endef
 
@@ -140,7 +142,7 @@ prefix_5_place := PLACE SCAN
 
 define layout_stage
 $(B)/stamps/$(1).sha: $(input_$(1)) FORCE
-	$$(call stamp,$(input_$(1)) $$(call stage_script,$(1)) $$(call stage_common,$(1)) $$(SDC_DEPS) $$(MACRO_LEFS) $$(MACRO_LIBS),$$(call stage_vars,$(prefix_$(1))))
+	$$(call stamp,$(input_$(1)) $$(call stage_sources,$(1)) $$(SDC_DEPS) $$(MACRO_LEFS) $$(MACRO_LIBS),$$(call stage_vars,$(prefix_$(1))))
 
 $(B)/$(1).odb: $(B)/stamps/$(1).sha
 	$$(call run_stage,$(1))
@@ -166,7 +168,7 @@ prefix_8_eco := ROUTE ECO FAST
 prefix_9_final :=
 define route_stage
 $(B)/stamps/$(1).sha: $(input_$(1)) FORCE
-	$$(call stamp,$(input_$(1)) $$(call stage_script,$(1)) $$(call stage_common,$(1)) $$(SDC_DEPS) $$(CTS_SHIFT_SDC) $$(MACRO_LEFS) $$(MACRO_LIBS),$$(call stage_vars,$(prefix_$(1))))
+	$$(call stamp,$(input_$(1)) $$(call stage_sources,$(1)) $$(SDC_DEPS) $$(CTS_SHIFT_SDC) $$(MACRO_LEFS) $$(MACRO_LIBS),$$(call stage_vars,$(prefix_$(1))))
 
 $(B)/$(1).odb: $(B)/stamps/$(1).sha
 	$$(call run_stage,$(1))
@@ -212,7 +214,7 @@ $(B)/5_place.def: $(B)/5_place.odb
 # Reports after placement; fails on unconstrained endpoints, constraints that
 # match nothing, illegal macros and unconnected supplies
 $(B)/stamps/6_report.sha: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb $(call stage_script,6_report) $(call stage_common,6_report) $(SDC_DEPS) $(MACRO_LEFS) $(MACRO_LIBS),$(call stage_vars,REPORT))
+	$(call stamp,$(B)/5_place.odb $(call stage_sources,6_report) $(SDC_DEPS) $(MACRO_LEFS) $(MACRO_LIBS),$(call stage_vars,REPORT))
 
 $(B)/reports/6_report.done: $(B)/stamps/6_report.sha
 	$(call run_stage,6_report)
@@ -230,7 +232,7 @@ export VIEWS_FROM VIEWS_ROUTED
 corner_libs = $(subst _SS_,_$(1)_,$(LIB_FILES))
 
 $(B)/stamps/views.sha: $(VIEWS_FROM) FORCE
-	$(call stamp,$(VIEWS_FROM) flow/common/write_views.tcl flow/common/init.tcl $(SDC_DEPS) $(foreach c,$(VIEW_CORNERS),$(call corner_libs,$(lastword $(subst :, ,$(c))))),VIEW_CORNERS VIEWS_ROUTED)
+	$(call stamp,$(VIEWS_FROM) $(shell flow/sourced_files flow/common/write_views.tcl) $(SDC_DEPS) $(foreach c,$(VIEW_CORNERS),$(call corner_libs,$(lastword $(subst :, ,$(c))))),VIEW_CORNERS VIEWS_ROUTED)
 
 $(VIEWS) &: $(B)/stamps/views.sha
 	@mkdir -p $(B)/logs $(B)/views
