@@ -45,6 +45,8 @@ FLOORPLAN_STRIP := 12.0
 FLOORPLAN_END := 8.64
 FLOORPLAN_SRAM_CHANNEL := 11.954
 FLOORPLAN_BAY := 6.48
+# Rows kept in the south band's ends for the outer feedthrough repeaters
+FLOORPLAN_FEED_STRIP := 6.48
 # SRAM pairs west to east, each as west column + east column, a column
 # listed from the top down; the bay after the third pair takes what is left
 FLOORPLAN_SRAM_PAIRS := u_cell_ram0+u_cell_ram4 u_cell_ram1+u_cell_ram5 \
@@ -94,9 +96,10 @@ SCAN_ENABLE_FANOUT := 24
 # Placement
 PLACE_DENSITY := 0.47
 PLACE_PAD := 0
+# Feedthrough: each segment of about 65 um on M6 takes up to 30 fF over the
+# SRAMs, where the router cannot keep every bit on its line
 PLACE_FEED_FLOP := SDFHx4_ASAP7_75t_R
-PLACE_FEED_REPEATER := BUFx4f_ASAP7_75t_R
-PLACE_FEED_CHANNELS := 0 1 2
+PLACE_FEED_REPEATER := BUFx6f_ASAP7_75t_R
 # Each lane's share of the egress buffer held in the north band above its pair
 PLACE_EGRESS_IN_BAND := 1
 PLACE_TIMING_DRIVEN := 1
@@ -155,44 +158,45 @@ CTS_MAX_SKEW := 60
 CTS_NDR := none
 CTS_SRAM_MASTERS := fakeram_*
 CTS_SRAM_CLOCK_PIN := clk
+# The SRAMs need 50 ps of hold, 55 with their 10% check derate, 8 ps of
+# uncertainty on top, and the 5% derates take up to 30 ps more on the
+# 300 ps of tree that an SRAM and its register do not share
 CTS_SRAM_EARLY := 100
 CTS_SRAM_BUFFER := BUFx6f_ASAP7_75t_L
-CTS_BRANCH_REACH := 150
-CTS_BRANCH_TRIES := 12
-CTS_FEED_CLOCK_PORT := clk_core
-CTS_FEED_WEST := u_feedthrough.west*
-CTS_FEED_EAST := u_feedthrough.east_n*
-CTS_FEED_BANDS := 32
-CTS_FEED_EARLY := 100
-CTS_FEED_BUFFER := BUFx12f_ASAP7_75t_L
-CTS_FEED_LATE_BUFFERS := 2
-CTS_FEED_LATE_BUFFER := BUFx4f_ASAP7_75t_R
-# The register port's tree is brought to the core tree's mean arrival
-CTS_BALANCE_CLOCK := cfg
-CTS_BALANCE_PORT := clk_cfg
-CTS_BALANCE_REFERENCE := core
-CTS_BALANCE_TOLERANCE := 20
-CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_R
-CTS_BALANCE_MAX_BUFFERS := 40
+CTS_SRAM_REACH := 150
+# Clock wire delay for the choice of a branch's tree node, M5 with a
+# buffer's load, about 0.2 ps a um (doc/floorplan.rst, Clock)
+CTS_WIRE_DELAY := 0.2
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
+# fwd_in has a hold budget of 0 against the core tree's mean arrival, and the
+# west column's flops, at the die's edge, are clocked up to about 30 ps after
+# it at FF. A delay cell as their port buffer gives that hold with no cell
+# added (doc/floorplan.rst, Feedthrough).
+CTS_PORT_DELAY_PORTS := fwd_in*
+CTS_PORT_DELAY_BUFFER := HB4xp67_ASAP7_75t_R
 # Every port that switches gets a buffer, sign-off's rule
 CTS_BUFFERED_PORTS := *
 CTS_UNBUFFERED_PORTS := clk_* scan_en
 CTS_SETUP_MARGIN := 10
-CTS_HOLD_MARGIN := 10
 
 # Global route
 GROUTE_ADJUSTMENT := 0.25
 GROUTE_SETUP_MARGIN := 5
+# Delay cells, kept out of every repair but hold's
+GROUTE_HOLD_CELLS := HB*xp67_ASAP7_75t_*
+# Hold is repaired twice: here on the global route's wires, and in the ECO
+# stage on extracted wires, each with the margin that the next reading may
+# take away (doc/constraints.rst, Hold margins)
+GROUTE_HOLD_MARGIN := 6
 
 # ECO on the routed database
 ECO_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN := 4
+ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # Detailed route
 ROUTE_TIME_LIMIT := 3600
-ROUTE_HOLD_MARGIN := 8
 ROUTE_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 

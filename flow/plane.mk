@@ -105,22 +105,32 @@ CTS_BRANCH_BUFFER := BUFx16f_ASAP7_75t_R
 CTS_EARLY_BRANCH := 60
 CTS_LANE_SPREAD := 70
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
+# The lane inputs have 50 ps of hold at the pin against a lane tree of about
+# 150 ps at SS, so their port buffers are delay cells
+CTS_PORT_DELAY_PORTS := lane0_* lane1_*
+CTS_PORT_DELAY_BUFFER := HB4xp67_ASAP7_75t_R
 CTS_BUFFERED_PORTS := scan_out*
 CTS_SETUP_MARGIN := 10
-CTS_HOLD_MARGIN := 10
 
 # Global route
 GROUTE_ADJUSTMENT := 0.3
 GROUTE_SETUP_MARGIN := 5
+# Delay cells, kept out of every repair but hold's
+GROUTE_HOLD_CELLS := HB*xp67_ASAP7_75t_*
+# Hold is repaired on the global route's wires and again in the ECO stage on
+# extracted wires. The plane keeps 10 ps at sign-off, since hold inside a
+# block reads up to 6 ps worse in flat timing (doc/constraints.rst, Hold
+# margins).
+GROUTE_HOLD_MARGIN := 12
 
 # ECO on the routed database
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 4
+ECO_HOLD_MARGIN := 10
+ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # Detailed route
 ROUTE_TIME_LIMIT := 1800
-ROUTE_HOLD_MARGIN := 8
 # Each threshold flavour needs fillers of its own implant
 ROUTE_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))

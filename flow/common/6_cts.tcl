@@ -104,11 +104,14 @@ source $::env(FLOW_COMMON)/port_buffers.tcl
 detailed_placement
 estimate_parasitics -placement
 
-# Repair in both modes at both corners
+# Setup repair in both modes at both corners. Hold is repaired on the
+# global route's wires, and the misses here are only sorted by cause for the
+# run records.
 define_scenes
 estimate_parasitics -placement
+source $::env(FLOW_COMMON)/hold_causes.tcl
+report_hold_causes 6_cts $::env(GROUTE_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

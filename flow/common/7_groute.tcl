@@ -8,10 +8,15 @@ global_route -congestion_report_file [build_file reports/7_congestion.rpt] -verb
 save_stage 7_1_groute
 
 estimate_parasitics -global_routing
+source $::env(FLOW_COMMON)/hold_causes.tcl
+report_hold_causes 7_groute $::env(GROUTE_HOLD_MARGIN)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+# The delay cells serve hold alone: each gives about three buffers' delay
+unset_dont_use [get_lib_cells $::env(GROUTE_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(GROUTE_HOLD_CELLS)]
 detailed_placement
 global_route -end_incremental -congestion_report_file [build_file reports/7_congestion.rpt]
 check_placement -verbose

@@ -15,6 +15,7 @@ global_route -start_incremental
 repair_design
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Hold repair leaves the ends whose nets it may not change, such as a scan
@@ -40,6 +41,7 @@ puts "ends split off held nets: $split"
 if {$split > 0} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+set_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 detailed_placement
 global_route -end_incremental
 set drc_report [build_file reports/8_eco_drc.rpt]

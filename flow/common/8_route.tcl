@@ -11,18 +11,6 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 save_stage 8_1_route
 
-# Hold on extracted wires
-# The estimates of global routes leave hold at the fast corner some ps short
-# of the margin, so hold is repaired once more on the extracted route and the
-# changed nets are routed again.
-time_extracted_wires 8_1_route
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-
 filler_placement $::env(ROUTE_FILL_CELLS)
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 # Port buffers
 # Sign-off wants a buffer between every port that switches and the logic, a
-# hardened block's pins included. Ports already behind a buffer are left as
+# hardened block's pins included. The ports that CTS_PORT_DELAY_PORTS names
+# get a delay cell, for hold. Ports already behind a buffer are left as
 # they are. A port may sit on a held net, such as a feedthrough
 # wire, and the hold then passes to both halves.
 proc is_buffer_pin {pin} {
@@ -44,12 +45,40 @@ foreach port [get_ports $::env(CTS_BUFFERED_PORTS)] {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
-  set buffer [insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER) -net $net -buffer_name port_buffer \
-    -net_name port_net -location [list [microns $x] [microns $y]]]
-  if {$held} {
-    $db_net setDoNotTouch 1
-    [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setDoNotTouch 1
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[get_property $port direction] ne "input" && [llength $loads] > 0} {
+    # An output whose driver also feeds cells, such as a chain's last flop
+    # on a feedthrough wire: the buffer takes the port alone, so that the
+    # cells' wire keeps its driver.
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
+    set inst [odb::dbInst_create $block $master port_split_$buffered]
+    set port_net [odb::dbNet_create $block port_split_net_$buffered]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $db_net
+    [$inst findITerm Y] connect $port_net
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    if {$held} {
+      $db_net setDoNotTouch 1
+      $port_net setDoNotTouch 1
+    }
+  } else {
+    set cell $::env(CTS_PORT_BUFFER)
+    foreach pattern [setting CTS_PORT_DELAY_PORTS] {
+      if {[string match $pattern $name]} {
+        set cell $::env(CTS_PORT_DELAY_BUFFER)
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $cell -net $net -buffer_name port_buffer \
+      -net_name port_net -location [list [microns $x] [microns $y]]]
+    if {$held} {
+      $db_net setDoNotTouch 1
+      [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setDoNotTouch 1
+    }
   }
   incr buffered
 }
+global_connect
 puts "port buffers: $buffered"

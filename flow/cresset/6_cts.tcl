@@ -90,10 +90,10 @@ proc tree_nodes {source} {
 }
 
 # Branch: a new buffer at a location drives the given clock pins, fed from
-# the tree node that brings their mean arrival closest to the target. Nodes
-# further than CTS_BRANCH_REACH are left out, because a long wire from them
-# costs the time that the branch is meant to save.
-proc branch {pins location target cell name nodes} {
+# the tree node within reach that brings their mean arrival closest to the
+# target. The node's wire to the branch is counted at the clock wire's
+# delay per um (CTS_WIRE_DELAY), so no node has to be tried.
+proc branch {pins location target cell name nodes reach} {
   set block [ord::get_db_block]
   set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -load_pins_on_diff_nets \
     -location $location -buffer_name $name -net_name $name]
@@ -102,32 +102,22 @@ proc branch {pins location target cell name nodes} {
   estimate_parasitics -placement
   set delay [expr {[mean_pin_arrival $pins] - [pin_arrival [$inst getName]/A]}]
   lassign $location x y
-  set reach [dbu $::env(CTS_BRANCH_REACH)]
-  set candidates {}
-  foreach node $nodes {
-    lassign $node node_inst node_x node_y arrival
-    if {abs($node_x - [dbu $x]) + abs($node_y - [dbu $y]) > $reach} {
-      continue
-    }
-    lappend candidates [list [expr {abs($arrival + $delay - $target)}] $node_inst]
-  }
-  # The estimate leaves out the wire to the node, so the nearest few by
-  # estimate are each tried on the placement's wires
   set best ""
   set best_error 0
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(CTS_BRANCH_TRIES) - 1}]] {
-    set node [lindex $candidate 1]
-    $input disconnect
-    $input connect [[$node findITerm Y] getNet]
-    estimate_parasitics -placement
-    set error [expr {abs([mean_pin_arrival $pins] - $target)}]
+  foreach node $nodes {
+    lassign $node node_inst node_x node_y arrival
+    set distance [microns [expr {abs($node_x - [dbu $x]) + abs($node_y - [dbu $y])}]]
+    if {$distance > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival + $distance * $::env(CTS_WIRE_DELAY) + $delay - $target)}]
     if {$best eq "" || $error < $best_error} {
-      set best $node
+      set best $node_inst
       set best_error $error
     }
   }
   if {$best eq ""} {
-    fail "$name: no tree node within $::env(CTS_BRANCH_REACH) um"
+    fail "$name: no tree node within $reach um"
   }
   $input disconnect
   $input connect [[$best findITerm Y] getNet]
@@ -198,115 +188,26 @@ foreach entry $srams {
   set target [expr {[pin_arrival [get_full_name $best]] - $::env(CTS_SRAM_EARLY)}]
   set location [list [expr {[microns [$pin_box xCenter]] - 1.0}] [microns [$pin_box yCenter]]]
   lassign [branch [list [$inst getName]/$::env(CTS_SRAM_CLOCK_PIN)] $location $target \
-    $::env(CTS_SRAM_BUFFER) sram_clock [tree_nodes $source_net]] buffer arrival
+    $::env(CTS_SRAM_BUFFER) sram_clock [tree_nodes $source_net] $::env(CTS_SRAM_REACH)] buffer arrival
   puts [format "%s: clock at %.1f ps, %.1f ps ahead of %s" [$inst getName] $arrival \
     [expr {[pin_arrival [get_full_name $best]] - $arrival}] [get_full_name $best]]
 }
 
-# Feedthrough columns
-# The bus's ports are budgeted from the core tree's mean arrival with a hold
-# of 0, and without common path between the reference register and a port
-# register the derates alone take some 30 ps of that. The west column is
-# clocked from branches of its own, one a band of rows, CTS_FEED_EARLY ahead
-# of the mean. The east column's leaves get CTS_FEED_LATE_BUFFERS buffers more
-# in front, for hold at fwd_out. The column-to-column path has most of a
-# cycle to spare.
-set core_registers {}
-foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $::env(CTS_BALANCE_REFERENCE)] -edge_triggered] \
-  -filter "is_register_clock == 1"] {
-  if {![is_macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]]} {
-    lappend core_registers [get_full_name $pin]
-  }
-}
-set core_mean [mean_pin_arrival $core_registers]
-set core_nodes [tree_nodes [[[$block findBTerm $::env(CTS_FEED_CLOCK_PORT)] getNet] getName]]
-
-set west_pins [lmap pin [get_pins -of_objects [get_cells $::env(CTS_FEED_WEST)] -filter "is_register_clock == 1"] {get_full_name $pin}]
-set core_box [$block getCoreArea]
-set band_height [expr {double([$core_box dy]) / $::env(CTS_FEED_BANDS)}]
-set bands [dict create]
-foreach pin $west_pins {
-  lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
-  dict lappend bands [expr {int(($y - [$core_box yMin]) / $band_height)}] $pin
-}
-dict for {band pins} $bands {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set location [list [microns [expr {$sum_x / [llength $pins]}]] [microns [expr {$sum_y / [llength $pins]}]]]
-  lassign [branch $pins $location [expr {$core_mean - $::env(CTS_FEED_EARLY)}] \
-    $::env(CTS_FEED_BUFFER) feed_west $core_nodes] buffer arrival
-  puts [format "feedthrough band %d: %d west registers at %.1f ps, core mean %.1f ps" $band [llength $pins] $arrival $core_mean]
-}
 puts "tree buffers left idle and removed: [remove_idle_tree_buffers]"
-
-set leaves {}
-foreach pin [get_pins -of_objects [get_cells $::env(CTS_FEED_EAST)] -filter "is_register_clock == 1"] {
-  set driver [tree_driver [$block findNet [get_full_name [get_nets -of_objects $pin]]]]
-  if {$driver ne ""} {
-    dict set leaves [$driver getName] 1
-  }
-}
-foreach leaf [dict keys $leaves] {
-  for {set i 0} {$i < $::env(CTS_FEED_LATE_BUFFERS)} {incr i} {
-    insert_buffer -buffer_cell $::env(CTS_FEED_LATE_BUFFER) -load_pins [get_pins $leaf/A] \
-      -buffer_name feed_east -net_name feed_east
-  }
-}
-estimate_parasitics -placement
-set east_pins [lmap pin [get_pins -of_objects [get_cells $::env(CTS_FEED_EAST)] -filter "is_register_clock == 1"] {get_full_name $pin}]
-puts [format "feedthrough: east registers at %.1f ps behind %d leaves" [mean_pin_arrival $east_pins] [dict size $leaves]]
-
-# Register port tree
-# In the shift mode one scan clock drives every clock port, and the paths
-# between the register port's registers and the core's are timed as paths of
-# one clock. The register port's tree is small and early, so its root gets
-# a chain of buffers that brings its mean arrival to the core tree's, and
-# those paths then meet hold without hold buffers.
-proc mean_arrival {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
-    if {[is_macro [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-set core_mean [mean_arrival [get_clocks $::env(CTS_BALANCE_REFERENCE)]]
-set port [get_ports $::env(CTS_BALANCE_PORT)]
-set bpin_box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
-set location [list [expr {[microns [$bpin_box xCenter]] + 2.0}] [microns [$bpin_box yCenter]]]
-set added 0
-while {[mean_arrival [get_clocks $::env(CTS_BALANCE_CLOCK)]] < $core_mean - $::env(CTS_BALANCE_TOLERANCE)} {
-  if {$added >= $::env(CTS_BALANCE_MAX_BUFFERS)} {
-    fail "$::env(CTS_BALANCE_CLOCK) still early after $added buffers"
-  }
-  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [get_nets -of_objects $port] \
-    -location $location -buffer_name $::env(CTS_BALANCE_CLOCK)_delay -net_name $::env(CTS_BALANCE_CLOCK)_delay
-  incr added
-  estimate_parasitics -placement
-}
-puts [format "%s: %d buffers at the root, mean arrival %.1f ps, %s %.1f ps" $::env(CTS_BALANCE_CLOCK) $added \
-  [mean_arrival [get_clocks $::env(CTS_BALANCE_CLOCK)]] $::env(CTS_BALANCE_REFERENCE) $core_mean]
 
 source $::env(FLOW_COMMON)/port_buffers.tcl
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency
 
-# Repair in both modes at both corners
+# Setup repair in both modes at both corners. Hold is repaired on the
+# global route's wires, once the tree's wires are known better, and the
+# misses here are only sorted by cause for the run records.
 define_scenes
 estimate_parasitics -placement
+source $::env(FLOW_COMMON)/hold_causes.tcl
+report_hold_causes 6_cts $::env(GROUTE_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
