@@ -159,11 +159,12 @@ range that reaches 58% with 24% and with 8% of growth.
 The planes repeat at 68.688 um, which leaves three channels of 11.664 um. The
 middle channel (x 202.608 to 214.272) is centred on the die's vertical axis at
 x = 208.44. It carries ``clk_core`` and ``rst_core_n`` from the south edge to
-the root of the core tree in the strip, and the feedthrough repeaters (see
-Pins).
+the root of the core tree in the strip. Each channel also holds one column
+of feedthrough repeaters (see Feedthrough).
 
 The two ends of the south band (x 8.64 to 76.896 and 339.984 to 408.24,
-5,603 um2 each) have no rows. Logic placed there reaches the rest of the die
+5,603 um2 each) have no rows, except a strip of 6.48 um at the planes'
+outer edges for the outer feedthrough repeaters. Logic placed there reaches the rest of the die
 over the planes, where the top has only M6, which is the layer that sets the
 die's height. In our first placement the placer filled them and the global
 route overflowed on 5,137 gcell edges, and rows for the register port there
@@ -329,17 +330,23 @@ cresset-outline-engine).
    * - plane channels
      - between the planes, 2.16 to 84.24
      - 957 each
-     - feedthrough repeaters (middle), buffers of the plane streams, the
+     - a column of feedthrough repeaters each, buffers of the plane streams, the
        register port's counters (channel 1), engine logic (2) and most of the
        egress's release queue (3)
      - 334 to 368
      - 34.9% to 38.4%
    * - ends of the south band
-     - 8.64 to 76.896 and 339.984 to 408.24, 2.16 to 84.24
-     - 5,603 each
+     - 8.64 to 70.416 and 346.464 to 408.24, 2.16 to 84.24
+     - 5,071 each
      - no rows
      - 0
      - 0%
+   * - feedthrough strips
+     - 70.416 to 76.896 and 339.984 to 346.464, 2.16 to 84.24
+     - 532 each
+     - outer feedthrough repeaters of the bits in the south band
+     -
+     - 
 
 The strip alone is 12 um x 391 um = 4,692 um2, and the staging slots alone
 are 4,384 flops, 1,600 um2. With the CAM, its windows and the buffers of the
@@ -349,10 +356,10 @@ of the die (west or east of the context SRAMs) of their pair, not to the pair
 itself, since the tighter regions left the global route with overflow at the
 strip's mouths.
 
-The feedthrough columns hold their own flops alone (``SDFHx4`` in the west,
-chosen to drive half the die on M6). Each gets a soft placement blockage once
-its flops are fixed, since the placer otherwise filled them to 70% and 67%
-with register-port logic and scan buffers.
+The feedthrough columns hold their own flops alone (``SDFHx2`` in the west,
+which drives the first segment of its bit). Each gets a soft placement
+blockage once its flops are fixed, since the placer otherwise filled them to
+70% and 67% with register-port logic and scan buffers.
 
 Each lane's share of the egress buffer stands in the north band above its
 pair. In the first outline it sat in channel ``j`` beside the read return and
@@ -511,12 +518,50 @@ Pins
 Pins on the south and north edges use M3 and M5, those on the west and east
 edges M4 and M6. The west edge holds 1,224 pins and the east 1,104, against
 about 4,300 M4 and 3,200 M6 places on each edge. Each feedthrough bit enters
-and leaves at the same height, so that its wire runs straight across the die:
-from its pin to a flop in the west column, on M6 to a repeater in the middle
-channel, on to a flop in the east column and out. The flops and repeaters are
-placed by script beside their pins, because a repeater that the timing repair
-puts on a straight line lands over a plane or an SRAM and is moved far off it
-when it is legalized (run record cresset-feedthrough).
+and leaves at the same height, so that its wire runs straight across the die
+(see Feedthrough).
+
+Feedthrough
+-----------
+
+Bit ``i`` of ``fwd_in`` enters at the west edge, is registered in the west
+column, crosses the die on M6 through five repeaters, is registered again in
+the east column and leaves at the same height on ``fwd_out``: exactly two core
+cycles, with 320 ps outside on each side. The repeaters stand in five
+columns, so that no segment is long enough to break the 228 ps data slew
+limit at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - south band (over the planes)
+     - north of the planes
+     - segment before it (um)
+   * - outer west
+     - strip at ``u_plane0``'s west edge, x 70.416 to 76.896
+     - bay between the first two SRAM pairs, x 62.7 to 69.2
+     - about 62 from the west flop
+   * - 1 to 3
+     - the three channels between the planes
+     - the same x range, where the SRAM columns leave rows
+     - 63 to 72
+   * - outer east
+     - strip at ``u_plane3``'s east edge, x 339.984 to 346.464
+     - bay between the last two SRAM pairs, x 347.7 to 354.2
+     - 63 to 69; about 60 more to the east flop
+
+Over the planes a repeater can stand only in a channel or at the planes'
+outer edges, and above them only between the SRAM columns, so these five
+places are the most even split that the floorplan allows. Segments of 60 to
+76 um on M6 with a ``BUFx4f`` each keep the slew near 100 ps at SS, against
+the previous 130 um outer segments, which reached 443 ps with a repeater and
+472 ps behind the west flop's port buffer. Each repeater takes the free site
+nearest its bit's line in its column, so that no wire leaves the line for
+long. The flops and repeaters are placed by script, because a repeater that
+the timing repair puts on a straight line lands over a plane or an SRAM and
+is moved far off it when it is legalized (run record cresset-feedthrough).
+The nets stay held through every later repair.
 
 Clock
 -----

@@ -146,7 +146,12 @@ puts "lane pins under their plane pins: $lanes"
 # at the south end, so that each bit runs straight across the die on M6
 lassign [dict get $g core] - core_y0 - core_y1
 lassign [dict get $g die] - - die_x1
-set bits 1088
+set bits 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {fwd_in\[*\]} [$bterm getName]]} {
+    incr bits
+  }
+}
 set pitch [expr {($core_y1 - $core_y0) / $bits}]
 for {set i 0} {$i < $bits} {incr i} {
   set y [expr {$core_y0 + ($i + 0.5) * $pitch}]

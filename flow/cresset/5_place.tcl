@@ -125,9 +125,9 @@ proc pin_y {bterm} {
 }
 
 # Feedthrough: a fixed column of flops along each edge, each flop beside its
-# pin, and fixed repeaters per bit in columns between the planes. The repair
-# leaves these wires alone, since a buffer of its own
-# would land over a plane or an SRAM and be pulled far off its line.
+# pin, and a fixed repeater per bit in each of five columns across the die.
+# The repair leaves these wires alone, since a buffer of its own would land
+# over a plane or an SRAM and be pulled far off its line.
 set block [ord::get_db_block]
 set west_flops {}
 set east_flops {}
@@ -148,7 +148,7 @@ dict for {bit flops} $bits {
   lappend west_y [pin_y [$block findBTerm "fwd_in\[$bit\]"]]
   lappend east_y [pin_y [$block findBTerm "fwd_out\[$bit\]"]]
 }
-# Each west flop drives half the die's width of M6
+# Each west flop drives the first segment of its bit
 set strong [[ord::get_db] findMaster $::env(PLACE_FEED_FLOP)]
 foreach flop $west_flops {
   $flop swapMaster $strong
@@ -165,16 +165,53 @@ foreach column {feed_west feed_east} {
   $blockage setSoft
 }
 
-# Repeaters: one a bit in each of the channels between the planes that
-# PLACE_FEED_CHANNELS names, west to east, each column over the core's whole
-# height. With the middle channel alone the two halves of 200 um each reached
-# 745 ps of slew at sign-off (runs/cresset-signoff.rst).
+# Repeaters: one a bit in each column of the floorplan, west to east, each
+# on the free site nearest its bit's line, so that no wire leaves the line
+# for long
+proc place_on_lines {cells wanted_y boxes} {
+  set width [[[lindex $cells 0] getMaster] getWidth]
+  set rows [dict create]
+  foreach box $boxes {
+    lassign $box x0 - x1
+    set center [dbu [expr {($x0 + $x1) / 2.0}]]
+    foreach slot [free_slots $box $width] {
+      lassign $slot x y
+      dict lappend rows $y [list [expr {abs($x + $width / 2 - $center)}] $slot]
+    }
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  dict for {y slots} $rows {
+    dict set rows $y [lsort -real -index 0 $slots]
+  }
+  set count 0
+  foreach inst $cells y $wanted_y {
+    set best ""
+    foreach row_y $row_ys {
+      if {[llength [dict get $rows $row_y]] == 0} {
+        continue
+      }
+      if {$best eq "" || abs($row_y - $y) < abs($best - $y)} {
+        set best $row_y
+      }
+    }
+    if {$best eq ""} {
+      fail "no site left for [$inst getName]"
+    }
+    set slots [dict get $rows $best]
+    lassign [lindex $slots 0 1] x slot_y orient
+    dict set rows $best [lrange $slots 1 end]
+    $inst setOrient $orient
+    $inst setLocation $x $slot_y
+    $inst setPlacementStatus FIRM
+    incr count
+  }
+  return $count
+}
+
 set repeater_master [[ord::get_db] findMaster $::env(PLACE_FEED_REPEATER)]
-lassign [dict get [floorplan_geometry] core] - core_y0 - core_y1
-set channels [dict get [floorplan_geometry] plane_channels]
-set middle_y {}
+set line_y {}
 foreach flop_y $west_y other_y $east_y {
-  lappend middle_y [expr {($flop_y + $other_y) / 2}]
+  lappend line_y [expr {($flop_y + $other_y) / 2}]
 }
 set drivers {}
 foreach flop $west_flops {
@@ -182,7 +219,7 @@ foreach flop $west_flops {
 }
 set wires {}
 set count 0
-foreach channel $::env(PLACE_FEED_CHANNELS) {
+foreach boxes [dict get [floorplan_geometry] feed_columns] {
   set column {}
   set next {}
   foreach driver $drivers {
@@ -203,8 +240,7 @@ foreach channel $::env(PLACE_FEED_CHANNELS) {
     lappend wires [$net getName] [$far getName]
     incr count
   }
-  lassign [lindex $channels $channel] x0 - x1
-  place_in_column $column $middle_y [list $x0 $core_y0 $x1 $core_y1] FIRM
+  place_on_lines $column $line_y $boxes
   set drivers $next
 }
 global_connect
@@ -224,7 +260,14 @@ hold_in_region staging_east [concat [dict get $regions staging_2] [dict get $reg
 # stand in the north band above its pair, under its pins. Left free, a fifth
 # of lane 1's entries stayed in channel 1 beside the read return and the
 # write stage.
-set depth 5
+set egress_entries {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_egress\.g_entry\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> entry]} {
+    dict set egress_entries $entry 1
+  }
+}
+set depth [dict size $egress_entries]
+puts "egress: $depth entries"
 foreach pair $::env(FLOORPLAN_SRAM_PAIRS) {
   if {$::env(PLACE_EGRESS_IN_BAND) && [regexp {^u_cell_ram(\d+)\+} $pair -> lane] && [dict exists $regions egress_$lane]} {
     set entries [list {^u_egress\.g_entry\[\d\]\.value} [expr {128 * $lane}] [expr {128 * $lane + 127}]]

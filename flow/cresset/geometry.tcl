@@ -79,9 +79,9 @@ proc floorplan_geometry {} {
   set sram_y [expr {$strip_y + $strip}]
   set pairs $::env(FLOORPLAN_SRAM_PAIRS)
   set stack_gap $::env(FLOORPLAN_SRAM_STACK_GAP)
-  set column_height [expr {84.0 + $stack_gap}]
   set middle $::env(FLOORPLAN_MIDDLE_BAY)
-  set sram_w [lindex [master_size fakeram_256x128] 0]
+  lassign [master_size [sram_master u_cell_ram0]] sram_w column_height
+  set column_height [expr {$column_height + $stack_gap}]
 
   # The middle bay takes what the other pairs and bays leave
   set used [expr {2 * $end}]
@@ -129,6 +129,27 @@ proc floorplan_geometry {} {
   dict set g sram_channels $channels
   dict set g sram_pairs $pair_boxes
   dict set g bays $bays
+
+  # Feedthrough repeater columns, west to east, each as a box in the south
+  # band and a box above it. Over the planes a repeater can stand only in the
+  # channels between them, so the three channels take the middle columns.
+  # The outer columns stand at the planes' outer edges, on a strip of rows
+  # that the floorplan keeps in the south band's ends, and in the bays
+  # between the first and the last two SRAM pairs above. That splits every
+  # bit into six segments of 60 to 76 um (doc/floorplan.rst, Feedthrough).
+  set feed_strip $::env(FLOORPLAN_FEED_STRIP)
+  set first_plane [lindex $planes 0 0]
+  set last_plane [lindex $planes end 2]
+  set feed_columns {}
+  lappend feed_columns [list [list [expr {$first_plane - $feed_strip}] $margin $first_plane $strip_y] \
+    [list [lindex $bays 0 0] $strip_y [lindex $bays 0 2] $core_top]]
+  foreach box $plane_channels {
+    lassign $box x0 - x1
+    lappend feed_columns [list $box [list $x0 $strip_y $x1 $core_top]]
+  }
+  lappend feed_columns [list [list $last_plane $margin [expr {$last_plane + $feed_strip}] $strip_y] \
+    [list [lindex $bays end 0] $strip_y [lindex $bays end 2] $core_top]]
+  dict set g feed_columns $feed_columns
 
   # Regions of the top's own logic (floorplan document, Regions)
   set engine_west [lindex $pair_boxes $middle 0]
@@ -178,8 +199,8 @@ proc floorplan_geometry {} {
     incr i
   }
   if {$ends > 0} {
-    dict set regions south_west [list [list $west $margin [lindex $planes 0 0] $strip_y]]
-    dict set regions south_east [list [list [lindex $planes end 2] $margin $east $strip_y]]
+    dict set regions south_west [list [list $west $margin [expr {$first_plane - $feed_strip}] $strip_y]]
+    dict set regions south_east [list [list [expr {$last_plane + $feed_strip}] $margin $east $strip_y]]
   }
   set i 1
   foreach box $plane_channels {
