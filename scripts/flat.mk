@@ -10,10 +10,6 @@ FLAT_PLANE_NETLIST ?= $(FLAT_PLANE_DIR)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/parasitics/%.spef
 FLAT_PLANE_SPEF ?= $(FLAT_PLANE_DIR)/parasitics/%.spef
 FLAT_PLANES ?= u_plane0 u_plane1 u_plane2 u_plane3
-# The registers from which the plane's crossings start, as its sign-off
-# configuration declares them; the shift mode leaves their hold out
-FLAT_PLANE_CROSSINGS ?= g_lane*.u_buffer.u_write_pointer.gray g_lane*.u_buffer.u_read_pointer.gray \
-  u_flush.flush_request g_lane*.u_rx.hold g_lane*.u_buffer.overflow g_lane*.u_buffer.g_entry*.entry
 FLAT_SRAM_LIBS ?= $(foreach m,fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 FLAT_TIMEOUT ?= 900
 # The layout tool by default; OPENROAD_RUN for the open timer
@@ -27,10 +23,14 @@ FLAT_NETLISTS ?= $(FLAT_PLANE_NETLIST)
 FLAT_SPEFS ?= - $(FLAT_PLANE_SPEF)
 FLAT_SDCS ?= func:constraints/plane_func.sdc shift:constraints/plane_shift.sdc
 else
+# The top's constraints as its sign-off resolved them for each mode and
+# corner (% the corner), so that every port budget counts from the same
+# reference pin as there
 FLAT_DESIGN ?= cresset
 FLAT_NETLISTS ?= $(FLAT_PLANE_NETLIST) $(FLAT_TOP_NETLIST)
 FLAT_SPEFS ?= - $(FLAT_TOP_SPEF) $(foreach plane,$(FLAT_PLANES),$(plane) $(FLAT_PLANE_SPEF))
-FLAT_SDCS ?= func:constraints/cresset_func.sdc shift:constraints/cresset_shift.sdc
+FLAT_SDCS ?= func:$(FLAT_TOP_DIR)/timing/func/%/effective.sdc shift:$(FLAT_TOP_DIR)/timing/shift/%/effective.sdc
+FLAT_SDC_UNITS ?= ns
 endif
 
 # Sessions as mode:corner:checks; setup at the slow corner, hold at both
@@ -39,15 +39,15 @@ FLAT_SESSIONS ?= func:SS:setup,hold func:FF:hold shift:SS:setup,hold shift:FF:ho
 flat_libs = $(subst _SS_,_$(1)_,$(LIB_FILES)) $(FLAT_SRAM_LIBS)
 # The files of a list of instance and file pairs
 flat_files = $(foreach i,$(shell seq 2 2 $(words $(1))),$(word $(i),$(1)))
-flat_inputs = $(FLAT_NETLISTS) $(sort $(foreach corner,SS FF,$(subst %,$(corner),$(call flat_files,$(FLAT_SPEFS))))) \
-  $(foreach pair,$(FLAT_SDCS),$(lastword $(subst :, ,$(pair))))
+flat_inputs = $(FLAT_NETLISTS) $(sort $(foreach corner,SS FF,$(subst %,$(corner),$(call flat_files,$(FLAT_SPEFS)) \
+  $(foreach pair,$(FLAT_SDCS),$(lastword $(subst :, ,$(pair)))))))
 
 # One session: $(1) mode, $(2) corner, $(3) checks, $(4) output folder
 define flat_session
 FLAT_LIBS="$(call flat_libs,$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_DESIGN=$(FLAT_DESIGN) \
   FLAT_SPEFS="$(subst %,$(2),$(FLAT_SPEFS))" \
-  FLAT_SDC=$(lastword $(subst :, ,$(filter $(1):%,$(FLAT_SDCS)))) \
-  FLAT_PLANE_CROSSINGS="$(FLAT_PLANE_CROSSINGS)" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SIDES="$(subst $(comma), ,$(3))" FLAT_OUT=$(4)/$(1)_$(2).txt \
+  FLAT_SDC=$(subst %,$(2),$(lastword $(subst :, ,$(filter $(1):%,$(FLAT_SDCS))))) FLAT_SDC_UNITS=$(FLAT_SDC_UNITS) \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SIDES="$(subst $(comma), ,$(3))" FLAT_OUT=$(4)/$(1)_$(2).txt \
   timeout $(FLAT_TIMEOUT) $(FLAT_RUN) scripts/flat.tcl > $(4)/$(1)_$(2).log 2>&1
 endef
 comma := ,
@@ -87,20 +87,21 @@ flat-estimate:
 	@echo "flat-estimate: $(FLAT_ESTIMATE_DIR)/cresset.v and cresset.spef from $(FLAT_ESTIMATE_DB)"
 
 # The check on a small hierarchy with a setup violation, a hold violation,
-# an unconstrained output and nets left out of its parasitics. It must fail
-# for each of those reasons.
+# an unconstrained output, nets left out of its parasitics and an output
+# budget counted from a register inside the plane. It must fail for each of
+# those reasons.
 FLAT_CASE := tests/cases/flat_bad
 selftest-flat:
 	@mkdir -p $(FLAT_DIR)
 	@if $(MAKE) --no-print-directory signoff-flat FLAT_DIR=$(FLAT_DIR)/selftest FLAT_LEVEL=cresset \
 	  FLAT_DESIGN=flat_case_top FLAT_NETLISTS="$(FLAT_CASE)/plane.v $(FLAT_CASE)/top.v" \
 	  FLAT_SPEFS="- $(FLAT_CASE)/top.spef u_plane0 $(FLAT_CASE)/plane.spef" \
-	  FLAT_SDCS="func:$(FLAT_CASE)/func.sdc" FLAT_SESSIONS="func:SS:setup,hold func:FF:hold" \
+	  FLAT_SDCS="func:$(FLAT_CASE)/func.sdc" FLAT_SDC_UNITS=ps FLAT_SESSIONS="func:SS:setup,hold func:FF:hold" \
 	  FLAT_SRAM_LIBS= > $(FLAT_DIR)/selftest.log 2>&1; then \
 	  echo "selftest-flat: the check passed a bad input"; exit 1; \
 	fi
 	@tail -n 1 $(FLAT_DIR)/selftest/report.txt
-	@for reason in "setup WNS" "hold WNS" "unconstrained" "unannotated"; do \
+	@for reason in "setup WNS" "hold WNS" "unconstrained" "unannotated" "plane_references"; do \
 	  tail -n 1 $(FLAT_DIR)/selftest/report.txt | grep -q "$$reason" || \
 	  { echo "selftest-flat: the check did not report '$$reason'"; exit 1; }; \
 	done

@@ -28,9 +28,14 @@ puts $out "unconstrained endpoints: $count"
 foreach line [lrange $lines 0 19] {
   puts $out "  $line"
 }
+set references [plane_references $planes]
+puts $out "port references inside a plane: [llength $references]"
+foreach name [lrange $references 0 9] {
+  puts $out "  $name"
+}
 
 # Slack and worst paths
-set result "RESULT mode=$mode corner=$corner unannotated=[llength $missing] unconstrained=$count"
+set result "RESULT mode=$mode corner=$corner unannotated=[llength $missing] unconstrained=$count plane_references=[llength $references]"
 foreach side $sides {
   set kind [dict get {setup max hold min} $side]
   with_output_to_variable text [list report_worst_slack -$kind -digits 2]

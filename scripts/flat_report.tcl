@@ -34,7 +34,7 @@ foreach session $sessions {
   }
 
   # Every figure must be there and be a number
-  set wanted {unannotated unconstrained}
+  set wanted {unannotated unconstrained plane_references}
   foreach check [split $checks ,] {
     lappend wanted ${check}_wns ${check}_tns
   }
@@ -54,7 +54,7 @@ foreach session $sessions {
       lappend faults "$mode $corner $check WNS $worst ps, TNS [dict get $figures ${check}_tns] ps"
     }
   }
-  foreach key {unconstrained unannotated} {
+  foreach key {unconstrained unannotated plane_references} {
     set count [dict get $figures $key]
     if {$count ne "-" && $count > 0} {
       lappend faults "$mode $corner $count $key"

@@ -23,18 +23,48 @@ foreach {path spef} $::env(FLAT_SPEFS) {
   }
 }
 
+# The top's constraints as its sign-off resolved them, in ns and fF
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {[info exists ::env(FLAT_SDC_UNITS)] && $::env(FLAT_SDC_UNITS) eq "ns"} {
+  set_cmd_units -time ns -capacitance fF
+  read_sdc $::env(FLAT_SDC)
+  set_cmd_units -time ps -capacitance fF
+} else {
+  read_sdc $::env(FLAT_SDC)
+}
+
+# Port references
+# A port budget counts from the top's own mean clock arrival, which the
+# top's sign-off resolves into a reference pin of the top. Read flat, the
+# helper would take the planes' registers into the mean as well, and the
+# reference would move into a plane. Each reference inside a plane is
+# counted, and the check fails on any.
+proc plane_references {planes} {
+  set file [file join [pwd] [file rootname $::env(FLAT_OUT)].constraints.sdc]
+  write_sdc $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {- name} [regexp -all -inline -- {-reference_pin \[get_pins \{?([^\]\}]+)\}?\]} $text] {
+    foreach plane $planes {
+      if {[string match "$plane/*" $name]} {
+        dict set found $name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
 
 # Plane exceptions at the top
 # The top's constraints see each plane as a timing model, so its lane and
 # core crossings and its reset pins carry no exception there. In the flat
 # netlist those paths reach real registers, so we give them the bounds of
 # the plane's functional constraints: 640 ps on every crossing between a
-# lane and the core, and on every reset pin, without a hold check. A mode
-# in which one clock reaches all three pins (scan shift) has no crossing
-# between clocks; there only the synchronizers' first stages are left out
-# of the hold check (see below).
+# lane and the core without a hold check, and 640 ps from every reset port
+# through the plane's reset pins, the sum of the top's and the plane's
+# shares. In the shift mode each clock port has a scan clock of its own, so
+# the same exceptions serve there.
 #
 # The clock at a plane pin is read from the cells that the pin's net inside
 # the plane reaches, because a hierarchical pin does not always report it.
@@ -56,45 +86,20 @@ proc plane_clock {plane port} {
 
 foreach plane $planes {
   set core [plane_clock $plane clk_core]
-  set crossings 0
   foreach lane_pin {clk_lane0 clk_lane1} {
     set lane [plane_clock $plane $lane_pin]
     if {[get_name $lane] eq [get_name $core]} {
-      continue
+      puts "FLAT-ERROR: $plane/$lane_pin and $plane/clk_core have one clock, [get_name $core]"
+      exit 1
     }
     set_max_delay 640 -ignore_clock_latency -from $lane -to $core
     set_max_delay 640 -ignore_clock_latency -from $core -to $lane
     set_false_path -hold -from $lane -to $core
     set_false_path -hold -from $core -to $lane
-    incr crossings
   }
-  if {$crossings > 0} {
-    set reset_pins [get_pins "$plane/rst_core_n $plane/rst_lane0_n $plane/rst_lane1_n"]
-    set_max_delay 640 -ignore_clock_latency -through $reset_pins
-    set_false_path -hold -through $reset_pins
-  } else {
-    # Shift mode: one clock reaches the lane and core pins alike, but the top
-    # clocks the lane pins some 230 ps ahead of the core pins, as its lane
-    # budgets ask. The paths between a plane's domains start only at the
-    # registers that the plane's sign-off configuration declares as its
-    # crossings (Gray pointers, flush handshake, overflow flag and buffer
-    # words), and end at synchronizers or at registers qualified by them,
-    # which take asynchronous inputs by design. Their hold is left out here
-    # as in the functional mode, and so is the removal of the reset
-    # synchronizers. In this mode the scan flops take their scan inputs, and
-    # the scan shift check shows every chain shifting its pattern.
-    set sources {}
-    foreach pattern $::env(FLAT_PLANE_CROSSINGS) {
-      set sources [concat $sources [get_cells -quiet "$plane/$pattern*"]]
-    }
-    set reset_stages [get_pins -quiet "$plane/*_reset*.stage*/RESETN"]
-    if {[llength $sources] == 0 || [llength $reset_stages] == 0} {
-      puts "FLAT-ERROR: no crossing registers or reset synchronizers found in $plane"
-      exit 1
-    }
-    set_false_path -hold -from $sources
-    set_false_path -hold -to $reset_stages
-  }
+  set reset_pins [get_pins "$plane/rst_core_n $plane/rst_lane0_n $plane/rst_lane1_n"]
+  set_max_delay 640 -ignore_clock_latency -through $reset_pins
+  set_false_path -hold -through $reset_pins
 }
 
 # Nets that drive a load and have no parasitics

@@ -12,5 +12,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # spare has no output delay, so that it stays unconstrained.
 set_input_delay -clock lane0 0 [get_ports d]
 set_input_delay -clock core 0 [get_ports {rst_core_n rst_lane0_n rst_lane1_n}]
-set_output_delay -clock core 0 [get_ports q]
+# q counts from a register inside the plane, as the sign-off helper would
+# choose if it took the planes' registers into the mean.
+set_output_delay -clock core -reference_pin [get_pins u_plane0/out_reg/CLK] 0 [get_ports q]
 set_load 1 [all_outputs]
