@@ -105,10 +105,6 @@ CTS_BRANCH_BUFFER := BUFx16f_ASAP7_75t_R
 CTS_EARLY_BRANCH := 60
 CTS_LANE_SPREAD := 70
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
-# The lane inputs have 50 ps of hold at the pin against a lane tree of about
-# 150 ps at SS, so their port buffers are delay cells
-CTS_PORT_DELAY_PORTS := lane0_* lane1_*
-CTS_PORT_DELAY_BUFFER := HB4xp67_ASAP7_75t_R
 CTS_BUFFERED_PORTS := scan_out*
 CTS_SETUP_MARGIN := 10
 

@@ -45,13 +45,9 @@ proc hold_cause {path} {
   set start_inst [pin_instance $start]
   set end_inst [pin_instance $end]
   foreach inst [list $start_inst $end_inst] {
-    if {[string match $::env(FLOORPLAN_PLANE) [get_property [get_cells $inst] ref_name]]} {
-      return plane_boundary
-    }
-  }
-  foreach inst [list $start_inst $end_inst] {
-    if {[string match fakeram_* [get_property [get_cells $inst] ref_name]]} {
-      return sram
+    set cell [get_cells $inst]
+    if {[get_property $cell is_macro]} {
+      return [expr {[string match fakeram_* [get_property $cell ref_name]] ? "sram" : "plane_boundary"}]
     }
   }
   foreach inst [list $start_inst $end_inst] {
