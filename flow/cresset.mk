@@ -87,6 +87,9 @@ SCAN_ENABLE := scan_en
 SCAN_IN := scan_in
 SCAN_OUT := scan_out
 SCAN_BAND := 10.8
+# Once the tree is built, each feedthrough column gets a chain of its own
+# (chain:instance pattern), because its flops hang on branches of their own
+SCAN_COLUMN_CHAINS := 22:u_feedthrough.west* 23:u_feedthrough.east_n*
 SCAN_CROSSING_DEPTH := 8
 SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
 SCAN_ENABLE_FANOUT := 24

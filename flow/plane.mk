@@ -64,6 +64,8 @@ SCAN_ENABLE := scan_en
 SCAN_IN := scan_in
 SCAN_OUT := scan_out
 SCAN_BAND := 5.4
+# Empty, since the top's make passes its own value on to the plane's
+SCAN_COLUMN_CHAINS :=
 # Gates searched behind a flop's D for a flop of another clock domain
 SCAN_CROSSING_DEPTH := 8
 SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
