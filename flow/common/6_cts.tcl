@@ -9,6 +9,11 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW)
 
+# Scan chains again, by clock leaf
+source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/scan_restitch.tcl
+restitch_scan_chains
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

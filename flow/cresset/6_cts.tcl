@@ -38,6 +38,11 @@ puts "[llength $srams] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
 
+# Scan chains again, by clock leaf
+source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/scan_restitch.tcl
+restitch_scan_chains
+
 # Tree helpers
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
