@@ -360,7 +360,7 @@ ci-layout:
 # fails, and runs every part regardless.
 SIGNOFF_LEVELS := plane cresset
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS := scan xreset flat clocks gray latency util vt
+OWN_CHECKS := scan xreset flat clocks gray latency util vt handoff
 .PHONY: signoff selftest
 signoff:
 	@mkdir -p build/signoff; status=0; \
