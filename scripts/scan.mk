@@ -77,3 +77,32 @@ selftest-scan:
 	    { echo "selftest-scan: the $$fault fault failed for another reason"; exit 1; }; \
 	done
 	@echo "selftest-scan: every broken copy fails the check, as it must"
+
+# Shift-mode hold right after the clock tree and before repair, once with
+# the chains as placed and once stitched again by clock leaf, for the run
+# records. The placed database is read only here, so it is no prerequisite.
+SHIFT_HOLD_DIR ?= $(B)/scan_hold
+.PHONY: shift-hold
+shift-hold:
+	@mkdir -p $(SHIFT_HOLD_DIR)
+	@test -f $(B)/5_place.odb || { echo "shift-hold: no $(B)/5_place.odb"; exit 1; }
+	@for restitch in 0 1; do \
+	  rm -f $(SHIFT_HOLD_DIR)/report_$$restitch.txt; \
+	  SHIFT_HOLD_RESTITCH=$$restitch SHIFT_HOLD_REPORT=$(SHIFT_HOLD_DIR)/report_$$restitch.txt \
+	    $(PNR_RUN) scripts/scan_hold.tcl > $(SHIFT_HOLD_DIR)/log_$$restitch.txt 2>&1 || \
+	    { tail -n 20 $(SHIFT_HOLD_DIR)/log_$$restitch.txt; echo "shift-hold failed, log in $(SHIFT_HOLD_DIR)/log_$$restitch.txt"; exit 1; }; \
+	  cat $(SHIFT_HOLD_DIR)/report_$$restitch.txt; echo; \
+	done
+
+# Hold buffers of a stage's database by the pin that they serve
+SHIFT_HOLD_STAGE ?= 6_cts
+SHIFT_HOLD_DATABASE ?= $(B)/$(SHIFT_HOLD_STAGE).odb
+.PHONY: shift-hold-buffers
+shift-hold-buffers:
+	@mkdir -p $(SHIFT_HOLD_DIR)
+	@test -f $(SHIFT_HOLD_DATABASE) || { echo "shift-hold-buffers: no $(SHIFT_HOLD_DATABASE)"; exit 1; }
+	@rm -f $(SHIFT_HOLD_DIR)/buffers_$(SHIFT_HOLD_STAGE).txt
+	@SHIFT_HOLD_DATABASE=$(SHIFT_HOLD_DATABASE) SHIFT_HOLD_REPORT=$(SHIFT_HOLD_DIR)/buffers_$(SHIFT_HOLD_STAGE).txt \
+	  $(PNR_RUN) scripts/scan_hold_buffers.tcl > $(SHIFT_HOLD_DIR)/buffers_$(SHIFT_HOLD_STAGE).log 2>&1 || \
+	  { tail -n 20 $(SHIFT_HOLD_DIR)/buffers_$(SHIFT_HOLD_STAGE).log; exit 1; }
+	@cat $(SHIFT_HOLD_DIR)/buffers_$(SHIFT_HOLD_STAGE).txt
