@@ -56,13 +56,14 @@ proc leaf_of_pin {pin} {
 set margin $::env(CTS_HOLD_MARGIN)
 set lines [list [format "chains %s, %d SRAM clock pins off the tree%s" \
   [expr {$restitch ? "stitched again by clock leaf" : "as placed"}] $srams $legal]]
-lappend lines [format "%-11s %-9s %7s %8s %9s %9s %9s %9s %8s" scene ends worst count "scan hops" \
+lappend lines [format "%-11s %-9s %7s %7s %8s %9s %9s %9s %9s %8s" scene ends worst "worst" count "scan hops" \
   "same leaf" "leaf to" "from" other]
-lappend lines [format "%-11s %-9s %7s %8s %9s %9s %9s %9s %8s" "" "" ps "" "" "" leaf port ""]
+lappend lines [format "%-11s %-9s %7s %7s %8s %9s %9s %9s %9s %8s" "" "" ps "scan ps" "" "" "" leaf port ""]
 foreach scene {shift_slow shift_fast} {
   set ends [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {double($margin)}] \
     -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst ""
+  set worst_scan ""
   foreach kind {miss margin} {
     set counts($kind) [dict create all 0 same 0 across 0 port 0 other 0]
   }
@@ -82,6 +83,9 @@ foreach scene {shift_slow shift_fast} {
     } else {
       set kind across
     }
+    if {$kind ne "other" && ($worst_scan eq "" || $slack < $worst_scan)} {
+      set worst_scan $slack
+    }
     foreach set {miss margin} {
       if {$set eq "margin" || $slack < 0} {
         dict incr counts($set) all
@@ -92,9 +96,10 @@ foreach scene {shift_slow shift_fast} {
   if {$worst eq ""} {
     set worst [scene_slack $scene min]
   }
+  set scan_text [expr {$worst_scan eq "" ? "-" : [format %.1f $worst_scan]}]
   foreach set {miss margin} label [list "under 0" "under $margin"] {
     set c $counts($set)
-    lappend lines [format "%-11s %-9s %7.1f %8d %9d %9d %9d %9d %8d" $scene $label $worst [dict get $c all] \
+    lappend lines [format "%-11s %-9s %7.1f %7s %8d %9d %9d %9d %9d %8d" $scene $label $worst $scan_text [dict get $c all] \
       [expr {[dict get $c same] + [dict get $c across] + [dict get $c port]}] \
       [dict get $c same] [dict get $c across] [dict get $c port] [dict get $c other]]
   }
