@@ -151,16 +151,18 @@ its effective SDC of each mode and corner).
      - 4000
      - 120 / 8
    * - shift
-     - ``scan``, one clock on all ten clock ports
-     - every clock port
+     - ``scan_core``, ``scan_cfg``, ``scan_lane0`` to ``scan_lane7``, one
+       waveform
+     - ``clk_core``, ``clk_cfg``, ``clk_lane0`` to ``clk_lane7``
      - 10000
      - 100 / 8
 
 In both modes every cell and net delay gets a 5% derate early and late, and
 the SRAMs 10%. Inputs are driven by ``BUFx4f_ASAP7_75t_R``, clock ports by
-``BUFx8_ASAP7_75t_R``, and every output drives 5 fF. No maximum transition
-is set in the SDC, so the library's limit of 320 ps applies. ``scan_en`` is
-held at 0 in func and at 1 in shift.
+``BUFx8_ASAP7_75t_R``, and every output drives 5 fF. Data transitions are
+limited to 228 ps, a quarter of the core period, in both modes
+(``set_max_transition -data_path``). ``scan_en`` is held at 0 in func and at
+1 in shift.
 
 .. list-table:: Port budgets of the top, func
    :header-rows: 1
@@ -221,11 +223,21 @@ held at 0 in func and at 1 in shift.
      - input max / min (ps)
      - output max / min (ps)
      - counted from
-   * - every input but the clocks, every output
-     - ``scan``
+   * - lane ports, ``rst_lane{i}_n`` and the lane chains' ports
+     - ``scan_lane{i}``
      - 4000 / 0
      - 4000 / 0
-     - mean ``scan`` arrival
+     - the ideal ``scan_lane{i}`` edge at ``clk_lane{i}``
+   * - register port, ``rst_cfg_n``, chain 24's ports
+     - ``scan_cfg``
+     - 4000 / 0
+     - 4000 / 0
+     - mean ``scan_cfg`` arrival
+   * - every other input and output
+     - ``scan_core``
+     - 4000 / 0
+     - 4000 / 0
+     - mean ``scan_core`` arrival
 
 The lane inputs are the one budget that counts from the clock port. The top
 has no lane register, only a port buffer and a wire to the plane, so there
@@ -278,13 +290,13 @@ that edge.
      - top
      - asynchronous reset, released through a synchronizer in its domain
    * - from the reset ports to the planes' ``rst_*`` pins
-     - 640 ps, no hold check
+     - 400 ps, no hold check
      - top
-     - the same, for the planes' synchronizers
+     - the same, for the planes' synchronizers: the top's share
    * - from the plane's ``rst_*`` pins to its reset synchronizers
-     - 640 ps, no hold check
+     - 240 ps, no hold check
      - plane
-     - the same, inside the plane
+     - the same, inside the plane: the plane's share
    * - between ``cfg`` and ``core``, both ways
      - 914.286 ps, no hold check
      - top
@@ -295,9 +307,14 @@ that edge.
      - Gray pointers, the flush handshake and buffer words behind the
        synchronized pointer
 
-A reset path from a top port to a plane's synchronizer therefore has up to
-640 ps at the top and another 640 ps inside the plane. The chip must treat
-every reset input as asynchronous. None of these bounds needs an exception
+A reset path from a top port to a plane's synchronizer therefore has 400 ps
+at the top and 240 ps inside the plane, 640 ps in all, the same bound as
+the top's own synchronizers. The reset release proof in the runs folder
+shows that a removal violation at a synchronizer cannot reach its output,
+which is why no hold check is timed on these paths. In shift mode the
+register port's crossings between ``scan_cfg`` and ``scan_core`` keep a
+bound of one shift period and no hold check, since no chain crosses between
+domains. The chip must treat every reset input as asynchronous. None of these bounds needs an exception
 at the chip level, since the chip sees only the block's ports.
 
 Resets
