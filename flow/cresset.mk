@@ -185,8 +185,9 @@ CTS_SETUP_MARGIN := 10
 # Global route
 GROUTE_ADJUSTMENT := 0.25
 GROUTE_SETUP_MARGIN := 5
-# Delay cells, kept out of every repair but hold's
-GROUTE_HOLD_CELLS := HB*xp67_ASAP7_75t_*
+# The larger delay cells, kept out of every repair but hold's. With the
+# smallest too, hold repair put four or five cells on an end.
+GROUTE_HOLD_CELLS := HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 # Hold is repaired twice: here on the global route's wires, and in the ECO
 # stage on extracted wires, each with the margin that the next reading may
 # take away (doc/constraints.rst, Hold margins)

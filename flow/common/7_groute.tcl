@@ -12,7 +12,9 @@ source $::env(FLOW_COMMON)/hold_causes.tcl
 report_hold_causes 7_groute $::env(GROUTE_HOLD_MARGIN)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
+# Setup repair leaves the tree as built: its late changes of the tree for
+# near misses cost hundreds of ps of hold at the registers around them.
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -skip_last_gasp
 # The delay cells serve hold alone: each gives about three buffers' delay
 unset_dont_use [get_lib_cells $::env(GROUTE_HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)

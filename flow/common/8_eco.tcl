@@ -14,7 +14,7 @@ global_route -start_incremental
 # buffers left 94 shorts and spacing faults that the router did not clear.
 repair_design
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

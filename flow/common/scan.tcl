@@ -592,3 +592,22 @@ proc is_buffer_like {inst} {
   }
   return $::buffer_like($name)
 }
+
+# Nets of the scan_en tree, from the port through its buffers. Repair would
+# merge them into nets of more loads than the tree was built for, so each
+# stage holds them while it repairs.
+proc scan_enable_nets {} {
+  set nets {}
+  set pending [list [port_net $::env(SCAN_ENABLE)]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer_like [$iterm getInst]]} {
+        lappend pending [[signal_pin [$iterm getInst] OUTPUT] getNet]
+      }
+    }
+  }
+  return $nets
+}

@@ -318,18 +318,7 @@ set_dont_touch [get_nets $wires]
 
 # The repair merged parts of the scan_en tree into nets of up to 44 loads,
 # over the floorplan check's 40, so the tree is held for its time.
-set enable_nets {}
-set pending [list [port_net $::env(SCAN_ENABLE)]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend enable_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer_like [$iterm getInst]]} {
-      lappend pending [[signal_pin [$iterm getInst] OUTPUT] getNet]
-    }
-  }
-}
+set enable_nets [scan_enable_nets]
 set_dont_touch [get_nets $enable_nets]
 
 # Slew, capacitance and long wires, then setup

@@ -212,7 +212,10 @@ define_scenes
 estimate_parasitics -placement
 source $::env(FLOW_COMMON)/hold_causes.tcl
 report_hold_causes 6_cts $::env(GROUTE_HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+set enable_nets [scan_enable_nets]
+set_dont_touch [get_nets $enable_nets]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_last_gasp
+unset_dont_touch [get_nets $enable_nets]
 detailed_placement
 check_placement -verbose
 
