@@ -67,15 +67,23 @@ FLOORPLAN_PIN_LAYER_VER := M3 M5
 FLOORPLAN_PIN_CORNER_AVOIDANCE := 2.16
 FLOORPLAN_PIN_MIN_DISTANCE := 2
 
-# Power grid: rails, top M5 straps, M8 and M9 mesh (doc/floorplan.rst, Power)
+# Power grid: rails, top M5 straps, M8 and M9 mesh (Floorplan, section Power)
 PDN_RAIL_WIDTH := 0.018
 PDN_M5_WIDTH := 0.12
 PDN_M5_SPACING := 0.072
 PDN_M5_PITCH := 5.4
-PDN_M5_OFFSET := 2.7
+# The straps between the columns start 0.135 um east of the mesh's grid. On
+# the grid a VSS strap overlapped u_cell_ram7 by 0.06 um, too little for vias.
+PDN_M5_OFFSET := 8.235
+# One more pair in the register port
+PDN_M5_EXTRA_PAIRS := 10.935
+PDN_COLUMN_PAIRS := 3
+PDN_COLUMN_PITCH := 2.16
 PDN_MESH_WIDTH := 1.6
 PDN_MESH_PITCH := 10.8
 PDN_MESH_OFFSET := 2.7
+PDN_SOUTH_WIDTH := 0.5
+PDN_SOUTH_OFFSET := 0.3
 PDN_STACK_ROWS := 2
 PDN_M6_M7_CUT_PITCH := 0.078
 PDN_M8_M9_CUT_PITCH := 0.114

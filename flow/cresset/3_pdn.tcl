@@ -1,5 +1,4 @@
-# Top power grid: rails, M5 straps in the top's rows and over the SRAMs, an
-# M8 and M9 mesh with via stacks onto every M5 strap, the planes' included
+# Top power grid
 
 source $::env(FLOW_COMMON)/init.tcl
 load_stage 2_floorplan
@@ -14,12 +13,42 @@ define_pdn_grid -name core -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $::env(PDN_RAIL_WIDTH) -followpins
-add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
-  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+
+# M5 between the feedthrough columns
+set m5_width $::env(PDN_M5_WIDTH)
+set m5_spacing $::env(PDN_M5_SPACING)
+set m5_pitch $::env(PDN_M5_PITCH)
+set column $::env(FLOORPLAN_COLUMN)
+set core_width [expr {[lindex $::env(FLOORPLAN_DIE) 0] - 2 * $::env(FLOORPLAN_MARGIN)}]
+set pairs [expr {int(floor(($core_width - $column - $::env(PDN_M5_OFFSET)) / $m5_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $::env(PDN_M5_OFFSET) -number_of_straps $pairs
+foreach offset $::env(PDN_M5_EXTRA_PAIRS) {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $m5_pitch -offset $offset -number_of_straps 1
+}
+
+# M5 in the feedthrough columns, centred in each
+set column_pairs $::env(PDN_COLUMN_PAIRS)
+set column_pitch $::env(PDN_COLUMN_PITCH)
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+set inset [expr {($column - ($column_pairs - 1) * $column_pitch - $pair_width + $m5_width) / 2.0}]
+foreach offset [list $inset [expr {$core_width - $column + $inset}]] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $column_pitch -offset $offset -number_of_straps $column_pairs
+}
+
+# M8 and M9 mesh
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -pitch $::env(PDN_MESH_PITCH) \
   -offset $::env(PDN_MESH_OFFSET) -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -pitch $::env(PDN_MESH_PITCH) \
   -offset $::env(PDN_MESH_OFFSET) -starts_with POWER
+
+# The mesh's first VSS strap is 8 um above the core's south edge, so a
+# narrow VSS strap feeds the south ends of the M5 straps. It stays below the
+# planes' M5 pins, whose landing points feed the plane's own IR run.
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_SOUTH_WIDTH) -pitch $::env(PDN_MESH_PITCH) \
+  -offset $::env(PDN_SOUTH_OFFSET) -nets VSS -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -41,6 +70,13 @@ define_pdn_grid -macro -cells $::env(FLOORPLAN_PLANE) -name plane -grid_over_bou
 add_pdn_connect -grid plane -layers {M5 M8} -max_rows $::env(PDN_STACK_ROWS) \
   -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
 
-pdngen -failed_via_report [build_file reports/3_pdn_failed_vias.rpt]
+# A via that does not fit leaves a strap or a macro's stripe unfed, and the
+# generator only warns
+set failed [build_file reports/3_pdn_failed_vias.rpt]
+file delete $failed
+pdngen -failed_via_report $failed
+if {[file exists $failed] && [file size $failed] > 0} {
+  fail "the power grid has failed vias, listed in $failed"
+}
 
 save_stage 3_pdn
