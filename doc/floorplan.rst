@@ -536,7 +536,8 @@ M5. The top has M1 and M2 rails in its own rows, M5 straps in its own regions
 and over the SRAMs, and an M8 and M9 mesh over the whole die. Via stacks join
 M8 to every M5 strap that it crosses, the planes' included, and the SRAMs'
 M4 stripes are joined to the top's M5 straps that cross them, which is why
-the SRAMs stay in R0 or MY.
+the SRAMs stay in R0 or MY. The specification (section Power grid) derives
+the straps from the currents of the top's regions.
 
 .. list-table::
    :header-rows: 1
@@ -551,16 +552,32 @@ the SRAMs stay in R0 or MY.
      - 0.018
      - 0.54
      - along every row
-   * - M5 (top)
+   * - M5 (top, between the columns)
      - vertical
      - 0.12
      - 5.4, the two nets 0.192 apart
-     - VSS at x = 4.86 + 5.4k, VDD 0.192 further east
+     - VSS at x = 10.395 + 5.4k (k = 0 to 73), VDD 0.192 further east
+   * - M5 (register port)
+     - vertical
+     - 0.12
+     - one more pair
+     - VSS at x = 13.095, VDD at 13.287
+   * - M5 (feedthrough columns)
+     - vertical
+     - 0.12
+     - 2.16, three pairs a column
+     - VSS at x = 3.144, 5.304, 7.464 and 409.224, 411.384, 413.544, VDD
+       0.192 further east
    * - M8
      - horizontal
      - 1.6
      - 10.8
      - VDD at y = 4.86 + 10.8k, VSS at y = 10.26 + 10.8k
+   * - M8 (south edge)
+     - horizontal
+     - 0.5
+     - one strap
+     - VSS at y = 2.46
    * - M9
      - vertical
      - 1.6
@@ -574,14 +591,44 @@ at y = 8.1 + 10.8k (k = 0 to 7 for VDD, 0 to 6 for VSS). The points where
 those straps cross the plane's M5 straps of the same net are where the top's
 via stacks land, and they are the only supply sources of the plane's own IR
 run. The drop along the plane's M5 straps between two landing points then
-counts in the plane's 0.5% share. With 10.8 um between landing points and
-0.12 um straps it stays near 0.2%, if a plane draws about 10 mW at 0.7 V
-(2.4 uA per um2, our estimate until the plane's power run).
+counts in the plane's 0.5% share. It came to 0.406% for the 4.09 mW that a
+plane draws (Runs, Plane: first whole sign-off runs).
 
-The top's own M5 straps repeat at 5.4 um, half the plane's pitch, because the
-narrowest rows of the top (the 6.5 um bays and the 6.48 um columns) must each
-hold a strap of both nets, or their rails would float.
+Between the columns the top's M5 straps repeat at 5.4 um, half the plane's
+pitch, because the 6.5 um bays must each hold a strap of both nets, or their
+rails would float. The pattern starts at x = 10.395, 0.135 um east of the
+mesh's grid, so that no strap straddles the edge of an SRAM. On the grid
+itself a VSS strap overlapped ``u_cell_ram7`` by 0.06 um at x = 382.86, too
+little for a via, and the generator left 110 vias to that SRAM's M4 stripes
+out.
+
+The feedthrough columns draw the most current per area of the top's own
+logic (7.0 W/mm2 in the west column). At 5.4 um each column held one pair,
+and its via stacks to M8 set the top's drop. Each column now has three
+pairs of its own, 2.16 um apart and centred in the column, in place of
+that pair. The register port gets a third pair between its two, since the
+rails carry part of the west column's current into its straps.
+
+The mesh's first VSS strap is 8.1 um above the core's south edge, so the
+VSS straps' south ends were fed from above only. A 0.5 um VSS strap on M8
+now runs along that edge at y = 2.46. Its top edge stays 0.13 um below the
+planes' M5 pins, which begin 0.684 um above a plane's edge, so it lands no
+stack on a plane and the plane's feed points stay as they are. Placed
+higher, it overlapped those pins by 16 nm and left 40 vias out. The
+generator drew no wider strap there (Runs, Top: power grid from the
+region currents).
 
 The via stacks from M8 to M5 are held to two rows of cuts, so that they cost
 only a few M6 tracks each (see Middle cut). Their cut pitches follow the
-kit's spacing rules for V6 and V8, which the grid script states.
+kit's spacing rules for V6 and V8, which the grid script states. The column
+and register-port pairs add 190 stacks, all under M8 straps that already
+carry stacks along the whole die, so no further M6 track is lost across a
+vertical line. The south strap adds 39 stacks on the top's own straps in the
+columns, the ends of the south band and the plane channels, none over a
+plane or an SRAM. They block three M6 tracks (y = 2.384 to 2.512) only where
+they stand, so a wire on those tracks can still cross a plane but not an end
+of the south band. A stack also blocks one or two M7 tracks for 0.13 um, and
+a vertical wire that meets one every 10.8 um cannot use those tracks. The
+columns thus lose 8 more of their 101 M7 tracks (12 in all) and the register
+port 4 more of 135. The extra straps take 16 more of the 135 M5 tracks of
+each column (24 in all) and 8 more of the 180 in the register port.

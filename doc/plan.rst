@@ -390,13 +390,14 @@ Power grid
        planes, with the supply pins on M5
    * - top
      - M1 and M2 rails, M5 straps
-     - in the top's own rows and over the SRAMs, every 5.4 um, so that the
-       6.5 um bays and the feedthrough columns each hold a strap of both nets
+     - pairs every 5.4 um in the top's own rows and over the SRAMs, one more
+       pair in the register port, and three pairs 2.16 um apart in each
+       feedthrough column
    * - top
      - M8 and M9 mesh
      - 1.6 um straps every 10.8 um per net over the whole die, fixed over the
        planes, with via stacks of two rows of cuts down to every M5 strap
-       they cross
+       they cross, and a 0.5 um VSS strap on M8 along the south edge
 
 The plane was first planned with M4 straps as well. The power grid generator
 could not reach the rails beside M4 straps that run across the core, so M4
@@ -409,10 +410,138 @@ feeds it. The plane's IR run is therefore fed only at the points where the
 top's via stacks land on its M5 straps, which the fixed 10.8 um pitch puts at
 the same plane coordinates for all four planes. The drop along the plane's
 straps between landing points then counts in the plane's share (design review,
-DR-15). For the drop, each ``fakeram_256x64`` draws 2.0 mW and each
-``fakeram_256x128`` 3.5 mW, 44 mW for the sixteen. The floorplan document
-estimates the drop along a plane's straps at about 0.2% for a plane of 10 mW,
-which is an estimate until the plane has a power run.
+DR-15). A plane draws 4.09 mW in its own power run and drops 0.406% (Runs,
+Plane: first whole sign-off runs). The top's grid keeps those landing points
+as they are.
+
+Currents by region
+~~~~~~~~~~~~~~~~~~
+
+The top's grid is sized from the power run of the first routed top, 175.6 mW
+at TT on the workload (Runs, Top: first route), split by where each
+instance stands. The sign-off adds 2.0 mW to each ``fakeram_256x64`` and
+3.5 mW to each ``fakeram_256x128`` on top of the 3.1 to 3.2 mW that the
+SRAMs' Liberty gives for the workload, and the planes count with their own
+run's 4.09 mW. Currents are at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area um2
+     - power mW
+     - current mA
+     - density W/mm2
+   * - west feedthrough column (1,088 flops, 776 port buffers, 1,369 hold
+       buffers)
+     - 1,323
+     - 9.3
+     - 13.3
+     - 7.0
+   * - east feedthrough column (1,088 flops, 1,064 port buffers)
+     - 1,323
+     - 4.2
+     - 5.9
+     - 3.1
+   * - register port
+     - 1,054
+     - 3.7
+     - 5.3
+     - 3.5
+   * - status
+     - 1,054
+     - 1.0
+     - 1.5
+     - 1.0
+   * - strip
+     - 4,588
+     - 5.0
+     - 7.1
+     - 1.1
+   * - SRAM channels and bays
+     - 15,481
+     - 26.2
+     - 37.4
+     - 1.7
+   * - north band
+     - 9,735
+     - 8.9
+     - 12.7
+     - 0.9
+   * - plane channels
+     - 2,872
+     - 6.9
+     - 9.8
+     - 2.4
+   * - ``fakeram_256x128``, each of 8
+     - 1,404
+     - 6.6
+     - 9.4
+     - 4.7
+   * - ``fakeram_256x64``, each of 8
+     - 702
+     - 5.2
+     - 7.4
+     - 7.4
+   * - ``cresset_plane``, each of 4
+     - 4,680
+     - 4.09
+     - 5.8
+     - 0.9
+
+The west column draws three to seven times the density of the top's other
+logic, because its 1,088 flops and their buffers switch in every cycle of
+the workload. The context and reorder SRAMs reach the same density, and the
+cell-buffer SRAMs two thirds of it.
+
+Sizing the top's grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The M9 straps are the top's supply pins, so the drop is what a current
+meets on its way up to them. We use the kit's resistances that the sign-off
+IR run uses. A via stack from M5 to M8 has two cuts on each of V5 (11.8 ohm a
+cut), V6 and V7 (8.2 ohm), 14.1 ohm in all, and a 0.12 um M5 strap has
+3.86 ohm/um (0.463 ohm a square). Each M5 strap meets an M8 strap of its own
+net every 10.8 um, and the stack there takes the current of 10.8 um of the
+strap.
+
+In the west column the current is 13.3 mA over 204 um, 65 uA per um of
+height. With one pair in the column, each stack carries 0.70 mA and drops
+9.9 mV, and the strap between two stacks adds 3.7 mV at its middle (65 uA/um
+x 3.86 ohm/um x 10.8^2 / 8). With the rails and the vias down to M2 that
+made the 18.0 mV (2.58%) of the first route. On VSS the mesh's first strap
+is 8.1 um above the core's south edge, so the straps' south ends are fed
+from one end only, which adds about 8 mV (65 uA/um x 3.86 ohm/um x 8.1^2 /
+2) and gave 21.3 mV (3.05%). Three pairs per column cut both stack and
+strap drop by three, to about 4.5 mV, and a VSS strap on M8 along the south
+edge feeds those ends from below. The register port needs the same, since
+the rails spread the column's current into its straps, and its two pairs
+carried 0.5 mA a stack in the first route. It gets a third pair.
+
+The same reckoning puts the context and reorder SRAMs near the limit
+without any change. A ``fakeram_256x64`` draws 7.4 mA over its own 16.72 x
+42 um, which three pairs of M5 straps and four M8 straps of each net take
+in 12 stacks of 0.62 mA, 8.7 mV each. Their drop is now the top's worst.
+
+.. list-table:: Static drop on the first route's layout (Runs, Top: power grid from the region currents)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst place
+   * - one pair per column, mesh only (first route)
+     - 2.58%
+     - 3.05%
+     - west column port buffers
+   * - three pairs per column, register port pair
+     - 1.60%
+     - 1.87%
+     - plane channels at the south edge (VSS)
+   * - the same and the south VSS strap
+     - 1.60%
+     - 1.61%
+     - context and reorder SRAMs
 
 Sizes and margins
 -----------------
@@ -684,7 +813,10 @@ lock,design,bench`` on commit 092dcab.
        synthesis and placement)
    * - static IR drop 0.5% plane, 2.0% top
      - sign-off IR runs
-     - no routed layout yet
+     - plane 0.406% (Runs, Plane: first whole sign-off runs). Top 2.58% VDD
+       and 3.05% VSS on the first route, and 1.60% and 1.61% on the same
+       layout with the present grid drawn in (Runs, Top: power grid from
+       the region currents). The top has not been routed on that grid.
 
 Verification plan
 -----------------
@@ -1001,9 +1133,10 @@ Known weaknesses
 * The feedthrough's outer wires (the west flop to the first repeater, the
   last repeater to the east flop) are about 130 um long and break the 320 ps
   slew limit on 89 pins at the slow corner.
-* The top's static IR drop (2.58% VDD, 3.05% VSS) is worst in the west
-  feedthrough column, where 1,088 flops, their port buffers and hold buffers
-  switch every cycle of the workload.
+* The top's grid was sized on the first route's layout, with the grid
+  drawn in again, and the top has not been routed on it. There the worst
+  drop (1.60% VDD, 1.61% VSS) is at the context and reorder SRAMs, which
+  the new grid leaves as they were.
 * Flat timing takes its port budgets from a mean clock arrival that counts
   the planes' registers too, a few ps away from the top's own; its shift
   mode misses of up to 45.7 ps are at the top's register port, which the
