@@ -333,6 +333,16 @@ has the engine's committed RTL.
      - 0 after detailed route
      - 0
      - 15,648
+   * - `cresset-power-grid <cresset-power-grid.rst>`_ (grid drawn on the first route's layout, IR alone)
+     - top
+     - 9cf762f
+     - power grid, IR 1.60% and 1.61%; placement
+     -
+     -
+     -
+     - 11,536 tracks (global route of the placement)
+     - not checked
+     -
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the
