@@ -208,6 +208,7 @@ ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # Detailed route
+ROUTE_CLEAN_PASSES := 2
 ROUTE_TIME_LIMIT := 3600
 ROUTE_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))

@@ -129,6 +129,7 @@ ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # Detailed route
+ROUTE_CLEAN_PASSES := 2
 ROUTE_TIME_LIMIT := 1800
 # Each threshold flavour needs fillers of its own implant
 ROUTE_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
