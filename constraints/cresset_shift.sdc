@@ -86,10 +86,10 @@ time_ports [at_mean_arrival scan_core] \
 # takes its scan input, so no shift data crosses between domains. The only
 # paths between the top's scan clocks are the register port's functional
 # crossings, whose synchronizers and handshakes are timed in the functional
-# mode. They keep a bound of one shift period and no hold check here. The
-# shift simulation of every chain (make signoff-scan) shows that the chains
-# shift.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_cfg] -to [get_clocks scan_core]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks scan_cfg]
+# mode. They keep the functional mode's bound of one core period and no hold
+# check here. The shift simulation of every chain (make signoff-scan) shows
+# that the chains shift.
+set_max_delay 914.286 -ignore_clock_latency -from [get_clocks scan_cfg] -to [get_clocks scan_core]
+set_max_delay 914.286 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks scan_cfg]
 set_false_path -hold -from [get_clocks scan_cfg] -to [get_clocks scan_core]
 set_false_path -hold -from [get_clocks scan_core] -to [get_clocks scan_cfg]

@@ -59,12 +59,12 @@ time_ports [at_mean_arrival scan_core] [get_ports {scan_en rst_core_n ctl_* scan
 # Every chain stays in one domain, and with scan_en at 1 every scan flop
 # takes its scan input, so no shift data crosses between domains. The paths
 # that do cross (Gray pointers, elastic buffer words, reset and flush
-# handshakes) are functional ones, timed in the functional mode. They keep a
-# bound of one shift period and no hold check here. The shift simulation of
-# every chain (make signoff-scan) shows that the chains shift.
+# handshakes) are functional ones. They keep the functional mode's bound of
+# 640 ps and no hold check here. The shift simulation of every chain (make
+# signoff-scan) shows that the chains shift.
 foreach lane {scan_lane0 scan_lane1} {
-    set_max_delay 10000 -ignore_clock_latency -from [get_clocks $lane] -to [get_clocks scan_core]
-    set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks $lane]
+    set_max_delay 640 -ignore_clock_latency -from [get_clocks $lane] -to [get_clocks scan_core]
+    set_max_delay 640 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks $lane]
     set_false_path -hold -from [get_clocks $lane] -to [get_clocks scan_core]
     set_false_path -hold -from [get_clocks scan_core] -to [get_clocks $lane]
 }

@@ -277,10 +277,10 @@ below).
      - asynchronous reset pins into the top's reset synchronizers and into the
        planes; the top's share of the bound into the planes
      - sign-off crossings, schemes reset and other; the reset release proof
-   * - ``set_max_delay 10000 -ignore_clock_latency`` and
-       ``set_false_path -hold`` between each lane's scan clock and
-       ``scan_core`` (plane), and between ``scan_cfg`` and ``scan_core``
-       (top), both ways
+   * - ``set_max_delay -ignore_clock_latency`` (640 ps in the plane, 914.286
+       ps at the top, as in func) and ``set_false_path -hold`` between each
+       lane's scan clock and ``scan_core`` (plane), and between ``scan_cfg``
+       and ``scan_core`` (top), both ways
      - both levels, shift
      - the functional crossings, which carry no shift data: every chain stays
        in one domain and ``scan_en`` at 1 selects the scan input at every

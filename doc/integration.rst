@@ -312,8 +312,8 @@ at the top and 240 ps inside the plane, 640 ps in all, the same bound as
 the top's own synchronizers. The reset release proof in the runs folder
 shows that a removal violation at a synchronizer cannot reach its output,
 which is why no hold check is timed on these paths. In shift mode the
-register port's crossings between ``scan_cfg`` and ``scan_core`` keep a
-bound of one shift period and no hold check, since no chain crosses between
+register port's crossings between ``scan_cfg`` and ``scan_core`` keep the
+functional bound of one core period and no hold check, since no chain crosses between
 domains. The chip must treat every reset input as asynchronous. None of these bounds needs an exception
 at the chip level, since the chip sees only the block's ports.
 

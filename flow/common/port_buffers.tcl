@@ -80,5 +80,12 @@ foreach port [get_ports $::env(CTS_BUFFERED_PORTS)] {
   }
   incr buffered
 }
+
+# Every port buffer is held, so that no later repair takes it out
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_buffer* [$inst getName]] || [string match port_split_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 global_connect
 puts "port buffers: $buffered"
