@@ -193,9 +193,10 @@ CTS_SETUP_MARGIN := 10
 # Global route
 GROUTE_ADJUSTMENT := 0.25
 GROUTE_SETUP_MARGIN := 5
-# The larger delay cells, kept out of every repair but hold's. With the
-# smallest too, hold repair put four or five cells on an end.
-GROUTE_HOLD_CELLS := HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# Hold repair keeps to the cells that every other repair may use. With the
+# kit's delay cells it needed fewer cells, but their pins crowded the SRAM
+# channels' ends, where the router then left 40 to 100 violations.
+GROUTE_HOLD_CELLS :=
 # Hold is repaired twice: here on the global route's wires, and in the ECO
 # stage on extracted wires, each with the margin that the next reading may
 # take away (doc/constraints.rst, Hold margins)

@@ -15,10 +15,15 @@ repair_design
 # Setup repair leaves the tree as built: its late changes of the tree for
 # near misses cost hundreds of ps of hold at the registers around them.
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -skip_last_gasp
-# The delay cells serve hold alone: each gives about three buffers' delay
-unset_dont_use [get_lib_cells $::env(GROUTE_HOLD_CELLS)]
+# Cells that serve hold alone, if any are named
+set hold_cells [setting GROUTE_HOLD_CELLS]
+if {$hold_cells ne ""} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
-set_dont_use [get_lib_cells $::env(GROUTE_HOLD_CELLS)]
+if {$hold_cells ne ""} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [build_file reports/7_congestion.rpt]
 check_placement -verbose

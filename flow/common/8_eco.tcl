@@ -15,7 +15,10 @@ global_route -start_incremental
 repair_design
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+set hold_cells [setting ECO_HOLD_CELLS]
+if {$hold_cells ne ""} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Hold repair leaves the ends whose nets it may not change, such as a scan
@@ -41,7 +44,9 @@ puts "ends split off held nets: $split"
 if {$split > 0} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
-set_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+if {$hold_cells ne ""} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 global_route -end_incremental
 set drc_report [build_file reports/8_eco_drc.rpt]
