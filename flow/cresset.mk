@@ -194,8 +194,8 @@ CTS_SETUP_MARGIN := 10
 GROUTE_ADJUSTMENT := 0.25
 GROUTE_SETUP_MARGIN := 5
 # Hold repair keeps to the cells that every other repair may use. With the
-# kit's delay cells it needed fewer cells, but their pins crowded the SRAM
-# channels' ends, where the router then left 40 to 100 violations.
+# kit's delay cells it needed fewer cells, but the router then left 40 to 100
+# violations at the SRAM channels' ends, most on the repair's nets.
 GROUTE_HOLD_CELLS :=
 # Hold is repaired twice: here on the global route's wires, and in the ECO
 # stage on extracted wires, each with the margin that the next reading may
