@@ -50,10 +50,14 @@ foreach port [get_ports $::env(CTS_BUFFERED_PORTS)] {
     # An output whose driver also feeds cells, such as a chain's last flop
     # on a feedthrough wire: the buffer takes the port alone, so that the
     # cells' wire keeps its driver.
+    # The port keeps the net of its own name, and the cells' side is
+    # renamed, so that no netlist joins the two by name.
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
     set inst [odb::dbInst_create $block $master port_split_$buffered]
-    set port_net [odb::dbNet_create $block port_split_net_$buffered]
+    set port_net_name [$db_net getName]
+    $db_net rename port_split_net_$buffered
+    set port_net [odb::dbNet_create $block $port_net_name]
     $bterm disconnect
     $bterm connect $port_net
     [$inst findITerm A] connect $db_net
