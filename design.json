@@ -160,7 +160,7 @@
       "+test=reset_lane +seed=9",
       "+test=reset_cfg +seed=10",
       "+test=reset_all +seed=11",
-      "+test=start_copy +seed=12"
+      "+test=long_stall +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

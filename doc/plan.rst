@@ -732,7 +732,8 @@ well.
      - flow start in any order, hold without flow start, late flow start,
        one lost cell then 107 more, 120 duplicates, late cells and slides,
        CRC errors at every position, a CRC error in the number, open take
-       order, lost count saturation
+       order, lost count saturation, flow start on a number that a waiting
+       context already holds
      - passing
    * - ``load``
      - relocation while the flows' cells keep coming, two new flows for one
@@ -765,6 +766,16 @@ well.
    * - ``reset_all``
      - every reset together at minimum length, from random points of traffic
      - passing
+   * - ``long_stall``
+     - one beat waiting at egress for 300,000 core cycles with no plane
+       Busy: a flow idle since just before the stall keeps its context, and
+       another loses it once the aging time has run in the cycles counted
+       after the stall; traffic after the stall
+     - fails on the RTL of 092dcab, whose aging time base runs while the
+       beat waits, so the first flow's context is freed during the stall.
+       Passes with the time base stopped on a stalled beat as well (the
+       context engine's age prescaler gated by ``egress_stalled``, tried on a
+       copy of the RTL)
 
 The bench takes ``EB_DEPTH`` from the define ``CRESSET_EB_DEPTH``, since it
 cannot override a parameter, and its configuration builds it at the design's

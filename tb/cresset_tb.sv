@@ -217,11 +217,15 @@ module cresset_tb;
   bit core_ok = 1'b0;
 
   always @(posedge clk_core) begin
+    bit stalled;
+    bit busy;
+    stalled = egress_tvalid === 1'b1 && egress_tready === 1'b0;
+    busy = status[0] === StatusBusy || status[1] === StatusBusy || status[2] === StatusBusy || status[3] === StatusBusy;
     cyc <= cyc + 1;
-    if (!(egress_tvalid === 1'b1 && egress_tready === 1'b0)) begin
+    if (!stalled) begin
       hold_base <= hold_base + 1;
     end
-    if (status[0] !== StatusBusy && status[1] !== StatusBusy && status[2] !== StatusBusy && status[3] !== StatusBusy) begin
+    if (!stalled && !busy) begin
       age_base <= age_base + 1;
     end
     if (rst_core_n !== 1'b1) begin

@@ -562,17 +562,13 @@
       void'(send(i % 4, key[13], (i * 2040) % 4096, 1'b0));
     end
     checkpoint("order: lost count stops at 0xFFFF");
+    start_copy_case();
   endtask
 
-  // Run: flow start on a number that a waiting context already holds. The
-  // held copy leaves and the flow-start copy is counted as a duplicate.
-  task automatic test_start_copy();
+  // Flow start on a number that a waiting context already holds. The held
+  // copy leaves and the flow-start copy is counted as a duplicate.
+  task automatic start_copy_case();
     bit [27:0] key [2];
-    watchdog_ns = 20000.0;
-    bring_up("start_copy");
-    set_times(16, 8);
-
-    align_planes("start_copy");
     key[0] = fresh_key();
     key[1] = fresh_key();
 
@@ -597,6 +593,77 @@
     cells(2.0);
     void'(send(0, key[1], 41, 1'b0));
     cells(4.0);
+    checkpoint("order: flow start on a held number");
+  endtask
+
+  // Run: egress stalled for longer than the aging stamps can count ---------------
+
+  // Two flows go idle just before egress_tready falls, and a third flow's
+  // cell then waits at the port for 300,000 core cycles, more than the 256
+  // aging units (262,144 cycles) that a stamp can tell apart. Aging counts
+  // only the cycles in which its time base runs, so the first flow must
+  // still have its context after the stall: a flow-start copy of its last
+  // number is dropped as late. The second flow's context must be gone once
+  // the aging time, one unit and the walk's 4,096 cycles have run after the
+  // stall: the same probe then opens a new context and leaves.
+  task automatic test_long_stall();
+    bit [27:0] key [3];
+    cell_rec probe [2];
+    longint stall_from;
+    longint idle_from;
+    watchdog_ns = 300000.0;
+
+    // All lanes on one phase: the stall then costs a third of the wall time
+    for (int i = 1; i < 8; i++) begin
+      lane_phase[i] = lane_phase[0];
+    end
+    bring_up("long_stall");
+    set_times(2, 8);
+    align_planes("long_stall");
+    for (int f = 0; f < 3; f++) begin
+      key[f] = fresh_key();
+    end
+
+    // Two flows go idle, and a cell of the third holds the port
+    spray(key[0], 100, 4, 1'b1);
+    spray(key[1], 200, 4, 1'b1);
+    drain_queues();
+    idle_from = age_base;
+    ready_mode = 2;
+    void'(send(0, key[2], 0, 1'b1));
+    stall_from = cyc;
+    while (egress_tvalid !== 1'b1 && cyc - stall_from < 400) begin
+      wait_core(1);
+    end
+    if (egress_tvalid !== 1'b1) begin
+      fail("long_stall: the third flow's cell never reached the egress port");
+    end
+
+    stall_from = cyc;
+    wait_core(300000);
+    note($sformatf("long_stall: egress stalled for %0d core cycles, of which aging counted %0d", cyc - stall_from,
+                   age_base - idle_from));
+    ready_mode = 0;
+
+    // Probes: the first flow at once, the second after its aging time
+    probe[0] = send(1, key[0], 103, 1'b1);
+    cells(4.0);
+    while (age_base < idle_from + 2 * 1024 + 1024 + 4096 + 256) begin
+      wait_core(64);
+    end
+    probe[1] = send(2, key[1], 203, 1'b1);
+    cells(4.0);
+    checkpoint("long_stall: contexts after the stall");
+    if (probe[0].delivered) begin
+      fail("long_stall: the first flow lost its context during the stall, before its aging time had run");
+    end
+    if (!probe[1].delivered) begin
+      fail("long_stall: the second flow kept its context past its aging time, counted in running cycles after the stall");
+    end
+
+    traffic_start(48, 2);
+    cells(100.0);
+    checkpoint("long_stall: traffic after the stall");
   endtask
 
   // Run: 75% context load ---------------------------------------------------------
@@ -1600,7 +1667,7 @@
       "reset_lane": test_reset_lane();
       "reset_cfg": test_reset_cfg();
       "reset_all": test_reset_all();
-      "start_copy": test_start_copy();
+      "long_stall": test_long_stall();
       default: fail({"unknown test ", test_name});
     endcase
     checkpoint("end of run");
