@@ -777,6 +777,18 @@ well.
        context engine's age prescaler gated by ``egress_stalled``, tried on a
        copy of the RTL)
 
+The reference model lets two cells of one flow on different planes be
+taken in either order when their last words reach the pins fewer than 21
+core cycles apart. The figure comes from the specification and is not a
+choice of the bench: a plane passes a word on at most 12 core cycles after
+the later lane's pin (interface, Plane partition ports), a staged word waits
+at most eight cycles for its SRAM's write slot (Top units), and the bench
+counts pin times in whole core cycles, which adds one. Cells farther apart
+must be taken in the order of their pins. A trial build with the window cut
+to 2 cycles still passed the throttle, load and errors runs with seeds 6 and
+21, and one with 1 cycle failed the throttle run, so the RTL's own spread is
+well inside the window.
+
 The bench takes ``EB_DEPTH`` from the define ``CRESSET_EB_DEPTH``, since it
 cannot override a parameter, and its configuration builds it at the design's
 24. The top's configuration also names an extra bench at depth 12 for the
@@ -1021,9 +1033,7 @@ Known weaknesses
   top's own timing passes.
 * The reference model keeps at most four take orders per merged outcome and
   drops the rest (44,418 in order seed 24). That can only make it stricter,
-  so it can give a false failure but never a false pass. Its 32-cycle window
-  in which cells of different planes may be taken in either order is a
-  bench assumption.
+  so it can give a false failure but never a false pass.
 
 What is not built yet
 ---------------------

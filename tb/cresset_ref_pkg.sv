@@ -181,7 +181,11 @@ package cresset_ref_pkg;
     longint orders_dropped;
 
     // Take order is open for cells of different planes whose last words
-    // reach the pins closer than this, in core cycles.
+    // reach the pins fewer than this many core cycles apart. A plane passes
+    // a word on at most 12 core cycles after the later lane's pin (interface,
+    // Plane partition ports), a staged word waits at most eight cycles for
+    // its SRAM's write slot (specification, Top units), and the bench counts
+    // pin times in whole core cycles, which adds one.
     longint ambig;
 
     // Allowed timing of a hold-time skip and of aging, around the programmed
@@ -198,7 +202,7 @@ package cresset_ref_pkg;
     int age_time_value [$];
 
     function new();
-      ambig = 32;
+      ambig = 12 + 8 + 1;
       tolerance = 32;
       hold_early = 64;
       hold_late = 64 + 4096;
