@@ -148,6 +148,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "CRESSET_EB_DEPTH": 12
+    },
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ppm +seed=2",

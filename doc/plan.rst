@@ -790,16 +790,26 @@ to 2 cycles still passed the throttle, load and errors runs with seeds 6 and
 well inside the window.
 
 The bench takes ``EB_DEPTH`` from the define ``CRESSET_EB_DEPTH``, since it
-cannot override a parameter, and its configuration builds it at the design's
-24. The top's configuration also names an extra bench at depth 12 for the
-ppm and skew runs. The sign-off runs extra benches only in its coverage and
-mutant checks, and the mutant check builds the design at its default depth,
-so the depth-12 build has not yet run under the sign-off. The ppm and skew
-runs passed at depths 12 to 22 when built by hand. The
-sign-off asks that all runs together take under 40 s, because gate
-simulation and mutants repeat them. The same command reported 34.6 s of RTL
-simulation for the top's eleven runs, close to that limit, and 17.1 s for the
-plane's eight.
+cannot override a parameter. The sign-off's bench check runs only the
+design's own bench, and it runs extra benches only in its coverage and mutant
+checks, where the mutant check builds the RTL at its default depth of 24
+whatever a bench defines. An extra bench at depth 12 therefore never ran the
+RTL at depth 12 there. So the top's configuration (``design.json``) builds its
+bench with the planes at the shallowest depth, 12, and the plane's
+configuration (``designs/plane.json``) keeps the product's 24. The top's own
+units do not depend on the depth. The plane's level runs its eight runs, the
+ppm and skew runs among them, at 24 on its RTL and on its final netlist. The
+top's configuration adds the ppm and skew runs at 24 as an extra bench, for
+coverage and mutants. Every run prints the depth it was built for, and the
+skew run's ``FIGURE lane_skew_planeN_ns`` gives the skew it applied, 5.12 ns
+at the top and 20.48 ns at the plane's level. The reset_lane run keeps its
+lanes 12 words apart, or at the tolerance where that is less.
+
+The sign-off asks that all runs together take under 40 s, because gate
+simulation and mutants repeat them. ``signoff run signoff/cresset.toml
+--only lock,design,bench`` reported 42 s of RTL simulation for the top's
+twelve runs, of which the long_stall run takes about 9 s, and the plane's
+eight took 21 s.
 
 The sign-off's mutant check (``--only mutants``) passes at both levels, in
 ``make check`` on commit 364bd81. At the top it catches 27 of 30 drawn

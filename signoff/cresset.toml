@@ -75,11 +75,14 @@ module = "cresset_ctx_engine"
 text = ["default: begin"]
 reason = "both cases are full: the update stage's operation is one of the nine kinds that the issue stage writes whenever u_valid is set, and the mode register takes only the six mode codes, from its reset or from mode_next"
 
-# The elastic buffer's shallowest depth, for the ppm and skew runs; the
-# default build is the deepest, 24
+# The bench builds the planes at the shallowest elastic buffer depth, 12
+# (design.json), so that the bench check runs it. The product's depth, 24,
+# is the plane level's, and here it runs the ppm and skew runs for coverage
+# and mutants. The mutant check builds the RTL at its own default depth, 24,
+# whatever a bench defines.
 [[extra_bench]]
 top = "cresset_tb"
 files = ["tb/cresset_cell_pkg.sv", "tb/cresset_ref_pkg.sv", "tb/cresset_stim_pkg.sv", "tb/cresset_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=ppm +seed=2", "+test=skew +seed=3"]
-defines = { CRESSET_EB_DEPTH = 12 }
+defines = { CRESSET_EB_DEPTH = 24 }

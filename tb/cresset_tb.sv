@@ -1050,6 +1050,7 @@ module cresset_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
+    note($sformatf("elastic buffer depth %0d", EbDepth));
     start();
     run_test();
     finish_run();

@@ -1480,11 +1480,12 @@
     cells(20.0);
     checkpoint("lane resets together");
 
-    // Releases swept across a marker, with the lanes 12 words apart, so that
-    // in some trials only the late lane sees that marker after the flush.
-    // Deskew must then lock on the next marker, with no overflow.
+    // Releases swept across a marker, with the lanes 12 words apart (or at
+    // the tolerance, where that is less), so that in some trials only the
+    // late lane sees that marker after the flush. Deskew must then lock on
+    // the next marker, with no overflow.
     for (int p = 0; p < 4; p++) begin
-      tx[p].skew = 12;
+      tx[p].skew = EbDepth - 8 < 12 ? EbDepth - 8 : 12;
     end
     traffic_start(48, 2);
     cells(20.0);
