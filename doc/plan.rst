@@ -649,11 +649,13 @@ lock,design,bench`` on commit 092dcab.
      - none at depths 12, 16 and 24 in the plane unit bench, ppm run passing
        at depth 24
    * - lane pin to ``cell_word`` at most 12 core cycles plus absorbed skew
-     - plane unit bench
+     - plane unit bench, and the latency check on the plane's final netlist
      - 7.62 to 7.67 core cycles at depths 12, 16 and 24 (``make
-       unit-plane``). The top bench's ``FIGURE lane_to_egress_cycles`` runs on
-       to the first egress beat and gives 30 cycles, and it does not check the
-       bound.
+       unit-plane``), 7.40 at depth 24 in the sign-off's coverage check of the
+       plane, which runs the unit bench without the late-resolving
+       synchronizer model. The top bench's ``FIGURE lane_to_egress_cycles``
+       runs on to the first egress beat and gives 30 cycles, and it does not
+       check the bound.
    * - lane skew at the tolerance
      - top bench, skew run
      - 20.48 ns on every plane at depth 24, sign-off bench
@@ -864,8 +866,13 @@ Unit testbenches, proofs and models
        and the core reset in mid-cell, a stray marker that pairs wrongly,
        excess skew, all resets together and 150 random resets over the flush
        handshake, synchronizers that resolve a cycle late, format and CRC
-       errors, latency against 12 core cycles
-     - passing, latency 7.62 to 7.67 core cycles
+       errors, latency against 12 core cycles on every word. The plane's
+       sign-off configuration runs it as an extra bench at depth 24, seeds 1
+       to 3, in its coverage and mutant checks, with the RTL's own
+       synchronizer
+     - passing, latency 7.62 to 7.67 core cycles; 7.40 under the sign-off.
+       Behind five more output stages (``tests/cases/latency_slow``) it fails
+       on every word, 12.16 core cycles and more
    * - cell-buffer unit bench (``make unit-top``)
      - intake, free list, cell buffer, egress, status and registers, with
        the engine modelled by the bench: full rate, random
@@ -1024,8 +1031,11 @@ Known weaknesses
   nearly the same netlist. After the tree and hold repair the global route
   overflows on M6 at the SRAM columns' ends, and only the detailed router's
   own detours close it.
-* The top bench does not check the plane's latency bound, which the plane's
-  unit bench and the latency check on the plane's final netlist measure.
+* The top bench does not check the plane's latency bound, because the
+  plane's outputs are inside the top and the sign-off's design check refuses
+  a bench that reaches inside the design. The plane's unit bench asserts it
+  on every word, and the sign-off runs that bench only in its coverage and
+  mutant checks, since its bench check runs the design's own bench alone.
 * Hold repair adds about 19,000 buffers to the top. At the tree stage about
   half of the endpoints that missed hold before repair were scan inputs
   between neighbours on different leaves of the tree, because the chains

@@ -21,5 +21,5 @@ plane-unit-d%:
 	@for seed in $(PLANE_UNIT_SEEDS); do \
 	  $(PLANE_UNIT_BUILD)/d$*/obj/plane_tb +seed=$$seed > $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log 2>&1; \
 	  grep -E 'ERROR|depth|FAIL' $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log | head -5; \
-	  grep -q '^PASS plane_tb' $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log || exit 1; \
+	  grep -q '^BENCH PASS' $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log || exit 1; \
 	done

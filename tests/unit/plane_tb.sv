@@ -75,7 +75,7 @@ module plane_tb;
   logic         state_resync;
   logic [3:0]   scan_out;
 
-  cresset_plane u_plane (
+  cresset_plane dut (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .clk_lane0       (clk_lane0),
@@ -279,9 +279,8 @@ module plane_tb;
     if (latency > latency_max) begin
       latency_max = latency;
     end
-    if (latency > LATENCY_PS) begin
-      fail($sformatf("cell %0d word %0d took %0.1f ps", c, w, latency));
-    end
+    latency_bound: assert (latency <= LATENCY_PS)
+      else fail($sformatf("cell %0d word %0d took %0.1f ps", c, w, latency));
     if (cell_word !== cells[c][w]) begin
       fail($sformatf("cell %0d word %0d differs", c, w));
     end
@@ -385,8 +384,12 @@ module plane_tb;
 
   // Stimulus
 
+  // Polled on the core clock: a wait on the expression breaks the simulator's
+  // code once line coverage is on.
   task automatic wait_word(input int l, input int c, input int w);
-    wait (lane_next(l) >= 16 * c + w);
+    while (lane_next(l) < 16 * c + w) begin
+      @(posedge clk_core);
+    end
   endtask
 
   // Each reset starts at a random phase of its clock and lasts the given
@@ -524,7 +527,9 @@ module plane_tb;
       fail("random resets ran too long");
     end
 
-    wait (lane0_next >= WORDS && lane1_next >= WORDS);
+    while (lane0_next < WORDS || lane1_next < WORDS) begin
+      @(posedge clk_core);
+    end
     repeat (60) @(posedge clk_core);
     check_aligned("at the end");
 
@@ -546,16 +551,16 @@ module plane_tb;
     $display("depth %0d skew %0d: %0d cells, %0d lost, %0d cut, %0d CRC errors, %0d overflows, %0d resyncs, latency %0.1f ps (%0.2f core cycles)",
              DEPTH, SKEW, cells_done, cells_lost, cells_cut, crc_errors, overflows, resyncs, latency_max, latency_max / CORE_PS);
     if (errors == 0) begin
-      $display("PASS plane_tb");
+      $display("BENCH PASS");
     end else begin
-      $error("FAIL plane_tb: %0d errors", errors);
+      $error("BENCH FAIL: %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #(30_000_000.0);
-    $error("FAIL plane_tb: time-out");
+    $error("BENCH FAIL: time-out");
     $finish;
   end
 
