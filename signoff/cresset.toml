@@ -86,3 +86,10 @@ files = ["tb/cresset_cell_pkg.sv", "tb/cresset_ref_pkg.sv", "tb/cresset_stim_pkg
 inc = ["tb"]
 plusargs = ["+test=ppm +seed=2", "+test=skew +seed=3"]
 defines = { CRESSET_EB_DEPTH = 24 }
+
+# Power over the workload run's sustained window, all eight lanes full at
+# 400 Gb/s, whose ends the run prints
+[power]
+workload = "test=workload,seed=1"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

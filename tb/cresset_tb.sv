@@ -880,6 +880,7 @@ module cresset_tb;
   string check_label = "";
   bit [3:0] check_mask = 4'd0;
   bit check_posted = 1'b0;
+  int overflows_seen = 0;
 
   task automatic checkpoint(input string label, input bit [3:0] overflow_mask = 4'd0);
     check_label = label;
@@ -917,6 +918,7 @@ module cresset_tb;
     expect_reg(RegCharge, 32'hFFFF_FFFF, 32'd0, {label, ": CHARGE"});
     check_counters(label);
     cfg_read(RegState, data);
+    overflows_seen += $countones(data[11:8]);
     if (data[11:8] !== overflow_mask) begin
       fail($sformatf("%s: STATE overflow bits read %b, expected %b", label, data[11:8], overflow_mask));
     end

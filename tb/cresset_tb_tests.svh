@@ -185,6 +185,8 @@
     window_start = $realtime;
     cells(window_cells);
     window_end = $realtime;
+    $display("FIGURE sustained_from_ns %0.1f", window_start);
+    $display("FIGURE sustained_to_ns %0.1f", window_end);
     cells(10.0);
     checkpoint("workload");
     entered = 0;
@@ -238,6 +240,7 @@
     traffic_start(48, 3);
     cells(200.0);
     checkpoint("ppm idle words");
+    $display("FIGURE ppm_overflows %0d", overflows_seen);
   endtask
 
   // Run: lane skew at the tolerance -------------------------------------------------
