@@ -643,11 +643,14 @@ lock,design,bench`` on commit 092dcab.
      - measured
    * - sustained 400 Gb/s with all eight lanes full
      - top bench, workload run (``FIGURE sustained_gbps``)
-     - 400 Gb/s, sign-off bench
+     - 400 Gb/s in the sign-off bench, and 400.000 Gb/s on the final
+       netlists of both levels in the gate-level simulator (Runs, Top bench:
+       the sustained and ppm runs on the final netlists)
    * - no elastic buffer overflow at +-100 ppm
      - plane unit bench, and the top bench's ppm run
-     - none at depths 12, 16 and 24 in the plane unit bench, ppm run passing
-       at depth 24
+     - none at depths 12, 16 and 24 in the plane unit bench; the ppm run
+       with no overflow at depth 12 (top) and 24 (plane level) in the
+       sign-off bench, and at 24 on the final netlists (same record)
    * - lane pin to ``cell_word`` at most 12 core cycles plus absorbed skew
      - plane unit bench, and the latency check on the plane's final netlist
      - 7.62 to 7.67 core cycles at depths 12, 16 and 24 (``make
@@ -658,7 +661,8 @@ lock,design,bench`` on commit 092dcab.
        check the bound.
    * - lane skew at the tolerance
      - top bench, skew run
-     - 20.48 ns on every plane at depth 24, sign-off bench
+     - 5.12 ns on every plane at depth 12 (top) and 20.48 ns at 24 (plane
+       level), sign-off bench
    * - no allocation failure at 75% context load (768 flows)
      - top bench, load run
      - load run passing, sign-off bench
@@ -705,12 +709,13 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The runs are those of the sign-off bench check. ``signoff run
-signoff/cresset.toml --only lock,design,bench`` passes every run on commit
-092dcab, 23 of 23 bench items. The plane's configuration (``designs/plane.json``)
-runs eight of them with the plane under test at ``dut.u_plane0``, leaving out
-the workload, load and throttle runs of the top's own units, and ``signoff run
-signoff/plane.toml --only lock,design,bench`` passes its 13 bench items as
-well.
+signoff/cresset.toml --only lock,design,bench`` passes 23 of its 24 bench
+items on the RTL of 092dcab, and the long_stall run fails until the aging
+fix is in the RTL. The plane's configuration (``designs/plane.json``) runs
+eight of them with the plane under test at ``dut.u_plane0``, leaving out
+the workload, load, throttle and long_stall runs of the top's own units, and
+``signoff run signoff/plane.toml --only lock,design,bench`` passes its 13
+bench items.
 
 .. list-table::
    :header-rows: 1
@@ -721,15 +726,19 @@ well.
    * - ``workload``
      - all eight lanes full with 64 flows, ``FIGURE sustained_gbps`` over a
        window of 256 cell times, ``FIGURE lane_to_egress_cycles``, and the
-       activity for power
+       activity for power over the same window (``FIGURE sustained_from_ns``
+       and ``sustained_to_ns``)
      - passing, 400 Gb/s and 30 cycles
    * - ``ppm``
-     - lanes at +-100 ppm and random offsets, full and with idle words
-     - passing
+     - lanes at +-100 ppm and random offsets, full and with idle words,
+       and the overflow bits that its checkpoints found (``FIGURE
+       ppm_overflows``)
+     - passing, no overflow at depths 12 and 24
    * - ``skew``
      - skew at the tolerance, markers four cells apart, lane resets with
        close markers, skew beyond the depth with overflow and recovery
-     - passing, 20.48 ns on every plane
+     - passing, 5.12 ns on every plane at the top (depth 12) and 20.48 ns
+       at the plane's level (depth 24)
    * - ``order``
      - flow start in any order, hold without flow start, late flow start,
        one lost cell then 107 more, 120 duplicates, late cells and slides,
@@ -783,8 +792,9 @@ The reference model lets two cells of one flow on different planes be
 taken in either order when their last words reach the pins fewer than 21
 core cycles apart. The figure comes from the specification and is not a
 choice of the bench: a plane passes a word on at most 12 core cycles after
-the later lane's pin (interface, Plane partition ports), a staged word waits
-at most eight cycles for its SRAM's write slot (Top units), and the bench
+the later lane's pin (interface specification, section Plane partition
+ports), a staged word waits at most eight cycles for its SRAM's write slot
+(section Top units above), and the bench
 counts pin times in whole core cycles, which adds one. Cells farther apart
 must be taken in the order of their pins. A trial build with the window cut
 to 2 cycles still passed the throttle, load and errors runs with seeds 6 and
@@ -809,47 +819,94 @@ lanes 12 words apart, or at the tolerance where that is less.
 
 The sign-off asks that all runs together take under 40 s, because gate
 simulation and mutants repeat them. ``signoff run signoff/cresset.toml
---only lock,design,bench`` reported 42 s of RTL simulation for the top's
-twelve runs, of which the long_stall run takes about 9 s, and the plane's
-eight took 21 s.
+--only lock,design,bench`` reported 36 to 42 s of RTL simulation for the
+top's twelve runs in three checks on a shared machine, of which the
+long_stall run took 7.5 to 9 s, and 19 to 21 s for the plane's eight.
 
-The sign-off's mutant check (``--only mutants``) passes at both levels, in
-``make check`` on commit 364bd81. At the top it catches 27 of 30 drawn
-mutants (90%) and 19 of 20 in control logic (95%); at the plane 29 of 30 and
-17 of 20 (85%). The survivors still want better tests, and we list them here
-with what we know of each:
+The sign-off's mutant check (``--only mutants``) passes at both levels.
+``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
+bench of this commit caught 28 of 30 drawn mutants (93.3%) and 19 of 20 in
+control logic (95%) at the top, and 29 of 30 (96.7%) and 17 of 20 (85%) at
+the plane, whose count includes the unit bench. The top ran on a copy of the
+RTL with the aging fix, since its long_stall run fails without it, and with
+no mutant on, every run must pass. Every survivor either changes nothing that the ports can show
+under the interface's rules, or changes behaviour only beyond the skew
+tolerance, where the interface leaves the outcome open. So no test that
+keeps to the interface can catch them, and we give the reason for each
+instead:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - survivor
-     - what we know
+     - why no test catches it
    * - top
-     - a lane-side reset synchronizer stage that is never reset
-     - by reasoning no output shows it, since the core's flush request holds
-       the lane side one to three lane cycles later anyway
+     - ``u_plane1.g_lane_reset[1].u_core_reset_lane.stage2`` never reset,
+       the second stage of the core reset's synchronizer into a lane domain
+     - The lane side's hold then rises one lane edge later in a core reset.
+       The flush request rises with the core reset as well and holds the
+       lane side two or three lane edges into it, and the core side's read
+       side stays cleared until it has seen that hold. No word written in
+       between can reach the core side, so this is the plane's
+       ``core_rst_n`` survivor below, one edge later.
    * - top
-     - a second drop in one release job
-     - by reasoning the rules never drop the arriving cell and a window slot
-       in one job
+     - ``hit1[1]`` stuck at 1 in the second step of a relocation (the victim
+       is still in its row at bank 1)
+     - Equivalent. Between the two steps of a relocation burst the engine
+       issues nothing else, since the burst holds back lookups and
+       maintenance until the second step issues, and every op issued before
+       the first step is forwarded into its reads. At the second step the
+       victim is therefore always still in its row and bank, and the hit of
+       that bank is always 1.
    * - top
-     - the second candidate row's hit in bank 1 stuck at 1, and the
-       pipeline-empty condition
-     - pipeline races that no directed test reaches yet
+     - ``c0_valid`` left out of ``pipe_empty``
+     - Equivalent. ``pipe_empty`` is read only in the settle mode after a
+       drain, where the last op is the flush of CAM entry 15. The clear walk
+       then starts while that op is in C0, up to two cycles early. The op
+       still reads the entry's valid bit in C1, because the clear resets the
+       CAM's valid bits only at the end of its first cycle, and a CAM flush
+       writes no SRAM row. It releases the same cells, and the table becomes
+       ready up to two cycles earlier, which the interface does not fix to
+       the cycle.
    * - plane
-     - the lane hold in the elastic buffer's active condition
-     - by reasoning the pointer clear takes priority over it
+     - ``lane_hold`` stuck at 0 in the elastic buffer's ``lane_active``
+     - The pointer, the write select and the overflow flag give their clear
+       priority over a write, so only the lane side's synchronizers of the
+       read pointer lose their clear, and entry 0 is written while the lane
+       is held. The hold falls only after the lane has seen the flush request
+       drop, which the core side does only after it has seen the hold. The
+       core side's read pointer is cleared from the moment it raises the
+       request, so the synchronizers have sampled the cleared pointer for at
+       least two lane edges when the hold falls, and the first word after it
+       overwrites entry 0 before the read side can see it.
    * - plane
-     - the deskew wait counter's bit 3 inverted
-     - equivalent by hand: the changed counter gives up on the same word
+     - the full pointer's Gray copy stepping in every lane cycle (lane 0)
+     - Not equivalent in logic, but outside what the interface fixes. Only
+       the Gray copy steps, not the index, so while lane 0 is idle the full
+       pointer is one word ahead and the buffer shows full one word early.
+       That moves the overflow point by one word, above the tolerance of
+       ``EB_DEPTH - 8`` words, where the interface names no exact point. At
+       the tolerance the margin still covers it. The plane's unit bench with
+       late-resolving synchronizers passes on a copy of the RTL with this
+       change at depth 24, seeds 1 to 3, as do the top bench's ppm, skew and
+       reset_lane runs with seeds 2 and 3.
    * - plane
-     - the core reset's direct path to the lane hold
-     - by reasoning the flush request sets the same hold a little later
+     - ``wait_count[3]`` inverted in the deskew's ``wait_count + 1'b1``
+     - Equivalent. The counter clears whenever no marker waits, and from 0
+       the changed counter runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, 3, 12,
+       5, 14, 7, 16, 25, 18. It reaches the limit of 18 (``EB_DEPTH - 6``)
+       on the 18th dropped word, as the true count does, and no earlier
+       value equals it, so the marker is given up on the same word. The same
+       holds at every even depth from 14 to 22, and at 12 the counter has no
+       bit 3.
    * - plane
-     - the full pointer stepping on every cycle
-     - not understood: idle words on lane 0 should then make a false
-       overflow, and no run shows one
+     - ``core_rst_n`` stuck at 1 in the lane receiver's hold
+     - The direct path from the core reset to the lane hold is redundant.
+       The flush request is 1 during a core reset and until the core side
+       has seen both holds, so the hold rises two lane edges later through
+       the request's synchronizer, and the read side, cleared meanwhile,
+       never sees a word written in between.
 
 Unit testbenches, proofs and models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1064,5 +1121,5 @@ What is not built yet
   port buffers give ``fwd_in`` its hold.
 * Chains stitched again by leaf after the tree, and repeaters on the
   feedthrough's outer wires.
-* Better tests for the mutants that still survive (Testbench runs).
-* Top bench builds at depths 12 and 16.
+* A sign-off build at depth 16, which only the plane's unit bench tests
+  (``make unit-plane``).

@@ -9,8 +9,8 @@ gate-bench``, which runs the workload run (seed 1) and the ppm run (seed 2)
 in the gate-level simulator, once on the RTL and once on the final netlists
 of both levels, the four planes' netlist inside the top's. Netlists start
 from unknown values and run with the kit's RVT cell models and no timing.
-The bench was that of commit ce1a7cf with the planes at the product's depth
-of 24, and the RTL that of 092dcab.
+The bench and the make target were those of commit ef96646, with the
+planes at the product's depth of 24, and the RTL that of 092dcab.
 
 The netlists were copies of the final netlists in the main tree's build
 folder when its head was 7fbba79 (SHA-256 prefixes 54afe867 for the top and
@@ -46,7 +46,7 @@ the other simulator.
      - 12
      - 400.000
      -
-     - 0.9 s
+     - 1.2 s
    * - workload, seed 1
      - RTL
      - gate-level simulator
@@ -91,8 +91,10 @@ the other simulator.
      - 8 s
 
 The sign-off rows are from ``signoff run signoff/cresset.toml --only
-lock,design,bench`` and the same on ``signoff/plane.toml`` at commit acd5fe7,
-with the simulator's CPU time as wall time. The workload's latency probe
+lock,design,bench`` and the same on ``signoff/plane.toml`` at commit
+8dbb3f0, whose bench is that of ef96646, with each run's CPU time as its
+wall time. In that check the top's long_stall run fails, as it must on this
+RTL, and every other run passes. The workload's latency probe
 gives 34 cycles from lane pin to the first egress beat in the gate-level
 simulator against 30 in the sign-off's, on the RTL as on the netlist, so the
 difference comes from the two simulators' random draws of the clock phases
