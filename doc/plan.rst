@@ -828,12 +828,15 @@ The sign-off's mutant check (``--only mutants``) passes at both levels.
 bench of this commit caught 28 of 30 drawn mutants (93.3%) and 19 of 20 in
 control logic (95%) at the top, and 29 of 30 (96.7%) and 17 of 20 (85%) at
 the plane, whose count includes the unit bench. The top ran on a copy of the
-RTL with the aging fix, since its long_stall run fails without it, and with
-no mutant on, every run must pass. Every survivor either changes nothing that the ports can show
-under the interface's rules, or changes behaviour only beyond the skew
-tolerance, where the interface leaves the outcome open. So no test that
+RTL with the aging fix, because the check needs every run to pass with no
+mutant on, and the long_stall run fails without the fix. Every survivor
+either changes nothing that the ports can show under the interface's rules,
+or changes behaviour only beyond the skew tolerance, where the interface
+leaves the outcome open. So no test that
 keeps to the interface can catch them, and we give the reason for each
-instead:
+instead. The reasons are arguments from the RTL, and only the deskew
+counter's is checked by enumeration. The sign-off's own proof left each
+of them undecided.
 
 .. list-table::
    :header-rows: 1
@@ -853,16 +856,17 @@ instead:
    * - top
      - ``hit1[1]`` stuck at 1 in the second step of a relocation (the victim
        is still in its row at bank 1)
-     - Equivalent. Between the two steps of a relocation burst the engine
-       issues nothing else, since the burst holds back lookups and
-       maintenance until the second step issues, and every op issued before
+     - Equivalent by reasoning. Between the two steps of a relocation burst
+       the engine issues nothing else, since the burst holds back lookups
+       and maintenance until the second step issues, and every op issued before
        the first step is forwarded into its reads. At the second step the
        victim is therefore always still in its row and bank, and the hit of
        that bank is always 1.
    * - top
      - ``c0_valid`` left out of ``pipe_empty``
-     - Equivalent. ``pipe_empty`` is read only in the settle mode after a
-       drain, where the last op is the flush of CAM entry 15. The clear walk
+     - Equivalent by reasoning. ``pipe_empty`` is read only in the settle
+       mode after a drain, where the last op is the flush of CAM entry 15.
+       The clear walk
        then starts while that op is in C0, up to two cycles early. The op
        still reads the entry's valid bit in C1, because the clear resets the
        CAM's valid bits only at the end of its first cycle, and a CAM flush
@@ -893,9 +897,9 @@ instead:
        reset_lane runs with seeds 2 and 3.
    * - plane
      - ``wait_count[3]`` inverted in the deskew's ``wait_count + 1'b1``
-     - Equivalent. The counter clears whenever no marker waits, and from 0
-       the changed counter runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, 3, 12,
-       5, 14, 7, 16, 25, 18. It reaches the limit of 18 (``EB_DEPTH - 6``)
+     - Equivalent, by enumeration. The counter clears whenever no marker
+       waits, and from 0 the changed counter runs 0, 9, 2, 11, 4, 13, 6, 15,
+       8, 1, 10, 3, 12, 5, 14, 7, 16, 25, 18. It reaches the limit of 18 (``EB_DEPTH - 6``)
        on the 18th dropped word, as the true count does, and no earlier
        value equals it, so the marker is given up on the same word. The same
        holds at every even depth from 14 to 22, and at 12 the counter has no

@@ -1,5 +1,5 @@
 Top bench: the sustained and ppm runs on the final netlists
-==========================================================
+===========================================================
 
 The specification asks for 400 Gb/s sustained with all eight lanes full, and
 for no elastic buffer overflow with the lanes at +-100 ppm, on the final
