@@ -148,6 +148,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "CRESSET_EB_DEPTH": 12
+    },
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ppm +seed=2",
@@ -160,7 +163,7 @@
       "+test=reset_lane +seed=9",
       "+test=reset_cfg +seed=10",
       "+test=reset_all +seed=11",
-      "+test=start_copy +seed=12"
+      "+test=long_stall +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -786,20 +786,26 @@ lock,design,bench`` on commit 092dcab.
      - measured
    * - sustained 400 Gb/s with all eight lanes full
      - top bench, workload run (``FIGURE sustained_gbps``)
-     - 400 Gb/s, sign-off bench
+     - 400 Gb/s in the sign-off bench, and 400.000 Gb/s on the final
+       netlists of both levels in the gate-level simulator (Runs, Top bench:
+       the sustained and ppm runs on the final netlists)
    * - no elastic buffer overflow at +-100 ppm
      - plane unit bench, and the top bench's ppm run
-     - none at depths 12, 16 and 24 in the plane unit bench, ppm run passing
-       at depth 24
+     - none at depths 12, 16 and 24 in the plane unit bench; the ppm run
+       with no overflow at depth 12 (top) and 24 (plane level) in the
+       sign-off bench, and at 24 on the final netlists (same record)
    * - lane pin to ``cell_word`` at most 12 core cycles plus absorbed skew
-     - plane unit bench
+     - plane unit bench, and the latency check on the plane's final netlist
      - 7.62 to 7.67 core cycles at depths 12, 16 and 24 (``make
-       unit-plane``). The top bench's ``FIGURE lane_to_egress_cycles`` runs on
-       to the first egress beat and gives 30 cycles, and it does not check the
-       bound.
+       unit-plane``), 7.40 at depth 24 in the sign-off's coverage check of the
+       plane, which runs the unit bench without the late-resolving
+       synchronizer model. The top bench's ``FIGURE lane_to_egress_cycles``
+       runs on to the first egress beat and gives 30 cycles, and it does not
+       check the bound.
    * - lane skew at the tolerance
      - top bench, skew run
-     - 20.48 ns on every plane at depth 24, sign-off bench
+     - 5.12 ns on every plane at depth 12 (top) and 20.48 ns at 24 (plane
+       level), sign-off bench
    * - no allocation failure at 75% context load (768 flows)
      - top bench, load run
      - load run passing, sign-off bench
@@ -849,12 +855,13 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The runs are those of the sign-off bench check. ``signoff run
-signoff/cresset.toml --only lock,design,bench`` passes every run on commit
-092dcab, 23 of 23 bench items. The plane's configuration (``designs/plane.json``)
-runs eight of them with the plane under test at ``dut.u_plane0``, leaving out
-the workload, load and throttle runs of the top's own units, and ``signoff run
-signoff/plane.toml --only lock,design,bench`` passes its 13 bench items as
-well.
+signoff/cresset.toml --only lock,design,bench`` passes 23 of its 24 bench
+items on the RTL of 092dcab, and the long_stall run fails until the aging
+fix is in the RTL. The plane's configuration (``designs/plane.json``) runs
+eight of them with the plane under test at ``dut.u_plane0``, leaving out
+the workload, load, throttle and long_stall runs of the top's own units, and
+``signoff run signoff/plane.toml --only lock,design,bench`` passes its 13
+bench items.
 
 .. list-table::
    :header-rows: 1
@@ -865,20 +872,25 @@ well.
    * - ``workload``
      - all eight lanes full with 64 flows, ``FIGURE sustained_gbps`` over a
        window of 256 cell times, ``FIGURE lane_to_egress_cycles``, and the
-       activity for power
+       activity for power over the same window (``FIGURE sustained_from_ns``
+       and ``sustained_to_ns``)
      - passing, 400 Gb/s and 30 cycles
    * - ``ppm``
-     - lanes at +-100 ppm and random offsets, full and with idle words
-     - passing
+     - lanes at +-100 ppm and random offsets, full and with idle words,
+       and the overflow bits that its checkpoints found (``FIGURE
+       ppm_overflows``)
+     - passing, no overflow at depths 12 and 24
    * - ``skew``
      - skew at the tolerance, markers four cells apart, lane resets with
        close markers, skew beyond the depth with overflow and recovery
-     - passing, 20.48 ns on every plane
+     - passing, 5.12 ns on every plane at the top (depth 12) and 20.48 ns
+       at the plane's level (depth 24)
    * - ``order``
      - flow start in any order, hold without flow start, late flow start,
        one lost cell then 107 more, 120 duplicates, late cells and slides,
        CRC errors at every position, a CRC error in the number, open take
-       order, lost count saturation
+       order, lost count saturation, flow start on a number that a waiting
+       context already holds
      - passing
    * - ``load``
      - relocation while the flows' cells keep coming, two new flows for one
@@ -911,56 +923,140 @@ well.
    * - ``reset_all``
      - every reset together at minimum length, from random points of traffic
      - passing
+   * - ``long_stall``
+     - one beat waiting at egress for 300,000 core cycles with no plane
+       Busy: a flow idle since just before the stall keeps its context, and
+       another loses it once the aging time has run in the cycles counted
+       after the stall; traffic after the stall
+     - fails on the RTL of 092dcab, whose aging time base runs while the
+       beat waits, so the first flow's context is freed during the stall.
+       Passes with the time base stopped on a stalled beat as well (the
+       context engine's age prescaler gated by ``egress_stalled``, tried on a
+       copy of the RTL)
+
+The reference model lets two cells of one flow on different planes be
+taken in either order when their last words reach the pins fewer than 21
+core cycles apart. The figure comes from the specification and is not a
+choice of the bench: a plane passes a word on at most 12 core cycles after
+the later lane's pin (interface specification, section Plane partition
+ports), a staged word waits at most eight cycles for its SRAM's write slot
+(section Top units above), and the bench
+counts pin times in whole core cycles, which adds one. Cells farther apart
+must be taken in the order of their pins. A trial build with the window cut
+to 2 cycles still passed the throttle, load and errors runs with seeds 6 and
+21, and one with 1 cycle failed the throttle run, so the RTL's own spread is
+well inside the window.
 
 The bench takes ``EB_DEPTH`` from the define ``CRESSET_EB_DEPTH``, since it
-cannot override a parameter, and its configuration builds it at the design's
-24. The top's configuration also names an extra bench at depth 12 for the
-ppm and skew runs. The sign-off runs extra benches only in its coverage and
-mutant checks, and the mutant check builds the design at its default depth,
-so the depth-12 build has not yet run under the sign-off. The ppm and skew
-runs passed at depths 12 to 22 when built by hand. The
-sign-off asks that all runs together take under 40 s, because gate
-simulation and mutants repeat them. The same command reported 34.6 s of RTL
-simulation for the top's eleven runs, close to that limit, and 17.1 s for the
-plane's eight.
+cannot override a parameter. The sign-off's bench check runs only the
+design's own bench, and it runs extra benches only in its coverage and mutant
+checks, where the mutant check builds the RTL at its default depth of 24
+whatever a bench defines. An extra bench at depth 12 therefore never ran the
+RTL at depth 12 there. So the top's configuration (``design.json``) builds its
+bench with the planes at the shallowest depth, 12, and the plane's
+configuration (``designs/plane.json``) keeps the product's 24. The top's own
+units do not depend on the depth. The plane's level runs its eight runs, the
+ppm and skew runs among them, at 24 on its RTL and on its final netlist. The
+top's configuration adds the ppm and skew runs at 24 as an extra bench, for
+coverage and mutants. Every run prints the depth it was built for, and the
+skew run's ``FIGURE lane_skew_planeN_ns`` gives the skew it applied, 5.12 ns
+at the top and 20.48 ns at the plane's level. The reset_lane run keeps its
+lanes 12 words apart, or at the tolerance where that is less.
 
-The sign-off's mutant check (``--only mutants``) passes at both levels, in
-``make check`` on commit 364bd81. At the top it catches 27 of 30 drawn
-mutants (90%) and 19 of 20 in control logic (95%); at the plane 29 of 30 and
-17 of 20 (85%). The survivors still want better tests, and we list them here
-with what we know of each:
+The sign-off asks that all runs together take under 40 s, because gate
+simulation and mutants repeat them. ``signoff run signoff/cresset.toml
+--only lock,design,bench`` reported 36 to 42 s of RTL simulation for the
+top's twelve runs in three checks on a shared machine, of which the
+long_stall run took 7.5 to 9 s, and 19 to 21 s for the plane's eight.
+
+The sign-off's mutant check (``--only mutants``) passes at both levels.
+``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
+bench of this commit caught 28 of 30 drawn mutants (93.3%) and 19 of 20 in
+control logic (95%) at the top, and 29 of 30 (96.7%) and 17 of 20 (85%) at
+the plane, whose count includes the unit bench. The top ran on a copy of the
+RTL with the aging fix, because the check needs every run to pass with no
+mutant on, and the long_stall run fails without the fix. Every survivor
+either changes nothing that the ports can show under the interface's rules,
+or changes behaviour only beyond the skew tolerance, where the interface
+leaves the outcome open. So no test that
+keeps to the interface can catch them, and we give the reason for each
+instead. The reasons are arguments from the RTL, and only the deskew
+counter's is checked by enumeration. The sign-off's own proof left each
+of them undecided.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - survivor
-     - what we know
+     - why no test catches it
    * - top
-     - a lane-side reset synchronizer stage that is never reset
-     - by reasoning no output shows it, since the core's flush request holds
-       the lane side one to three lane cycles later anyway
+     - ``u_plane1.g_lane_reset[1].u_core_reset_lane.stage2`` never reset,
+       the second stage of the core reset's synchronizer into a lane domain
+     - The lane side's hold then rises one lane edge later in a core reset.
+       The flush request rises with the core reset as well and holds the
+       lane side two or three lane edges into it, and the core side's read
+       side stays cleared until it has seen that hold. No word written in
+       between can reach the core side, so this is the plane's
+       ``core_rst_n`` survivor below, one edge later.
    * - top
-     - a second drop in one release job
-     - by reasoning the rules never drop the arriving cell and a window slot
-       in one job
+     - ``hit1[1]`` stuck at 1 in the second step of a relocation (the victim
+       is still in its row at bank 1)
+     - Equivalent by reasoning. Between the two steps of a relocation burst
+       the engine issues nothing else, since the burst holds back lookups
+       and maintenance until the second step issues, and every op issued before
+       the first step is forwarded into its reads. At the second step the
+       victim is therefore always still in its row and bank, and the hit of
+       that bank is always 1.
    * - top
-     - the second candidate row's hit in bank 1 stuck at 1, and the
-       pipeline-empty condition
-     - pipeline races that no directed test reaches yet
+     - ``c0_valid`` left out of ``pipe_empty``
+     - Equivalent by reasoning. ``pipe_empty`` is read only in the settle
+       mode after a drain, where the last op is the flush of CAM entry 15.
+       The clear walk
+       then starts while that op is in C0, up to two cycles early. The op
+       still reads the entry's valid bit in C1, because the clear resets the
+       CAM's valid bits only at the end of its first cycle, and a CAM flush
+       writes no SRAM row. It releases the same cells, and the table becomes
+       ready up to two cycles earlier, which the interface does not fix to
+       the cycle.
    * - plane
-     - the lane hold in the elastic buffer's active condition
-     - by reasoning the pointer clear takes priority over it
+     - ``lane_hold`` stuck at 0 in the elastic buffer's ``lane_active``
+     - The pointer, the write select and the overflow flag give their clear
+       priority over a write, so only the lane side's synchronizers of the
+       read pointer lose their clear, and entry 0 is written while the lane
+       is held. The hold falls only after the lane has seen the flush request
+       drop, which the core side does only after it has seen the hold. The
+       core side's read pointer is cleared from the moment it raises the
+       request, so the synchronizers have sampled the cleared pointer for at
+       least two lane edges when the hold falls, and the first word after it
+       overwrites entry 0 before the read side can see it.
    * - plane
-     - the deskew wait counter's bit 3 inverted
-     - equivalent by hand: the changed counter gives up on the same word
+     - the full pointer's Gray copy stepping in every lane cycle (lane 0)
+     - Not equivalent in logic, but outside what the interface fixes. Only
+       the Gray copy steps, not the index, so while lane 0 is idle the full
+       pointer is one word ahead and the buffer shows full one word early.
+       That moves the overflow point by one word, above the tolerance of
+       ``EB_DEPTH - 8`` words, where the interface names no exact point. At
+       the tolerance the margin still covers it. The plane's unit bench with
+       late-resolving synchronizers passes on a copy of the RTL with this
+       change at depth 24, seeds 1 to 3, as do the top bench's ppm, skew and
+       reset_lane runs with seeds 2 and 3.
    * - plane
-     - the core reset's direct path to the lane hold
-     - by reasoning the flush request sets the same hold a little later
+     - ``wait_count[3]`` inverted in the deskew's ``wait_count + 1'b1``
+     - Equivalent, by enumeration. The counter clears whenever no marker
+       waits, and from 0 the changed counter runs 0, 9, 2, 11, 4, 13, 6, 15,
+       8, 1, 10, 3, 12, 5, 14, 7, 16, 25, 18. It reaches the limit of 18 (``EB_DEPTH - 6``)
+       on the 18th dropped word, as the true count does, and no earlier
+       value equals it, so the marker is given up on the same word. The same
+       holds at every even depth from 14 to 22, and at 12 the counter has no
+       bit 3.
    * - plane
-     - the full pointer stepping on every cycle
-     - not understood: idle words on lane 0 should then make a false
-       overflow, and no run shows one
+     - ``core_rst_n`` stuck at 1 in the lane receiver's hold
+     - The direct path from the core reset to the lane hold is redundant.
+       The flush request is 1 during a core reset and until the core side
+       has seen both holds, so the hold rises two lane edges later through
+       the request's synchronizer, and the read side, cleared meanwhile,
+       never sees a word written in between.
 
 Unit testbenches, proofs and models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -977,8 +1073,13 @@ Unit testbenches, proofs and models
        and the core reset in mid-cell, a stray marker that pairs wrongly,
        excess skew, all resets together and 150 random resets over the flush
        handshake, synchronizers that resolve a cycle late, format and CRC
-       errors, latency against 12 core cycles
-     - passing, latency 7.62 to 7.67 core cycles
+       errors, latency against 12 core cycles on every word. The plane's
+       sign-off configuration runs it as an extra bench at depth 24, seeds 1
+       to 3, in its coverage and mutant checks, with the RTL's own
+       synchronizer
+     - passing, latency 7.62 to 7.67 core cycles; 7.40 under the sign-off.
+       Behind five more output stages (``tests/cases/latency_slow``) it fails
+       on every word, 12.16 core cycles and more
    * - cell-buffer unit bench (``make unit-top``)
      - intake, free list, cell buffer, egress, status and registers, with
        the engine modelled by the bench: full rate, random
@@ -1137,8 +1238,11 @@ Known weaknesses
   nearly the same netlist. After the tree and hold repair the global route
   overflows on M6 at the SRAM columns' ends, and only the detailed router's
   own detours close it.
-* The top bench does not check the plane's latency bound, which the plane's
-  unit bench and the latency check on the plane's final netlist measure.
+* The top bench does not check the plane's latency bound, because the
+  plane's outputs are inside the top and the sign-off's design check refuses
+  a bench that reaches inside the design. The plane's unit bench asserts it
+  on every word, and the sign-off runs that bench only in its coverage and
+  mutant checks, since its bench check runs the design's own bench alone.
 * Hold repair adds about 19,000 buffers to the top. At the tree stage about
   half of the endpoints that missed hold before repair were scan inputs
   between neighbours on different leaves of the tree, because the chains
@@ -1157,9 +1261,7 @@ Known weaknesses
   top's own timing passes.
 * The reference model keeps at most four take orders per merged outcome and
   drops the rest (44,418 in order seed 24). That can only make it stricter,
-  so it can give a false failure but never a false pass. Its 32-cycle window
-  in which cells of different planes may be taken in either order is a
-  bench assumption.
+  so it can give a false failure but never a false pass.
 
 What is not built yet
 ---------------------
@@ -1170,5 +1272,5 @@ What is not built yet
   port buffers give ``fwd_in`` its hold.
 * Chains stitched again by leaf after the tree, and repeaters on the
   feedthrough's outer wires.
-* Better tests for the mutants that still survive (Testbench runs).
-* Top bench builds at depths 12 and 16.
+* A sign-off build at depth 16, which only the plane's unit bench tests
+  (``make unit-plane``).

@@ -217,11 +217,15 @@ module cresset_tb;
   bit core_ok = 1'b0;
 
   always @(posedge clk_core) begin
+    bit stalled;
+    bit busy;
+    stalled = egress_tvalid === 1'b1 && egress_tready === 1'b0;
+    busy = status[0] === StatusBusy || status[1] === StatusBusy || status[2] === StatusBusy || status[3] === StatusBusy;
     cyc <= cyc + 1;
-    if (!(egress_tvalid === 1'b1 && egress_tready === 1'b0)) begin
+    if (!stalled) begin
       hold_base <= hold_base + 1;
     end
-    if (status[0] !== StatusBusy && status[1] !== StatusBusy && status[2] !== StatusBusy && status[3] !== StatusBusy) begin
+    if (!stalled && !busy) begin
       age_base <= age_base + 1;
     end
     if (rst_core_n !== 1'b1) begin
@@ -876,6 +880,7 @@ module cresset_tb;
   string check_label = "";
   bit [3:0] check_mask = 4'd0;
   bit check_posted = 1'b0;
+  int overflows_seen = 0;
 
   task automatic checkpoint(input string label, input bit [3:0] overflow_mask = 4'd0);
     check_label = label;
@@ -913,6 +918,7 @@ module cresset_tb;
     expect_reg(RegCharge, 32'hFFFF_FFFF, 32'd0, {label, ": CHARGE"});
     check_counters(label);
     cfg_read(RegState, data);
+    overflows_seen += $countones(data[11:8]);
     if (data[11:8] !== overflow_mask) begin
       fail($sformatf("%s: STATE overflow bits read %b, expected %b", label, data[11:8], overflow_mask));
     end
@@ -1046,6 +1052,7 @@ module cresset_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
+    note($sformatf("elastic buffer depth %0d", EbDepth));
     start();
     run_test();
     finish_run();
