@@ -84,9 +84,11 @@ SRAM views
 The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) come with one typical
 view whose tables are flat: 218 ps clock to output, 50 ps setup and 50 ps
 hold at every slew and load. The same view stands in at SS and FF. We derate
-the SRAMs' delays and their setup and hold checks by 10% either way
-(``set_timing_derate -cell_delay`` and ``-cell_check``, early 0.90 and late
-1.10), the sign-off command's rule for an instance with a typical view only.
+the SRAMs' delays by 10% either way (``set_timing_derate -cell_delay``, early
+0.90 and late 1.10) and make their setup and hold times 10% longer
+(``-cell_check`` 1.10, early and late, since an early factor under 1 would
+shorten the hold time), the sign-off command's rule for an instance with a
+typical view only.
 For comparison, the kit's ``DFFHQNx1`` moves from 46.9 ps clock to output at
 TT to 68.9 ps at SS (+47%) and 33.8 ps at FF (-28%). A real 256-word memory
 would move about as much, so the 10% is a floor, not a corner model. Its
