@@ -165,6 +165,16 @@ foreach column {feed_west feed_east} {
   $blockage setSoft
 }
 
+# The SRAM channels' north ends, where the channel's wires meet the north
+# band's under the SRAMs' M6, are kept free of logic. Filled, they had more
+# nets than tracks, and the router left hundreds of violations there.
+foreach box [dict get [floorplan_geometry] sram_channels] {
+  lassign $box x0 - x1 y1
+  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu [expr {$y1 - $::env(PLACE_MOUTH_DEPTH)}]] \
+    [dbu $x1] [dbu [expr {$y1 + $::env(PLACE_MOUTH_HEIGHT)}]]]
+  $blockage setSoft
+}
+
 # Repeaters: one a bit in each column of the floorplan, west to east, each
 # on the free site nearest its bit's line, so that no wire leaves the line
 # for long
