@@ -45,6 +45,12 @@ set_max_transition -data_path 228 [all_clocks]
 # Held at 1 so that every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets
+# The tester holds every reset inactive while the chains shift, so no reset
+# path is timed here. Timed, the lane resets' 4 ns port budget ran into the
+# core side's 640 ps crossing bound at the plane's synchronizers.
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n rst_lane*_n}]
+
 # Drivers and loads
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
     source [file join [file dirname [info script]] drivers.tcl]

@@ -264,6 +264,11 @@ below).
      - both levels, shift
      - every scan flop takes its scan input
      - the scan shift simulation through every chain
+   * - ``set_case_analysis 1`` on every reset port
+     - both levels, shift
+     - the tester holds the resets inactive while the chains shift
+     - the scan shift simulation, which shifts every chain with the resets
+       (and every other functional input) unknown
    * - ``set_max_delay 240 -ignore_clock_latency`` and ``set_false_path -hold``
        from ``rst_core_n``, ``rst_lane0_n``, ``rst_lane1_n``
      - plane, func
@@ -342,7 +347,10 @@ synchronizer's output then still rises once, on a clock edge, two or three
 edges after the release, and is never unresolved, because the second stage
 still has 0 at its input at the first edge. The sign-off crossings check
 shows that every reset port reaches only reset synchronizers. In shift mode
-the resets are ordinary inputs with the shift budget.
+the tester holds every reset inactive (``set_case_analysis 1``), so no
+reset path is timed there; timed with the 4 ns shift budget, a lane reset
+into the plane's core-side synchronizer ran into the 640 ps crossing
+bound.
 
 Scan
 ----

@@ -1229,10 +1229,15 @@ Known weaknesses
   difference is fixed by the seeds, and half of the 65,536 row pairs never
   occur. The load run passes with 768 flows all the same, but the table has
   less room than two independent rows would give.
-* The aging walk stops while the release port holds the engine, but the
-  aging time base keeps running. A release port blocked for more than
-  131,072 cycles with no plane Busy could therefore make an expired stamp
-  look young again, and the context would be kept.
+* The aging time base now stops on a stalled egress beat as well as on
+  Busy, so an egress stall of any length cannot make a stamp look young
+  (run long_stall). Two cases remain open, neither reached by a bench: the
+  walk revisits a row for as long as another window in it has expired, so
+  flows that keep losing cells under a short hold time could hold the walk
+  on one row while a stamp elsewhere wraps after 128 aging units; and a hold
+  stamp wraps after 8,192 cycles, which the longest walks (up to 9,792
+  cycles with relocation bursts) exceed, so with a hold time over 102 units
+  a hold-time skip can be missed on one visit and made on the next.
 * The middle cut holds with a margin of 6% at placement (3,147 nets for
   3,361 tracks), and the count moves by 5 to 10% between placements of
   nearly the same netlist. After the tree and hold repair the global route
@@ -1243,22 +1248,15 @@ Known weaknesses
   a bench that reaches inside the design. The plane's unit bench asserts it
   on every word, and the sign-off runs that bench only in its coverage and
   mutant checks, since its bench check runs the design's own bench alone.
-* Hold repair adds about 19,000 buffers to the top. At the tree stage about
-  half of the endpoints that missed hold before repair were scan inputs
-  between neighbours on different leaves of the tree, because the chains
-  are stitched by location before the tree is built (Runs, Top: first
-  clock tree).
-* The feedthrough's outer wires (the west flop to the first repeater, the
-  last repeater to the east flop) are about 130 um long and break the 320 ps
-  slew limit on 89 pins at the slow corner.
-* The top's grid was sized on the first route's layout, with the grid
-  drawn in again, and the top has not been routed on it. There the worst
-  drop (1.60% VDD, 1.61% VSS) is at the context and reorder SRAMs, which
-  the new grid leaves as they were.
-* Flat timing takes its port budgets from a mean clock arrival that counts
-  the planes' registers too, a few ps away from the top's own; its shift
-  mode misses of up to 45.7 ps are at the top's register port, which the
-  top's own timing passes.
+* The west feedthrough column stands at the die's edge, where the core
+  tree reaches its flops 30 to 55 ps after the mean arrival at FF, so each
+  ``fwd_in`` bit needs a delay cell as its port buffer and often a hold
+  buffer more. Clocking the column early on branches of its own, tried
+  twice, broke the port-register skew and clock-pin slew limits or missed
+  its own target by 40 ps (Runs, Top: closure).
+* The router's clean-up passes cannot clear a channel end that has more
+  nets than tracks. The SRAM channels' north ends are kept free of logic
+  for that reason; the global route still overflows there (DR-12).
 * The reference model keeps at most four take orders per merged outcome and
   drops the rest (44,418 in order seed 24). That can only make it stricter,
   so it can give a false failure but never a false pass.
@@ -1266,11 +1264,8 @@ Known weaknesses
 What is not built yet
 ---------------------
 
-* A top that passes sign-off: the size, slew, IR, hold and clock items of
-  ``signoff/pending``. The west feedthrough column's early branches, which
-  break sign-off's port-register skew and clock-pin slew, can go now that
-  port buffers give ``fwd_in`` its hold.
-* Chains stitched again by leaf after the tree, and repeaters on the
-  feedthrough's outer wires.
+* A top that passes sign-off: the items of ``signoff/pending``.
+* The cell-buffer pairs over the planes, with the context and reorder
+  stacks at the ends, as a way to lower the middle cut: not evaluated.
 * A sign-off build at depth 16, which only the plane's unit bench tests
   (``make unit-plane``).
