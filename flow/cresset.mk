@@ -111,7 +111,7 @@ PLACE_PAD := 0
 # SRAMs, where the router cannot keep every bit on its line
 PLACE_FEED_FLOP := SDFHx4_ASAP7_75t_R
 PLACE_FEED_REPEATER := BUFx6f_ASAP7_75t_R
-# Soft blockage at each SRAM channel's north end: into the channel and above
+# Soft blockage at each end of an SRAM channel: into the channel and beyond
 PLACE_MOUTH_DEPTH := 4.32
 PLACE_MOUTH_HEIGHT := 2.16
 # Each lane's share of the egress buffer held in the north band above its pair

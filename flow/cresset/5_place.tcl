@@ -165,14 +165,17 @@ foreach column {feed_west feed_east} {
   $blockage setSoft
 }
 
-# The SRAM channels' north ends, where the channel's wires meet the north
-# band's under the SRAMs' M6, are kept free of logic. Filled, they had more
-# nets than tracks, and the router left hundreds of violations there.
+# Both ends of each SRAM channel, where the channel's wires meet those of
+# the band beyond under the SRAMs' M6, are kept free of logic. Filled, the
+# north ends had more nets than tracks and the router left hundreds of
+# violations there; with the north ends free, the south ends took them.
 foreach box [dict get [floorplan_geometry] sram_channels] {
-  lassign $box x0 - x1 y1
-  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu [expr {$y1 - $::env(PLACE_MOUTH_DEPTH)}]] \
-    [dbu $x1] [dbu [expr {$y1 + $::env(PLACE_MOUTH_HEIGHT)}]]]
-  $blockage setSoft
+  lassign $box x0 y0 x1 y1
+  foreach {low high} [list [expr {$y1 - $::env(PLACE_MOUTH_DEPTH)}] [expr {$y1 + $::env(PLACE_MOUTH_HEIGHT)}] \
+                        [expr {$y0 - $::env(PLACE_MOUTH_HEIGHT)}] [expr {$y0 + $::env(PLACE_MOUTH_DEPTH)}]] {
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $low] [dbu $x1] [dbu $high]]
+    $blockage setSoft
+  }
 }
 
 # Repeaters: one a bit in each column of the floorplan, west to east, each
