@@ -379,11 +379,15 @@ report Busy meanwhile, so the fabric holds its traffic.
 Scan
 ----
 
-In scan shift, ``scan_en`` is 1 and the scan clock is applied on every clock
-port. There are 25 chains, each inside one clock domain, so no lockup latches
-are needed. Chains 4p to 4p+3 run through plane p (lane 2p, lane 2p+1 and two
-core chains), chains 16 to 23 through the top's core logic and chain 24
-through its register port. ``scan_en`` must be 0 in functional mode.
+In scan shift, ``scan_en`` is 1, every reset is held inactive, and the scan
+clock is applied on every clock port with one waveform. There are 25 chains,
+each inside one clock domain, so no lockup latches are needed. Chains 4p to
+4p+3 run through plane p (lane 2p, lane 2p+1 and two core chains), chains
+16 to 21 through the top's core logic, chain 22 through the west
+feedthrough column and chain 23 through the east column (with one core flop
+at its end), each in column order, and chain 24 through the register port.
+The longest chain holds about 3,270 flops. ``scan_en`` must be 0 in
+functional mode.
 
 Power
 -----

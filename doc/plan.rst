@@ -1195,19 +1195,26 @@ check fails there (``make selftest``, in CI).
        removed
    * - ``signoff-flat``
      - the top's and the planes' final netlists linked flat, each with its
-       own parasitics, in both modes, setup at SS and hold at SS and FF
+       own parasitics, in both modes, setup at SS and hold at SS and FF, in
+       the top's constraints as its sign-off resolved them, so that every
+       port budget counts from the top's own reference pin; a reference
+       inside a plane fails the check
      - a small hierarchy with a late path, a short one, an unconstrained
-       end and unannotated nets
+       end, unannotated nets and an output budget counted from a register
+       inside the plane
    * - ``signoff-clocks``
      - insertion delay and skew per clock on each level and across the
        hierarchy (core 595 ps and 100 ps across the planes, lanes 350 ps and
        80 ps), and the lane input registers ahead of their tree (DR-11)
      - a small design with a late lane tree and a skewed core
    * - ``signoff-gray``
-     - per Gray bus, each bit's arrival at its synchronizer, the spread
-       (under 200 ps) and the delay (under 640 ps), at SS and FF; this report
-       is a hand-off item
-     - a bus with one bit delayed
+     - every elastic buffer pointer of every lane of every plane (16 buses),
+       measured in flat timing of the routed top: each bit's arrival at its
+       synchronizer, the spread (under 200 ps) and the delay from the
+       launching flop (under 640 ps), at SS and FF; this report is a
+       hand-off item
+     - a cut-down plane with one bit delayed, a top with a copy missing, a
+       torn figure line
    * - ``signoff-latency``
      - lane pin to ``cell_word`` on the plane's final netlist, in core
        cycles, with no skew and with the full deskew range on either lane
@@ -1220,6 +1227,12 @@ check fails there (``make selftest``, in CI).
      - the SLVT share of the cells of each level and of the whole design
        (25%)
      - a plane with half its cells SLVT
+   * - ``signoff-handoff`` (``make handoff``)
+     - the hand-off views against what they were built from: abstracts
+       against the final DEF, timing models of both modes against the
+       routed timing, the written constraints for self-containment
+     - an abstract with one pin moved, a model with one setup value raised,
+       a constraints file that sources the helper
 
 Known weaknesses
 ----------------
