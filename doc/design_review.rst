@@ -185,10 +185,13 @@ First review
      - passing at placement, open after the tree: the worst line carries
        3,147 nets for 3,361 tracks and the global route after placement has
        no overflow (``make LEVEL=cresset report`` on the routed top's
-       placement). After the tree and hold repair the route stage's global
-       route leaves 10,513 to 15,563 tracks of overflow, mostly M6 at the
-       SRAM columns' ends, and detailed routing still closes with no
-       violation (Runs, Top: first route).
+       placement). After the tree and hold repair the global route still
+       overflows: 13,751 tracks in the release run, mostly M6 at the SRAM
+       channels' ends. The detailed router left 58 to 1,414 violations
+       there in the closure's trials, where it found more nets than tracks;
+       with soft placement blockages over both ends of every SRAM channel
+       it closes with none (Runs, Top: closure). Open until a global route
+       after the tree has no overflow.
    * - DR-13
      - The SRAM channels (12 x 84 um) were given the staging, egress and CAM
        registers, 62% to 89% of their area before any logic, against 52%.
@@ -197,12 +200,15 @@ First review
        stages and hold buffers stay in the channels. Each region has an area
        budget, none above 52%.
      - Region densities in the top's report stage after global placement.
-     - open: passing at placement (at most 43.0%), but on the routed top
-       six regions are over 52%: the register port 62.9%, channels 0, B and
-       2 at 59.8, 56.1 and 52.2%, the channel between planes 2 and 3 at
-       57.4% and the west feedthrough column at 53.2%, filled by hold and
-       port buffers and the feedthrough's repeaters; the top as a whole is
-       at 44.8% (``make signoff-util`` on the routed top of 22b3a41)
+     - open: passing at placement (at most 43.0%). On the routed top of
+       the release run the register port fell from 62.9% to 36.8% and
+       channels 0 and B to 46.1% and 50.8% (no delay chain, fewer hold
+       buffers), but four regions are over 52%: the west feedthrough column
+       at 73.7% (its 1,088 ``SDFHx4`` flops, the delay cells that serve as
+       ``fwd_in`` port buffers and the hold buffers behind them), the
+       channels between planes 2 and 3 and between 0 and 1 at 55.9% and
+       52.4%, and channel 2 at 53.4%; the top as a whole is at 43.3%
+       (``make signoff-util``, Runs, Top: closure)
    * - DR-14
      - Planes sized at 58% from their first synthesis end at 67% to 72% once
        scan flops, the tree and repair are in.

@@ -343,6 +343,46 @@ has the engine's committed RTL.
      - 11,536 tracks (global route of the placement)
      - not checked
      -
+   * - `scan-restitch <scan-restitch.rst>`_ (chains stitched again by leaf after the tree)
+     - top
+     - 1dff79b
+     - ECO stage
+     - +2.2
+     - 0
+     - not recorded (11,139 hold buffers)
+     - 15,138 tracks
+     - 0
+     -
+   * - `cresset-closure <cresset-closure.rst>`_ (trial: hold repair with delay cells)
+     - top
+     - 7fbba79
+     - detailed route, failed with 58 violations
+     - -50.2 (global route)
+     - -790
+     - +8.0 fast (global route)
+     - 13,367 tracks
+     - 58
+     -
+   * - `cresset-closure <cresset-closure.rst>`_ (release run)
+     - plane
+     - c5fc333
+     - sign-off, SIGNOFF PASS
+     - +88.4 (sign-off)
+     - 0
+     - +16.6 fast (sign-off)
+     - 0
+     - 0
+     - 2,340
+   * - `cresset-closure <cresset-closure.rst>`_ (release run)
+     - top
+     - c5fc333
+     - sign-off: electrical, slack and ir open
+     - +12.3 (sign-off)
+     - 0
+     - -2.0 fast (sign-off)
+     - 13,751 tracks
+     - 0
+     - 15,488
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the
