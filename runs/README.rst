@@ -366,7 +366,7 @@ has the engine's committed RTL.
    * - `cresset-closure <cresset-closure.rst>`_ (release run)
      - plane
      - c5fc333
-     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS (and with ``--release``)
      - +88.4 (sign-off)
      - 0
      - +16.6 fast (sign-off)

@@ -233,7 +233,7 @@ build.
      - plane
      - top
    * - verdict
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks; with ``--release`` 28
      - 24 checks pass; ``electrical``, ``slack``, ``ir`` open
    * - setup, worst (SS)
      - +88.4 ps
