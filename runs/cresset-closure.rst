@@ -267,13 +267,17 @@ The top's run, in its own words::
      fail drop/VSS: 2.143 % (at most 2), 15 mV at clkbuf_leaf_10__023178_ (340.902, 82.62)
    PASS  clocks       port_skew/func/SS/core: 0.037016 ns (at most 0.045714)
 
-The ``scan_en`` tree's slew is a fault of this closure's own making: the
-tree is held during placement's and the tree stage's repairs, but the
-repairs at global route and in the ECO stage rebuild its nets, and its
-flops' ``SE`` pins (394 of the 648) end up behind long wires. Holding the
-tree through those repairs too is the fix; it has not been run. The top's
-run also went through its first attempt with two stale rows in the pending
-list (size and clocks), which the sign-off rightly failed; they are gone.
+The ``scan_en`` tree's slew is new in this closure: 394 of the 648 pins are
+flops' ``SE`` pins, and most of the rest the tree's own buffers and
+``rebuffer`` cells on its nets, which only the setup repair makes. The tree
+is held during placement's and the tree stage's repairs but not at global
+route or in the ECO stage, so those repairs are the likely cause. Holding
+the tree there too has not been tried.
+
+``make handoff`` on these layouts passed every check, the shift models too,
+which had failed with one scan clock on every port. The top's run went
+through with two stale rows in the pending list (size and clocks), which
+the sign-off rightly failed; they are gone.
 
 Not done in this closure: the cell-buffer pairs over the planes, with the
 context and reorder stacks at the ends, as a way to lower the middle cut;
