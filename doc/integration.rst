@@ -505,7 +505,7 @@ pointer into the lane domain, for both lanes of each of the four planes, 16
 buses in all. Each was measured in its own plane copy, in flat timing of
 the routed top with every plane's netlist and parasitics.
 
-.. list-table:: Gray buses, all 16 (``make signoff-gray`` at commit dfe94b9, run record gray-report)
+.. list-table:: Gray buses, all 16 (``make signoff-gray`` on the release run's layouts, c5fc333)
    :header-rows: 1
 
    * - figure
@@ -514,12 +514,15 @@ the routed top with every plane's netlist and parasitics.
      - FF
    * - worst bit spread at the synchronizer
      - under 200 ps
-     - 105.9 ps (``u_plane0``, lane 0, read pointer)
-     - 53.8 ps (the same bus)
+     - 123.8 ps (``u_plane2``, lane 1, read pointer)
+     - 60.1 ps (``u_plane3``, lane 1, read pointer)
    * - worst delay, launching flop to synchronizer
      - under 640 ps
-     - 167.2 ps (lane 0 read pointer, every plane)
-     - 77.8 ps (the same buses)
+     - 170.2 ps (lane 0 read pointer, every plane)
+     - 78.4 ps (the same buses)
 
+The write pointers spread 84 to 87 ps at SS and the read pointers 113 to
+124 ps: the read pointers launch on the core clock, and the 5% derates on
+the top's longer core tree pull their bits' early and late arrivals apart.
 The report gives every bus and every bit at both corners, with the layout
 files that it read.
