@@ -192,6 +192,14 @@ check-floorplan`` passed all 13 checks (worst region ``channel_B`` at
 44.3%, 2,932 nets across x = 258.8 for 3,361 usable tracks). The plane was
 not rebuilt.
 
+On that placement, with a GDS made by the flow's GDS script from its DEF,
+the sign-off's ``grid`` and ``drc`` checks passed (``--only grid,drc``).
+Both supply nets are in one piece. The deck ran on 177 of the die's 882
+windows, which the sign-off draws, and its markers show that they reached
+both columns and the south edge. The stacks of the new straps carry the same
+V5.M6.AUX.2 and V7.M8.AUX.2 markers as every other stack, in rules that
+sign-off does not judge.
+
 Not checked
 -----------
 
@@ -199,11 +207,13 @@ Not checked
   the first route's layout with the grid redrawn, and sign-off's figure for
   a routed layout is still that of the first route. The placement that the
   flow made here was not taken further.
-* The kit's DRC deck and the router's rule check have not seen the new
-  grid. Its cuts have the sizes and pitches of the first route's grid, which
-  passed both. Only the south strap brings new via arrays (fewer rows under
-  a 0.5 um strap), and no two stacks of the new straps stand closer than
-  2.16 um.
+* The deck saw the new grid only in the windows that the sign-off drew, and
+  without signal wires. The router's own rule check has not seen it. Its
+  cuts have the sizes and pitches of the first route's grid, and only the
+  south strap brings new via arrays (fewer rows under a 0.5 um strap).
+* Pin access beside the new straps in the columns and the register port,
+  where the stacks down to M2 take M3 and M4 at every rail, is only known
+  once the top is routed.
 * The plane's own IR run was not repeated, since its feed points are
   unchanged (0.406%, Plane: first whole sign-off runs).
 * The global route above is an early one, without the tree and hold
