@@ -229,5 +229,5 @@ The release run (c5fc333, Runs, Top: closure) routed the top on this grid.
 Its sign-off reads 1.993% on VDD and 2.143% on VSS, both worst at
 ``clkbuf_leaf_10__023178_`` (340.9, 82.6 um), a clock leaf in the east
 feedthrough strip that the closure added after this grid was sized, at the
-north-east corner of ``u_plane3``. The grid has no strap pair of its own
-over that strip, and VSS stays open there.
+north-east corner of ``u_plane3``. Why the drop peaks there was not looked
+into; VSS stays open.
