@@ -12,7 +12,7 @@ global_route -start_incremental
 # Slew and capacitance on the extracted wires. The nets that the flow holds,
 # such as the feedthrough's, stay as they are: let go here, their 200 new
 # buffers left 94 shorts and spacing faults that the router did not clear.
-repair_design
+repair_design_with_scan_enable -slew_margin [setting ECO_SLEW_MARGIN 0]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 set hold_cells [setting ECO_HOLD_CELLS]

@@ -9,18 +9,34 @@ source $::env(FLOW_COMMON)/init.tcl
 # libraries are read only here, because a cell read twice takes its delays
 # from the last library until the scenes bind them.
 proc define_scenes {} {
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty $lib
+  set fast_macros [setting FAST_MACRO_LIBS $::env(MACRO_LIBS)]
+  foreach lib [concat $::env(FAST_LIB_FILES) $fast_macros] {
+    if {[lsearch -exact $::env(MACRO_LIBS) $lib] < 0} {
+      read_liberty $lib
+    }
   }
   set ::clock_tree_built 1
   read_sdc -mode func $::env(SDC_FILE)
   read_sdc -mode shift $::env(CTS_SHIFT_SDC)
   set slow [concat $::env(LIB_FILES) $::env(MACRO_LIBS)]
-  set fast [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)]
+  set fast [concat $::env(FAST_LIB_FILES) $fast_macros]
   foreach mode {func shift} {
     define_scene ${mode}_slow -mode $mode -liberty $slow
     define_scene ${mode}_fast -mode $mode -liberty $fast
   }
+}
+
+# Both modes hold scan_en at a constant, so the timer gives its tree no slew
+# and repair passed it by, while sign-off's slew check measures it against
+# the cells' own limit: 648 pins of the tree read up to 611 ps at SS. The
+# repair of slew and load therefore runs with the functional mode's hold on
+# the port lifted (the first mode read, which the case commands address),
+# and the hold is put back at once. Timing repair does not see the tree.
+proc repair_design_with_scan_enable {args} {
+  set port [get_ports $::env(SCAN_ENABLE)]
+  unset_case_analysis $port
+  repair_design {*}$args
+  set_case_analysis 0 $port
 }
 
 proc load_routed_stage {name} {
