@@ -5,6 +5,8 @@ RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/plane/*.sv))
 SDC_FILE := constraints/plane_func.sdc
 MACRO_LEFS :=
 MACRO_LIBS :=
+# The plane reads no model of another block at either corner
+FAST_MACRO_LIBS :=
 
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M5
