@@ -20,13 +20,6 @@ PLANE_FAST_LIB := $(PLANE_VIEWS_DIR)/cresset_plane_fast.lib
 SRAMS := fakeram_256x128 fakeram_256x64
 MACRO_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PLANE_LEF)
 MACRO_LIBS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PLANE_LIB)
-# The stages that time the fast corner read the plane's fast model there.
-# With the slow model at the fast corner, the plane's outputs came about
-# 110 ps late (clock to cell_crc_ok 222 ps against 112 ps), so a hold miss
-# into the top's registers read as met, and the plane's inputs were held to
-# the slow corner's hold checks. The SRAMs have a typical model only, the
-# same at both corners.
-FAST_MACRO_LIBS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PLANE_FAST_LIB)
 
 # M8 and M9 carry power only
 MIN_ROUTING_LAYER := M2
@@ -204,10 +197,6 @@ CTS_SETUP_MARGIN := 10
 # Global route
 GROUTE_ADJUSTMENT := 0.25
 GROUTE_SETUP_MARGIN := 5
-# Slew limits less 10% on the global route's wires and again on the
-# extracted ones: the routed wires that follow each repair raised four
-# repaired data pins of the release run over the 228 ps limit.
-GROUTE_SLEW_MARGIN := 10
 # Hold repair keeps to the cells that every other repair may use. With the
 # kit's delay cells it needed fewer cells, but the router then left 40 to 100
 # violations at the SRAM channels' ends, most on the repair's nets.
@@ -222,7 +211,16 @@ GROUTE_HOLD_MARGIN := 6
 # own timing at the end of this stage (egress_tdata[345] -3.76 ps, where the
 # stage's worst was +1.6 ps), so setup repair here aims 8 ps above.
 ECO_SETUP_MARGIN := 8
+# Slew limits less 10% on the extracted wires, since the routed wires that
+# follow the repair raised four repaired data pins over the 228 ps limit
 ECO_SLEW_MARGIN := 10
+# The scan_en tree gets its slew repaired here (see the stage script)
+ECO_SCAN_ENABLE_SLEW := 1
+# The ECO times the fast corner with the plane's fast model. With the slow
+# model there, the plane's outputs came about 110 ps late (clock to
+# cell_crc_ok 222 ps against 112 ps), and a hold miss into the top's
+# registers read as met. The SRAMs have a typical model only.
+ECO_FAST_MACRO_LIBS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PLANE_FAST_LIB)
 ECO_HOLD_MARGIN := 4
 ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R

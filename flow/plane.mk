@@ -5,8 +5,11 @@ RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/plane/*.sv))
 SDC_FILE := constraints/plane_func.sdc
 MACRO_LEFS :=
 MACRO_LIBS :=
-# The plane reads no model of another block at either corner
-FAST_MACRO_LIBS :=
+# Settings that only the top gives, named here so that a top's make does not
+# hand its own values down through the environment
+ECO_FAST_MACRO_LIBS :=
+ECO_SCAN_ENABLE_SLEW := 0
+ECO_SLEW_MARGIN := 0
 
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M5

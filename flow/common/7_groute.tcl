@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 source $::env(FLOW_COMMON)/hold_causes.tcl
 report_hold_causes 7_groute $::env(GROUTE_HOLD_MARGIN)
 global_route -start_incremental
-repair_design_with_scan_enable -slew_margin [setting GROUTE_SLEW_MARGIN 0]
+repair_design
 # Setup repair leaves the tree as built: its late changes of the tree for
 # near misses cost hundreds of ps of hold at the registers around them.
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -skip_last_gasp

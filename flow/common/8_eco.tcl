@@ -2,7 +2,7 @@
 # wires in every scene, the changed nets routed again, fill put back
 
 source $::env(FLOW_COMMON)/corners.tcl
-load_routed_stage 8_route
+load_routed_stage 8_route [setting ECO_FAST_MACRO_LIBS]
 time_extracted_wires 8_eco_before
 write_summary 8_eco_before
 

@@ -8,8 +8,10 @@ source $::env(FLOW_COMMON)/init.tcl
 # count from the mean clock arrival and repair sees every scene. The fast
 # libraries are read only here, because a cell read twice takes its delays
 # from the last library until the scenes bind them.
-proc define_scenes {} {
-  set fast_macros [setting FAST_MACRO_LIBS $::env(MACRO_LIBS)]
+proc define_scenes {{fast_macros ""}} {
+  if {$fast_macros eq ""} {
+    set fast_macros $::env(MACRO_LIBS)
+  }
   foreach lib [concat $::env(FAST_LIB_FILES) $fast_macros] {
     if {[lsearch -exact $::env(MACRO_LIBS) $lib] < 0} {
       read_liberty $lib
@@ -27,21 +29,26 @@ proc define_scenes {} {
 }
 
 # Both modes hold scan_en at a constant, so the timer gives its tree no slew
-# and repair passed it by, while sign-off's slew check measures it against
-# the cells' own limit: 648 pins of the tree read up to 611 ps at SS. The
-# repair of slew and load therefore runs with the functional mode's hold on
-# the port lifted (the first mode read, which the case commands address),
-# and the hold is put back at once. Timing repair does not see the tree.
+# and repair passes it by, while sign-off's slew check measures it against
+# the cells' own limit: 648 pins of the top's tree read up to 611 ps at SS.
+# Where a level asks for it, the repair of slew and load runs with the
+# functional mode's hold on the port lifted (the first mode read, which the
+# case commands address), and the hold is put back at once. Timing repair
+# does not see the tree.
 proc repair_design_with_scan_enable {args} {
+  if {![setting ECO_SCAN_ENABLE_SLEW 0]} {
+    repair_design {*}$args
+    return
+  }
   set port [get_ports $::env(SCAN_ENABLE)]
   unset_case_analysis $port
   repair_design {*}$args
   set_case_analysis 0 $port
 }
 
-proc load_routed_stage {name} {
+proc load_routed_stage {name {fast_macros ""}} {
   read_db [build_file $name.odb]
-  define_scenes
+  define_scenes $fast_macros
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   set_dont_use $::env(DONT_USE)
