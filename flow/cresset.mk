@@ -211,9 +211,11 @@ GROUTE_HOLD_MARGIN := 6
 # own timing at the end of this stage (egress_tdata[345] -3.76 ps, where the
 # stage's worst was +1.6 ps), so setup repair here aims 8 ps above.
 ECO_SETUP_MARGIN := 8
-# Slew limits less 10% on the extracted wires, since the routed wires that
-# follow the repair raised four repaired data pins over the 228 ps limit
-ECO_SLEW_MARGIN := 10
+# Two rounds: the routed wires of the first round's new cells raised four
+# repaired data pins of the release run over the 228 ps limit, and a slew
+# margin of 10% instead put weak buffers on long nets that cost 23 ps of
+# setup once routed (runs, Top: second closure pass)
+ECO_ROUNDS := 2
 # The scan_en tree gets its slew repaired here (see the stage script)
 ECO_SCAN_ENABLE_SLEW := 1
 # The ECO times the fast corner with the plane's fast model. With the slow

@@ -9,7 +9,7 @@ MACRO_LIBS :=
 # hand its own values down through the environment
 ECO_FAST_MACRO_LIBS :=
 ECO_SCAN_ENABLE_SLEW := 0
-ECO_SLEW_MARGIN := 0
+ECO_ROUNDS := 1
 
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M5

@@ -1,75 +1,97 @@
 # Last repairs on the routed database: slew, setup and hold on extracted
-# wires in every scene, the changed nets routed again, fill put back
+# wires in every scene, the changed nets routed again, fill put back. The
+# repairs of a round place new cells whose routed wires are known only after
+# the round's route, so ECO_ROUNDS rounds run, each on the extraction of the
+# last one's route.
 
 source $::env(FLOW_COMMON)/corners.tcl
 load_routed_stage 8_route [setting ECO_FAST_MACRO_LIBS]
 time_extracted_wires 8_eco_before
 write_summary 8_eco_before
 
-remove_fillers
-global_route -start_incremental
-
-# Slew and capacitance on the extracted wires. The nets that the flow holds,
-# such as the feedthrough's, stay as they are: let go here, their 200 new
-# buffers left 94 shorts and spacing faults that the router did not clear.
-repair_design_with_scan_enable -slew_margin [setting ECO_SLEW_MARGIN 0]
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-set hold_cells [setting ECO_HOLD_CELLS]
-if {$hold_cells ne ""} {
-  unset_dont_use [get_lib_cells $hold_cells]
-}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
 # Hold repair leaves the ends whose nets it may not change, such as a scan
 # input on a held feedthrough wire. Each such end gets a buffer of its own
 # in front, on a net that the next repair may grow.
-set split 0
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input" || [llength [get_cells -quiet -of_objects $pin]] == 0} {
-      continue
-    }
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {[$net isDoNotTouch]} {
-      $net setDoNotTouch 0
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
-      $net setDoNotTouch 1
-      incr split
+proc split_held_hold_ends {} {
+  set split 0
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input" || [llength [get_cells -quiet -of_objects $pin]] == 0} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+        $net setDoNotTouch 1
+        incr split
+      }
     }
   }
+  puts "ends split off held nets: $split"
+  return $split
 }
-puts "ends split off held nets: $split"
-if {$split > 0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
-if {$hold_cells ne ""} {
-  set_dont_use [get_lib_cells $hold_cells]
-}
-detailed_placement
-global_route -end_incremental
-set drc_report [build_file reports/8_eco_drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-
-filler_placement $::env(ROUTE_FILL_CELLS)
-check_placement -verbose
 
 # Violations left by the router, counted afresh on the filled layout
-detailed_route -check_only -output_drc $drc_report
-set violations 0
-set channel [open $drc_report]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*violation type:} $line]} {
-    incr violations
+proc count_route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set violations 0
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr violations
+    }
+  }
+  close $channel
+  return $violations
+}
+
+set drc_report [build_file reports/8_eco_drc.rpt]
+set rounds [setting ECO_ROUNDS 1]
+for {set round 1} {$round <= $rounds} {incr round} {
+  puts "ECO round $round of $rounds"
+  remove_fillers
+  global_route -start_incremental
+
+  # Slew and capacitance on the extracted wires. The nets that the flow
+  # holds, such as the feedthrough's, stay as they are: let go here, their
+  # 200 new buffers left 94 shorts and spacing faults that the router did
+  # not clear.
+  repair_design_with_scan_enable
+
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+  set hold_cells [setting ECO_HOLD_CELLS]
+  if {$hold_cells ne ""} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {[split_held_hold_ends] > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  if {$hold_cells ne ""} {
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+  filler_placement $::env(ROUTE_FILL_CELLS)
+  check_placement -verbose
+  set violations [count_route_violations $drc_report]
+  puts "eco_drc_violations=$violations"
+
+  time_extracted_wires [expr {$round < $rounds ? "8_eco_round$round" : "8_eco"}]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  if {$round < $rounds} {
+    write_summary 8_eco_round$round
+    if {$violations > 0} {
+      break
+    }
   }
 }
-close $channel
-puts "eco_drc_violations=$violations"
 
-time_extracted_wires 8_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -digits 1 > [build_file reports/8_eco_setup_paths.rpt]
 report_checks -path_delay min -scenes func_fast -group_path_count 5 -digits 1 > [build_file reports/8_eco_hold_paths.rpt]
 write_summary 8_eco
