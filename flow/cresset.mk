@@ -211,11 +211,14 @@ GROUTE_HOLD_MARGIN := 6
 # own timing at the end of this stage (egress_tdata[345] -3.76 ps, where the
 # stage's worst was +1.6 ps), so setup repair here aims 8 ps above.
 ECO_SETUP_MARGIN := 8
-# Two rounds: the routed wires of the first round's new cells raised four
-# repaired data pins of the release run over the 228 ps limit, and a slew
-# margin of 10% instead put weak buffers on long nets that cost 23 ps of
-# setup once routed (runs, Top: second closure pass)
-ECO_ROUNDS := 2
+# Up to four rounds: the routed wires of the first round's new cells raised
+# four repaired data pins of the release run over the 228 ps limit, and a
+# slew margin of 10% in the first round instead put weak buffers on long
+# nets that cost 23 ps of setup once routed (runs, Top: second closure
+# pass). A second round left two to seven pins over, on nets routed longer
+# than their global route, so the later rounds keep 20% in hand on those few.
+ECO_ROUNDS := 4
+ECO_LATE_SLEW_MARGIN := 20
 # The scan_en tree gets its slew repaired here (see the stage script)
 ECO_SCAN_ENABLE_SLEW := 1
 # The ECO times the fast corner with the plane's fast model. With the slow

@@ -1,8 +1,11 @@
 # Last repairs on the routed database: slew, setup and hold on extracted
 # wires in every scene, the changed nets routed again, fill put back. The
 # repairs of a round place new cells whose routed wires are known only after
-# the round's route, so ECO_ROUNDS rounds run, each on the extraction of the
-# last one's route.
+# the round's route, so rounds run, each on the extraction of the last one's
+# route, until no pin is over its slew limit or ECO_ROUNDS have run. From
+# the second round on, the few nets left are those whose routed wires came
+# out longer than the global route's, and slew repair keeps ECO_LATE_SLEW_MARGIN
+# percent in hand for the next route's.
 
 source $::env(FLOW_COMMON)/corners.tcl
 load_routed_stage 8_route [setting ECO_FAST_MACRO_LIBS]
@@ -33,6 +36,21 @@ proc split_held_hold_ends {} {
   return $split
 }
 
+# Pins over their slew limit in any scene
+proc count_slew_violations {} {
+  set file [build_file reports/8_eco_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set count 0
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
 # Violations left by the router, counted afresh on the filled layout
 proc count_route_violations {report} {
   detailed_route -check_only -output_drc $report
@@ -58,7 +76,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # holds, such as the feedthrough's, stay as they are: let go here, their
   # 200 new buffers left 94 shorts and spacing faults that the router did
   # not clear.
-  repair_design_with_scan_enable
+  repair_design_with_scan_enable -slew_margin [expr {$round == 1 ? 0 : [setting ECO_LATE_SLEW_MARGIN 0]}]
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
   set hold_cells [setting ECO_HOLD_CELLS]
@@ -82,13 +100,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set violations [count_route_violations $drc_report]
   puts "eco_drc_violations=$violations"
 
-  time_extracted_wires [expr {$round < $rounds ? "8_eco_round$round" : "8_eco"}]
+  time_extracted_wires 8_eco
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  if {$round < $rounds} {
-    write_summary 8_eco_round$round
-    if {$violations > 0} {
-      break
-    }
+  set slew_violations [count_slew_violations]
+  puts "eco_round=$round slew_violations=$slew_violations"
+  write_summary 8_eco_round$round
+  if {$violations > 0 || $slew_violations == 0} {
+    break
   }
 }
 
