@@ -1,6 +1,7 @@
 # Top power grid
 
 source $::env(FLOW_COMMON)/init.tcl
+source [file join [file dirname [info script]] geometry.tcl]
 load_stage 2_floorplan
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -36,6 +37,37 @@ set inset [expr {($column - ($column_pairs - 1) * $column_pitch - $pair_width + 
 foreach offset [list $inset [expr {$core_width - $column + $inset}]] {
   add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
     -pitch $column_pitch -offset $offset -number_of_straps $column_pairs
+}
+
+# M5 in the feedthrough strips at the planes' outer edges. Their repeaters,
+# clock leaves and hold buffers draw as densely as the columns, and the
+# 5.4 um pattern gave each strip one pair, or none where the plane's edge
+# cuts it: the drop peaked at the strips' north ends. Each strip gets the
+# columns' three pairs, less any that would touch a pair of the pattern.
+set margin $::env(FLOORPLAN_MARGIN)
+set pattern {}
+for {set k 0} {$k < $pairs} {incr k} {
+  lappend pattern [expr {$::env(PDN_M5_OFFSET) + $k * $m5_pitch}]
+}
+set pattern [concat $pattern $::env(PDN_M5_EXTRA_PAIRS)]
+set feed_columns [dict get [floorplan_geometry] feed_columns]
+foreach column_boxes [list [lindex $feed_columns 0] [lindex $feed_columns end]] {
+  lassign [lindex $column_boxes 0] x0 - x1
+  set strip_inset [expr {($x1 - $x0 - ($column_pairs - 1) * $column_pitch - $pair_width + $m5_width) / 2.0}]
+  for {set k 0} {$k < $column_pairs} {incr k} {
+    set offset [expr {$x0 - $margin + $strip_inset + $k * $column_pitch}]
+    set clear 1
+    foreach other $pattern {
+      if {abs($offset - $other) < 2 * $pair_width} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+        -pitch $m5_pitch -offset $offset -number_of_straps 1
+      puts [format "feedthrough strip pair at x = %.3f um" [expr {$offset + $margin}]]
+    }
+  }
 }
 
 # M8 and M9 mesh
