@@ -484,6 +484,22 @@ is what the next reading can take away:
      - the same, and hold inside a block reads 4 to 6 ps worse in flat timing
        than in the block's own run, so the plane keeps that much on top
 
+The ECO stage times the fast corner with the plane's fast model, and the
+stages before it with the plane's slow model at both corners. With the slow
+model at FF the plane's outputs come about 110 ps late (clock to
+``cell_crc_ok`` 221.9 ps against 112.0 ps), which hid the release run's two
+hold misses behind ``u_plane1/cell_crc_ok`` from the layout tool; with the
+fast model in every stage, the placement and tree changed so much that the
+top no longer met setup after routing (Runs, Top: second closure pass). The
+ECO stage's hold repair therefore is the one that reads the plane's real
+fast delays, and the global route's repair still reads its slow hold checks.
+
+Since both modes hold ``scan_en`` at a constant, the layout tool gives its
+tree no slew and no repair sees it, while sign-off's slew check measures it
+against Liberty's 320 ps (611 ps in the release run). The ECO stage
+therefore repairs slew and load with the functional mode's case analysis on
+``scan_en`` lifted, and puts it back before any timing repair.
+
 Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
 which every other step leaves alone. One of them gives the delay of two or
 three of the smallest buffers for about 1.4 times the area.

@@ -186,8 +186,9 @@ First review
        3,147 nets for 3,361 tracks and the global route after placement has
        no overflow (``make LEVEL=cresset report`` on the routed top's
        placement). After the tree and hold repair the global route still
-       overflows: 13,751 tracks in the release run, mostly M6 at the SRAM
-       channels' ends. The detailed router left 58 to 1,414 violations
+       overflows: 13,751 tracks in the release run and 13,838 in the flow
+       of the second closure pass, mostly M6 at the SRAM channels' ends and
+       east of the middle (x 240 to 360 um, y 60 to 180 um). The detailed router left 58 to 1,414 violations
        there in the closure's trials, where it found more nets than tracks;
        with soft placement blockages over both ends of every SRAM channel
        it closes with none (Runs, Top: closure). Open until a global route
@@ -203,12 +204,17 @@ First review
      - open: passing at placement (at most 43.0%). On the routed top of
        the release run the register port fell from 62.9% to 36.8% and
        channels 0 and B to 46.1% and 50.8% (no delay chain, fewer hold
-       buffers), but four regions are over 52%: the west feedthrough column
+       buffers), but four regions were over 52%: the west feedthrough column
        at 73.7% (its 1,088 ``SDFHx4`` flops, the delay cells that serve as
        ``fwd_in`` port buffers and the hold buffers behind them), the
        channels between planes 2 and 3 and between 0 and 1 at 55.9% and
-       52.4%, and channel 2 at 53.4%; the top as a whole is at 43.3%
-       (``make signoff-util``, Runs, Top: closure)
+       52.4%, and channel 2 at 53.4% (Runs, Top: closure). In the flow of
+       the second closure pass six are over: the west column at 58.4%,
+       the channel between planes 2 and 3 at 56.5%, the east column at
+       56.5%, channels 2 and 3 at 53.4% and 52.7%, the channel between
+       planes 0 and 1 at 52.4%; the hold buffers moved between the two
+       columns with the re-drawn placement (``make signoff-util``, Runs, Top:
+       second closure pass). No region has been resized.
    * - DR-14
      - Planes sized at 58% from their first synthesis end at 67% to 72% once
        scan flops, the tree and repair are in.

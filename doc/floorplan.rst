@@ -654,6 +654,16 @@ pairs of its own, 2.16 um apart and centred in the column, in place of
 that pair. The register port gets a third pair between its two, since the
 rails carry part of the west column's current into its straps.
 
+The two feedthrough strips at the planes' outer edges hold a repeater
+column, clock leaves and hold buffers, and draw like the columns. The 5.4 um
+pattern gave the west strip one pair at its east side, and the east strip
+one pair at its far side, since the pattern's pair at x = 339.8 um lies over
+``u_plane3``'s edge and is cut there; the release run's worst VSS drop, 2.143%,
+stood at the east strip's north end. Each strip now gets the columns' three
+pairs at 2.16 um, less any that would touch a pair of the pattern: new pairs
+at x = 71.400, 73.560, 340.968 and 343.128 um, which brought the top to
+1.592% on VDD and 1.608% on VSS (Runs, Top: second closure pass).
+
 The mesh's first VSS strap is 8.1 um above the core's south edge, so the
 VSS straps' south ends were fed from above only. A 0.5 um VSS strap on M8
 now runs along that edge at y = 2.46. Its top edge stays 0.13 um below the

@@ -383,6 +383,66 @@ has the engine's committed RTL.
      - 13,751 tracks
      - 0
      - 15,488
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (trial A: plane's fast model in every stage, strip pairs, slew margins)
+     - top
+     - 3135505
+     - ECO stage, failed with 91 violations
+     - -134.9 (detailed route)
+     - -2,092
+     - -15.5 fast (detailed route)
+     - 19,930 tracks
+     - 91
+     -
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (trial B: A without the strip pairs)
+     - top
+     - 3135505, strip pairs taken out
+     - global route (stopped)
+     - -122.7 (global route)
+     - -5,303
+     - -2.0 fast (global route)
+     - 15,194 tracks
+     - not routed
+     -
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (trial D: fast model, slew repair of ``scan_en`` and 10% slew margin in the ECO stage)
+     - top
+     - e68a0bc
+     - final
+     - -15.2
+     - -15
+     - +5.1 fast
+     - 13,751 tracks
+     - 0
+     -
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (trial D3: D with two ECO rounds, no margin)
+     - top
+     - 60c0b2a
+     - final
+     - +9.8
+     - 0
+     - +5.0 fast
+     - 13,751 tracks
+     - 0
+     -
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (trial E: D with the strip pairs)
+     - top
+     - e68a0bc with the strip pairs
+     - final
+     - +10.2
+     - 0
+     - +5.8 fast
+     - 13,838 tracks
+     - 0
+     -
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (closing flow, checked with ``--only slack,electrical,ir``)
+     - top
+     - 01561d3
+     - sign-off of slack, electrical, ir: all pass
+     - +22.8 (sign-off)
+     - 0
+     - +4.3 fast (sign-off)
+     - 13,838 tracks
+     - 0
+     -
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the

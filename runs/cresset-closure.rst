@@ -272,7 +272,9 @@ flops' ``SE`` pins, and most of the rest the tree's own buffers and
 ``rebuffer`` cells on its nets, which only the setup repair makes. The tree
 is held during placement's and the tree stage's repairs but not at global
 route or in the ECO stage, so those repairs are the likely cause. Holding
-the tree there too has not been tried.
+the tree there too has not been tried. (That likely cause was wrong: the
+timer gives the constant tree no slew, so no repair sees it; see Top:
+second closure pass.)
 
 ``make handoff`` on these layouts passed every check, the shift models too,
 which had failed with one scan clock on every port. The top's run went
