@@ -443,6 +443,16 @@ has the engine's committed RTL.
      - 13,838 tracks
      - 0
      -
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (trial G: closing flow with delay cells as ``fwd_out`` port buffers)
+     - top
+     - 737de17 with ``fwd_out*`` among the delay-cell ports
+     - final, 89 pins over their slew limit
+     - -68.0
+     - -164
+     - +6.6 fast
+     - 13,076 tracks
+     - 0
+     -
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the

@@ -222,11 +222,37 @@ to the plane's make through the environment, so a top-only variable such as
 the fast model list reached the plane, whose clean build then waited on its
 own fast view. The plane's settings now name every top-only variable.
 
+Where the columns' hold buffers go
+----------------------------------
+
+In the closing flow's layout the two feedthrough columns hold 4,179 of the
+top's hold buffers (a layout session on the final database, each buffer
+followed to the first cell that is not a hold buffer):
+
+* west column, 1,593: 1,538 in front of the west flops' ``D`` pins. The
+  ``HB4xp67`` port buffer on each ``fwd_in`` bit gives about 42 to 49 ps at
+  FF, and the tree stage still read -5.1 ps on ``fwd_in[100]`` (+2.3 ps on
+  ``fwd_in[900]``), under the global route's 6 ps margin.
+* east column, 2,586: in front of the port buffers of ``fwd_out``. The east
+  flops launch early against the mean clock arrival that the ports' budget
+  counts from, and the output's hold (0 ps outside) takes two to five
+  buffers a bit.
+
+Without them the west column would stand at about 46% and the east at about
+37%. Trial G gave the ``fwd_out`` ports a delay cell (``HB4xp67``) as their
+port buffer, as ``fwd_in`` has. Global route then needed 6,143 hold buffers
+(7,836 in the closing flow), but the delay cell's weak output left 168
+``fwd_out`` pins at up to 272 ps against 228 ps, on held nets that no repair
+may touch, and with the re-drawn tree the ECO stage ended at -68 ps of setup
+after four rounds. A delay cell ahead of a plain port buffer would keep the
+hold and the slew; it was not tried.
+
 Not closed
 ----------
 
 * Hold buffers: 8,736 at the top (7,836 + 900), further from the aim of
-  5,000 than the release run's 6,853.
+  5,000 than the release run's 6,853; half of them are in the columns
+  (above).
 * Region utilization (``make signoff-util`` on the closing flow's layout):
   feed_west 58.40% (73.66% in the release run), plane_channel_3 56.53%,
   feed_east 56.50% (39.52%), channel_2 53.39%, channel_3 52.69%,
