@@ -453,6 +453,16 @@ has the engine's committed RTL.
      - 13,076 tracks
      - 0
      -
+   * - `cresset-closure-2 <cresset-closure-2.rst>`_ (trial H: G with a plain buffer after each ``fwd_out`` delay cell)
+     - top
+     - 737de17 with the two-cell ``fwd_out`` port buffers
+     - final, 2 pins over their slew limit
+     - -35.6
+     - -49
+     - +4.8 fast
+     - 12,979 tracks
+     - 0
+     -
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the

@@ -202,15 +202,22 @@ route and of the ECO stage.
      - +15.7 ps; none over
      - 7,836 + 900
 
-A and B show what the plane's fast model does to the stages before the
-route: the tree stage's hold misses at the plane boundary get buffers at
-global route on paths that are long at SS, and a plane 3 output whose
-intake register the placement put at the die's far end missed by 135 ps
-once routed. The strip pairs re-draw the placement too (E against D), since
-the placer reads the grid's blockages. Their re-draw gave the better
-route here, and more hold buffers: 7,836 at global route against 6,073.
-Neither shows that a trial's figures come from its change rather than from
-the draw; the floorplan's long plane-to-intake paths are the weak point.
+The paths that broke trials A and B, and trial H below, are all of one
+kind: a plane 3 output (``cell_word``) into a staging slot of
+``g_intake[3]``. The placement holds slot m of every intake under SRAM m,
+and SRAMs 0, 1, 4 and 5 stand at the west end, so plane 3's slots 0, 1, 4
+and 5 stand 200 to 280 um from the plane; the endpoint of trial A's worst
+path sat at (64, 203) um. One core cycle holds the plane's 309 ps from
+clock to output at SS and that wire. The global route read such paths at
+-2 to -13 ps after repair, and wherever the detailed route detoured them
+through the crowded east half they lost up to 135 ps more. The plane's fast
+model in every stage (A, B) re-drew the placement and the tree; so do the
+strip pairs (E against D), since the placer reads the grid's blockages.
+E's draw routed these paths well and A's, B's and H's did not; no trial
+shows that its figures come from its change rather than from the draw.
+The floorplan's plane-to-slot paths are the weak point, and the cell-buffer
+pairs over the planes (Floorplan document; not evaluated here) would
+shorten them.
 
 The closing flow's layout, checked on its own before the clean run
 (``signoff run ... --only slack,electrical,ir``): setup +22.8 ps, hold +4.3
@@ -244,8 +251,12 @@ port buffer, as ``fwd_in`` has. Global route then needed 6,143 hold buffers
 (7,836 in the closing flow), but the delay cell's weak output left 168
 ``fwd_out`` pins at up to 272 ps against 228 ps, on held nets that no repair
 may touch, and with the re-drawn tree the ECO stage ended at -68 ps of setup
-after four rounds. A delay cell ahead of a plain port buffer would keep the
-hold and the slew; it was not tried.
+after four rounds. Trial H put a plain buffer after the delay cell on each
+``fwd_out`` port. Global route then needed 5,669 hold buffers and the ECO
+stage 565, 6,234 in all against 8,736, and the global route overflowed by
+12,979 tracks; but its re-drawn tree and route missed setup on the plane 3
+slot paths (-133.9 ps after the detailed route, -35.6 ps after four ECO
+rounds, with two pins still over their slew limit), so it was not taken.
 
 Not closed
 ----------
