@@ -261,7 +261,7 @@ set_dont_touch [get_nets [lsort -unique $wires]]
 puts "feedthrough: [llength $west_flops] bits, flops and repeaters placed"
 
 # Staging slots below their SRAMs: slot m of every intake waits for SRAM m,
-# and SRAMs 0, 1, 4 and 5 stand west of the context SRAMs. Each slot is held
+# and SRAMs 0, 1, 4 and 5 stand west of the middle bay. Each slot is held
 # to its side only, not to its own pair, which left the global route with
 # overflow at the strip's mouths (see the run records).
 hold_in_region staging_west [concat [dict get $regions staging_0] [dict get $regions staging_1]] \

@@ -151,22 +151,59 @@ proc floorplan_geometry {} {
     [list [lindex $bays end 0] $strip_y [lindex $bays end 2] $core_top]]
   dict set g feed_columns $feed_columns
 
-  # Regions of the top's own logic (floorplan document, Regions)
-  set engine_west [lindex $pair_boxes $middle 0]
-  set engine_east [lindex $pair_boxes [expr {$middle + 1}] 2]
+  # Regions of the top's own logic (floorplan document, Regions). The
+  # engine's share of the strip lies below the middle bay and below every
+  # context pair, joined where they touch.
+  set spans [list [lrange [lindex $bays $middle] 0 2]]
+  foreach pair $pairs box $pair_boxes {
+    if {![string match u_cell_ram* $pair]} {
+      lappend spans $box
+    }
+  }
+  set engine_strip {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span x0 - x1
+    if {[llength $engine_strip] > 0 && abs([lindex $engine_strip end 2] - $x0) < 1e-6} {
+      lset engine_strip end 2 $x1
+    } else {
+      lappend engine_strip [list $x0 $strip_y $x1 $sram_y]
+    }
+  }
   set regions [dict create]
   dict set regions feed_west [list [list $margin $margin $west $core_top]]
   dict set regions feed_east [list [list $east $margin [expr {$die_w - $margin}] $core_top]]
   dict set regions regport [list [list $west $strip_y [expr {$west + $end}] $core_top]]
   dict set regions status [list [list [expr {$east - $end}] $strip_y $east $core_top]]
-  dict set regions engine [list [list $engine_west $strip_y $engine_east $sram_y] [lindex $bays $middle]]
+  dict set regions engine [concat $engine_strip [list [lindex $bays $middle]]]
 
-  # Staging of cell-buffer pair j: the strip below the pair and the bay on
-  # its side toward the middle
+  # Staging of cell-buffer pair j: the strip below the pair and one of the
+  # narrow bays beside it, the one toward the middle where that is free.
+  # The pairs choose from the middle outward, so that a pair beside the
+  # middle bay, which is the engine's, takes its outer bay and pushes the
+  # next pair out by one bay too.
+  set last [expr {[llength $pairs] - 1}]
+  set order [concat [lreverse [lsearch -all -glob [lrange $pairs 0 $middle] u_cell_ram*]] \
+    [lmap i [lsearch -all -glob [lrange $pairs [expr {$middle + 1}] end] u_cell_ram*] {expr {$i + $middle + 1}}]]
+  set staging_bay [dict create]
+  set taken [list $middle]
+  foreach i $order {
+    set inner [expr {$i <= $middle ? $i : $i - 1}]
+    set outer [expr {$i <= $middle ? $i - 1 : $i}]
+    foreach choice [list $inner $outer] {
+      if {$choice >= 0 && $choice < $last && $choice ni $taken} {
+        dict set staging_bay $i $choice
+        lappend taken $choice
+        break
+      }
+    }
+    if {![dict exists $staging_bay $i]} {
+      error "no free bay for the staging of [lindex $pairs $i]"
+    }
+  }
   set i 0
   foreach pair $pairs box $pair_boxes {
     if {[regexp {^u_cell_ram(\d+)\+} $pair -> lane]} {
-      set bay [lindex $bays [expr {$i < $middle ? $i : $i - 1}]]
+      set bay [lindex $bays [dict get $staging_bay $i]]
       set x0 [expr {min([lindex $box 0], [lindex $bay 0])}]
       set x1 [expr {max([lindex $box 2], [lindex $bay 2])}]
       dict set regions staging_$lane [list [list $x0 $strip_y $x1 $sram_y] $bay]
@@ -189,14 +226,17 @@ proc floorplan_geometry {} {
       }
     }
   }
+  # Channels of the cell-buffer pairs by lane, the others A, B, ... west
+  # to east
   set i 0
   foreach pair $pairs box $channels {
-    set label [expr {[string match u_ctx* $pair] ? "channel_[string index ABCD [expr {$i - $middle}]]" : "channel_$i"}]
-    if {[string match u_cell* $pair]} {
-      set label channel_[string index [lindex [split $pair +] 0] end]
+    if {[regexp {^u_cell_ram(\d+)\+} $pair -> lane]} {
+      set label channel_$lane
+    } else {
+      set label channel_[string index ABCDEFGH $i]
+      incr i
     }
     dict set regions $label [list $box]
-    incr i
   }
   if {$ends > 0} {
     dict set regions south_west [list [list $west $margin [expr {$first_plane - $feed_strip}] $strip_y]]
