@@ -383,6 +383,26 @@ has the engine's committed RTL.
      - 13,751 tracks
      - 0
      - 15,488
+   * - `cresset-floorplan-arrangement <cresset-floorplan-arrangement.rst>`_ (current SRAM order, four threads)
+     - top
+     - a2bbaef
+     - global route
+     - -8.1
+     - -8
+     - +24.6 (+6.0 fast)
+     - 13,180 tracks
+     - not routed
+     - 51,566 with planes and SRAMs
+   * - `cresset-floorplan-arrangement <cresset-floorplan-arrangement.rst>`_ (cell-buffer pairs over the planes, four threads)
+     - top
+     - a2bbaef
+     - global route, failed with congestion
+     - +4.3 (clock tree)
+     - 0 (clock tree)
+     - -67.9 (-65.8 fast), clock tree, before hold repair
+     - 305,242 tracks, route stopped
+     - not routed
+     - 51,059 with planes and SRAMs (clock tree)
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the
