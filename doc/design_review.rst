@@ -191,7 +191,11 @@ First review
        east of the middle (x 240 to 360 um, y 60 to 180 um). The detailed router left 58 to 1,414 violations
        there in the closure's trials, where it found more nets than tracks;
        with soft placement blockages over both ends of every SRAM channel
-       it closes with none (Runs, Top: closure). Open until a global route
+       it closes with none (Runs, Top: closure). The opposite SRAM order, with the cell-buffer pairs over the planes,
+       was tried for the middle cut: its worst line carries 4,611 nets for
+       3,361 tracks and the global route after the tree stopped with
+       congestion, so the order stays (Runs, Top: cell-buffer pairs over
+       the planes). Open until a global route
        after the tree has no overflow.
    * - DR-13
      - The SRAM channels (12 x 84 um) were given the staging, egress and CAM

@@ -215,9 +215,10 @@ model in every stage (A, B) re-drew the placement and the tree; so do the
 strip pairs (E against D), since the placer reads the grid's blockages.
 E's draw routed these paths well and A's, B's and H's did not; no trial
 shows that its figures come from its change rather than from the draw.
-The floorplan's plane-to-slot paths are the weak point, and the cell-buffer
-pairs over the planes (Floorplan document; not evaluated here) would
-shorten them.
+The floorplan's plane-to-slot paths are the weak point. The cell-buffer
+pairs over the planes do not shorten them, since slots 0, 1, 4 and 5 stay
+west of the middle bay in either order, and that order fails the middle
+cut (Runs, Top: cell-buffer pairs over the planes).
 
 The closing flow's layout, checked on its own before the clean run
 (``signoff run ... --only slack,electrical,ir``): setup +22.8 ps, hold +4.3
@@ -270,5 +271,6 @@ Not closed
   plane_channel_1 52.40%. The hold buffers moved between the two
   feedthrough columns with the re-drawn placement.
 * Global route after the tree: 13,838 tracks of overflow (DR-12).
-* The cell-buffer pairs over the planes, which would shorten the
-  plane-to-intake paths that broke trials A and B, were not evaluated.
+* The plane-to-slot paths that broke trials A, B and H: no fix was tried
+  (a register on the way, or slots held near their plane, are the
+  candidates).
