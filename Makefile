@@ -373,7 +373,7 @@ signoff:
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory signoff-$$check > build/signoff/own-$$check.txt 2>&1 || status=1; \
-	  tail -n 1 build/signoff/own-$$check.txt; \
+	  grep -v "^make" build/signoff/own-$$check.txt | tail -n 1; \
 	done; \
 	exit $$status
 
