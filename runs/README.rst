@@ -483,6 +483,26 @@ has the engine's committed RTL.
      - 305,242 tracks, route stopped
      - not routed
      - 51,059 with planes and SRAMs (clock tree)
+   * - `release-1.1 <release-1.1.rst>`_ (``make signoff`` from a clean checkout)
+     - plane
+     - 01561d3
+     - sign-off, SIGNOFF PASS
+     - +88.4 (sign-off)
+     - 0
+     - +16.6 fast (sign-off)
+     - 0
+     - 0
+     - 2,340
+   * - `release-1.1 <release-1.1.rst>`_ (``make signoff`` from a clean checkout)
+     - top
+     - 01561d3
+     - sign-off, SIGNOFF PASS; own check ``util`` fails
+     - +22.8 (sign-off)
+     - 0
+     - +4.3 fast (sign-off)
+     - 13,838 tracks
+     - 0
+     - 15,686
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the

@@ -56,4 +56,31 @@ constraints, and the timing models of both modes at three corners within
 Runs with --release
 -------------------
 
-Not yet recorded here; see below.
+After ``make signoff``, each level's whole sign-off run was repeated with
+``--release`` on the same build in the same clone (plane at four cores, top
+at eight, one after the other)::
+
+   SIGNOFF PASS plane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cresset: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both ``record`` checks passed (21 and 25 items): every main figure lies
+within 2% of ``runs/signoff.csv``. The release bars add nothing that fails:
+the only open item, ``util`` in ``signoff/pending``, is our own check, which
+the sign-off command does not run.
+
+Record
+------
+
+The top's moved figures were then written to ``runs/signoff.csv`` by
+``signoff run ... --only slack,placement,routing --record`` on the same
+build: setup slack 0.012275 to 0.022796 ns, hold slack -0.002042 to
+0.004336 ns, cell area 15,487.9 to 15,686.2 um2 and wire length 2.05663e6
+to 2.04089e6 um. The top's power figure stays at release 1.0's 184.544 mW,
+0.06% from this run's 184.43 mW; the plane's figures did not move.
+
+Not signed off
+--------------
+
+The region-utilization check fails on six regions of the top (the line
+above), so release 1.1 is not signed off in full. The causes and the
+trials are in Runs, Top: second closure pass.
