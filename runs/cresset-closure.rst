@@ -220,6 +220,10 @@ still overflows by 13,751 tracks (DR-12).
 Release run
 -----------
 
+.. image:: cresset-release.png
+
+The routed top of this release run (release 1.0).
+
 The flow at c5fc333 was built with ``make LEVEL=cresset final netlist``
 (the plane first, then the top from synthesis) and each level signed off
 whole with ``signoff run ... --record``. ``make signoff`` was not run as
