@@ -40,7 +40,14 @@ include tools/tools.mk
 include flow/$(LEVEL).mk
 -include model/model.mk
 -include tests/formal/formal.mk
-# The project's own sign-off scripts, each with its make fragment
+# The project's own sign-off scripts, each with its make fragment. They
+# measure the top's final layout. During layout work, before the top is
+# routed, TOP_VIEW=placed points util, scan and xreset at its placed
+# database instead, and their verdict lines name what they measured.
+TOP_VIEW ?= final
+ifneq ($(filter-out final placed,$(TOP_VIEW)),)
+$(error TOP_VIEW is final or placed, not $(TOP_VIEW))
+endif
 -include $(sort $(wildcard scripts/*.mk))
 
 # Unit benches and the engine's pipeline model run in their own make, since

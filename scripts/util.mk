@@ -2,7 +2,7 @@
 
 UTIL_BUILD ?= build/own/util
 UTIL_PLANE_DEF ?= build/plane/final.def
-UTIL_TOP_DEF ?= $(firstword $(wildcard build/cresset/final.def) build/cresset/5_place.def)
+UTIL_TOP_DEF ?= $(if $(filter placed,$(TOP_VIEW)),build/cresset/5_place.odb,build/cresset/final.def)
 UTIL_PLANE_LIMIT_PCT ?= 58
 UTIL_TOP_LIMIT_PCT ?= 52
 UTIL_REGION_LIMIT_PCT ?= 52
@@ -15,6 +15,9 @@ util_measure = $(PNR_RUN) <(echo 'set argv {$(1) $(2) $(3)}; source scripts/util
 signoff-util:
 	@mkdir -p $(UTIL_BUILD)
 	@rm -f $(UTIL_BUILD)/plane.txt $(UTIL_BUILD)/top.txt $(UTIL_BUILD)/report.txt
+	@for layout in $(UTIL_PLANE_DEF) $(UTIL_TOP_DEF); do \
+	  test -s $$layout || { echo "FAIL util: no layout $$layout" | tee $(UTIL_BUILD)/report.txt; exit 1; }; \
+	done
 	@echo "util: plane $(UTIL_PLANE_DEF), top $(UTIL_TOP_DEF)"
 	@MACRO_LEFS= $(call util_measure,plane,$(UTIL_PLANE_DEF),$(UTIL_BUILD)/plane.txt) || \
 	  { echo "FAIL util: the plane's layout could not be measured" > $(UTIL_BUILD)/report.txt; exit 1; }

@@ -125,10 +125,11 @@ def main():
 
         figures = (f"plane {utilization(plane)[1]:.2f}%, top {utilization(top)[1]:.2f}%, "
                    f"worst region {worst_region[0]} {worst_region[1]:.2f}%, widest channel {widest[1]:.3f} um")
+    measured = f"; layouts {plane['def']} and {top['def']}" if plane and top else ""
     if faults:
-        verdict = "FAIL util: " + "; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else "")
+        verdict = "FAIL util: " + "; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else "") + measured
     else:
-        verdict = "PASS util: " + figures
+        verdict = "PASS util: " + figures + measured
     lines.append(verdict)
     with open(args.report, "w", encoding="utf-8") as out:
         out.write("\n".join(lines) + "\n")
