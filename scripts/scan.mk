@@ -8,10 +8,12 @@ endif
 # The names avoid the SCAN_ prefix, which the layout stages stamp.
 SHIFT_DIR ?= build/own/scan
 SHIFT_PLANE_NETLIST ?= build/plane/final.v
-# The top's final netlist once it exists, else one written here from a
-# layout database, the placed one unless another stage is named
+# The top's final netlist. With TOP_VIEW=placed it is one written here from
+# a layout database, the placed one unless another stage is named.
 SHIFT_TOP_DATABASE ?= build/cresset/5_place.odb
-SHIFT_TOP_NETLIST ?= $(if $(wildcard build/cresset/final.v),build/cresset/final.v,$(SHIFT_DIR)/cresset_layout.v)
+SHIFT_TOP_NETLIST ?= $(if $(filter placed,$(TOP_VIEW)),$(SHIFT_DIR)/cresset_layout.v,build/cresset/final.v)
+# A netlist as the verdict names it
+shift_view = $(1)$(if $(filter $(SHIFT_DIR)/cresset_layout.v,$(1)), (written from $(SHIFT_TOP_DATABASE)))
 SHIFT_CELL_MODELS ?= $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
   SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 SHIFT_SRAM_MODELS ?= tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
@@ -39,19 +41,20 @@ signoff-scan:
 	@$(if $(filter $(SHIFT_DIR)/cresset_layout.v,$(SHIFT_TOP_NETLIST)),$(MAKE) --no-print-directory -B shift-top-netlist &&) true
 	@status=0; \
 	for netlist in $(SHIFT_PLANE_NETLIST) $(SHIFT_TOP_NETLIST); do \
-	  test -f $$netlist || { echo "FAIL scan: no netlist $$netlist" > $(SHIFT_DIR)/report.txt; cat $(SHIFT_DIR)/report.txt; exit 1; }; \
+	  test -s $$netlist || { echo "FAIL scan: no netlist $$netlist" > $(SHIFT_DIR)/report.txt; cat $(SHIFT_DIR)/report.txt; exit 1; }; \
 	done; \
 	$(call shift_level,cresset_plane,4,$(SHIFT_DIR)/plane,$(SHIFT_PLANE_NETLIST)) || status=1; \
 	$(call shift_level,cresset,25,$(SHIFT_DIR)/cresset,$(SHIFT_TOP_NETLIST) $(SHIFT_PLANE_NETLIST)) || status=1; \
 	{ echo "plane: $(SHIFT_PLANE_NETLIST)"; cat $(SHIFT_DIR)/plane/report.txt 2>/dev/null || tail -n 5 $(SHIFT_DIR)/plane.log; \
-	  echo; echo "top: $(SHIFT_TOP_NETLIST) with the plane's $(SHIFT_PLANE_NETLIST)"; \
+	  echo; echo "top: $(call shift_view,$(SHIFT_TOP_NETLIST)) with the plane's $(SHIFT_PLANE_NETLIST)"; \
 	  cat $(SHIFT_DIR)/cresset/report.txt 2>/dev/null || tail -n 5 $(SHIFT_DIR)/cresset.log; echo; } > $(SHIFT_DIR)/report.txt; \
 	plane=$$(tail -n 1 $(SHIFT_DIR)/plane/report.txt 2>/dev/null); \
 	top=$$(tail -n 1 $(SHIFT_DIR)/cresset/report.txt 2>/dev/null); \
+	measured="netlists $(SHIFT_PLANE_NETLIST) and $(call shift_view,$(SHIFT_TOP_NETLIST))"; \
 	if [ $$status -eq 0 ] && [[ "$$plane" == "PASS scan:"* ]] && [[ "$$top" == "PASS scan:"* ]]; then \
-	  echo "PASS scan: $${plane#PASS scan: }; $${top#PASS scan: }" >> $(SHIFT_DIR)/report.txt; \
+	  echo "PASS scan: $${plane#PASS scan: }; $${top#PASS scan: }; $$measured" >> $(SHIFT_DIR)/report.txt; \
 	else \
-	  echo "FAIL scan: plane: $${plane:-no report}; top: $${top:-no report}" >> $(SHIFT_DIR)/report.txt; \
+	  echo "FAIL scan: plane: $${plane:-no report}; top: $${top:-no report}; $$measured" >> $(SHIFT_DIR)/report.txt; \
 	  status=1; \
 	fi; \
 	cat $(SHIFT_DIR)/report.txt; \

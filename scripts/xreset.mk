@@ -11,8 +11,8 @@ XRESET_PLANE_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/plane/*.sv))
 XRESET_TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/plane/*.sv rtl/top/*.sv))
 XRESET_RTL_MODELS ?= tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 XRESET_PLANE_NETLIST ?= build/plane/final.v
-# The top's final netlist once it exists, else the placed one that the scan
-# check writes
+# The scan check's choice: the top's final netlist, or with TOP_VIEW=placed
+# the one that it writes from the placed database
 XRESET_TOP_NETLIST ?= $(SHIFT_TOP_NETLIST)
 XRESET_CELL_MODELS ?= $(SHIFT_CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 
@@ -37,7 +37,7 @@ signoff-xreset:
 	@rm -f $(XRESET_DIR)/report.txt
 	@$(if $(filter $(SHIFT_DIR)/cresset_layout.v,$(XRESET_TOP_NETLIST)),$(MAKE) --no-print-directory -B shift-top-netlist &&) true
 	@for netlist in $(XRESET_PLANE_NETLIST) $(XRESET_TOP_NETLIST); do \
-	  test -f $$netlist || { echo "FAIL xreset: no netlist $$netlist" | tee $(XRESET_DIR)/report.txt; exit 1; }; \
+	  test -s $$netlist || { echo "FAIL xreset: no netlist $$netlist" | tee $(XRESET_DIR)/report.txt; exit 1; }; \
 	done
 	@python3 scripts/xreset.py flavours $(XRESET_PLANE_NETLIST) --out $(XRESET_DIR)/plane_netlist.v
 	@python3 scripts/xreset.py flavours $(XRESET_TOP_NETLIST) --out $(XRESET_DIR)/top_netlist.v
@@ -58,10 +58,11 @@ signoff-xreset:
 	  [[ "$$last" == "PASS xreset:"* ]] || status=1; \
 	  summary="$$summary$${summary:+; }$$run $${last%% *}"; \
 	done; \
+	measured="netlists $(XRESET_PLANE_NETLIST) and $(call shift_view,$(XRESET_TOP_NETLIST))"; \
 	if [ $$status -eq 0 ]; then \
-	  echo "PASS xreset: control outputs known after reset in $$summary" >> $(XRESET_DIR)/report.txt; \
+	  echo "PASS xreset: control outputs known after reset in $$summary; $$measured" >> $(XRESET_DIR)/report.txt; \
 	else \
-	  echo "FAIL xreset: $$summary" >> $(XRESET_DIR)/report.txt; \
+	  echo "FAIL xreset: $$summary; $$measured" >> $(XRESET_DIR)/report.txt; \
 	fi; \
 	cat $(XRESET_DIR)/report.txt; \
 	exit $$status
