@@ -379,7 +379,7 @@ signoff:
 	  tail -n 1 build/signoff/$$level.txt; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory signoff-$$check > build/signoff/own-$$check.txt 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory signoff-$$check TOP_VIEW=final > build/signoff/own-$$check.txt 2>&1 || status=1; \
 	  grep -v "^make" build/signoff/own-$$check.txt | tail -n 1; \
 	done; \
 	exit $$status
