@@ -70,7 +70,8 @@ signoff-clocks:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/report.txt $(CLOCK_DIR)/stopped.txt $(CLOCK_DIR)/*_SS.txt $(CLOCK_DIR)/*_FF.txt
 	@$(foreach session,$(clock_sessions),$(call clock_guarded,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session)))))
-	@tclsh scripts/clocks_report.tcl $(CLOCK_DIR)/report.txt $(CLOCK_DIR) "$(clock_sessions)"
+	@tclsh scripts/clocks_report.tcl $(CLOCK_DIR)/report.txt $(CLOCK_DIR) "$(clock_sessions)" \
+	  "$(sort $(foreach level,$(CLOCK_LEVELS),$(clock_netlists_$(level))))"
 
 # The check on a small hierarchy whose lane 0 input register is late and
 # slow behind a long wire, and whose second plane is far down the core

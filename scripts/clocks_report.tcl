@@ -1,7 +1,9 @@
 # Verdict of the clock tree sessions: report.txt from each session's figures
-# Arguments: report file, folder of the sessions, sessions (level:corner)
+# Arguments: report file, folder of the sessions, sessions (level:corner),
+# netlists
 
-lassign $argv report folder sessions
+lassign $argv report folder sessions netlists
+set measured "netlists [join $netlists { and }]"
 
 set faults {}
 set details ""
@@ -56,7 +58,7 @@ set out [open $report w]
 puts $out "Clock insertion delay and skew (ps), rising edge, late arrival at each sink"
 puts $out $details
 if {[llength $faults]} {
-  set verdict "FAIL clocks: [join $faults {; }]"
+  set verdict "FAIL clocks: [join $faults {; }]; $measured"
 } else {
   set figures {}
   dict for {kind value} $worst {
@@ -66,7 +68,7 @@ if {[llength $faults]} {
       lappend figures [format "%s %.1f of %.0f" $kind {*}$value]
     }
   }
-  set verdict "PASS clocks: $met targets met, worst (ps) [join $figures {, }]"
+  set verdict "PASS clocks: $met targets met, worst (ps) [join $figures {, }]; $measured"
 }
 puts $out $verdict
 close $out

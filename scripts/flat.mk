@@ -65,7 +65,7 @@ signoff-flat:
 	fi
 	@$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(call flat_field,1,$(session)),$(call flat_field,2,$(session)),$(call flat_field,3,$(session)),$(FLAT_DIR)) || \
 	  echo "session $(session) stopped with exit $$?" >> $(FLAT_DIR)/stopped.txt;)
-	@tclsh scripts/flat_report.tcl $(FLAT_DIR)/report.txt "$(FLAT_SESSIONS)" $(FLAT_DIR)
+	@tclsh scripts/flat_report.tcl $(FLAT_DIR)/report.txt "$(FLAT_SESSIONS)" $(FLAT_DIR) $(FLAT_DESIGN) "$(FLAT_NETLISTS)"
 
 # Until the sign-off has run on the top: its netlist and parasitics from a
 # database of the flow, for FLAT_TOP_NETLIST and FLAT_TOP_SPEF. A routed

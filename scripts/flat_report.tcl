@@ -1,7 +1,9 @@
 # Verdict of the flat timing sessions: report.txt from each session's results
-# Arguments: report file, sessions (mode:corner:checks), folder of the sessions
+# Arguments: report file, sessions (mode:corner:checks), folder of the
+# sessions, design, netlists
 
-lassign $argv report sessions folder
+lassign $argv report sessions folder design netlists
+set measured "$design on [join $netlists { and }]"
 
 set faults {}
 set rows {}
@@ -89,9 +91,9 @@ foreach row $rows {
 }
 puts $out $details
 if {[llength $faults]} {
-  set verdict "FAIL flat: [join $faults {; }]"
+  set verdict "FAIL flat: [join $faults {; }]; $measured"
 } else {
-  set verdict "PASS flat: slack (ps) [join $summaries {, }], no unconstrained endpoint"
+  set verdict "PASS flat: slack (ps) [join $summaries {, }], no unconstrained endpoint; $measured"
 }
 puts $out $verdict
 close $out

@@ -85,6 +85,7 @@ def fingerprint(path):
         return f"unreadable ({error.strerror})"
 
 
+MEASURED = {"flat": ("flat timing", "of"), "plane": ("the plane alone", "in")}
 METHODS = {
     "flat": ("Flat timing of the top, each plane read from its own netlist and parasitics. "
              "Every bus is measured in its own copy, behind the top's clock tree."),
@@ -263,6 +264,8 @@ def report(args):
         verdict = (f"PASS gray: {len(reported)} buses at {' and '.join(corners)}, "
                    f"worst spread {worst_spread[1]['spread']:.1f} ps ({worst_spread[0][0]}, {worst_spread[0][1]}), "
                    f"worst delay {worst_delay[1]['delay']:.1f} ps ({worst_delay[0][0]}, {worst_delay[0][1]})")
+    method, joint = MEASURED[args.measured]
+    verdict += f"; {method}" + (f" {joint} " + " and ".join(args.netlists) if args.netlists else "")
     lines.append(verdict)
     with open(args.report, "w", encoding="utf-8") as out:
         out.write("\n".join(lines) + "\n")
