@@ -1259,6 +1259,17 @@ check fails there (``make selftest``, in CI).
      - an abstract with one pin moved, a model with one setup value raised,
        a constraints file that sources the helper
 
+The checks read the final views, and a missing or empty one fails them.
+During layout work, before the top is routed, ``TOP_VIEW=placed`` points
+``signoff-util`` at the top's placed database and ``signoff-scan`` and
+``signoff-xreset`` at a netlist written from it. ``make signoff`` always
+runs them with ``TOP_VIEW=final``. The verdict lines of util, scan, xreset,
+flat, clocks and Gray name the layouts or netlists that were measured, so
+that a pass on the placed top, on the plane alone (``FLAT_LEVEL=plane``,
+``GRAY_LEVEL=plane``) or on the estimate of ``make flat-estimate`` cannot
+be taken for one on the routed top (Runs, Own checks on missing final
+views).
+
 Known weaknesses
 ----------------
 
@@ -1295,6 +1306,12 @@ Known weaknesses
 * The router's clean-up passes cannot clear a channel end that has more
   nets than tracks. The SRAM channels' north ends are kept free of logic
   for that reason; the global route still overflows there (DR-12).
+* ``make handoff`` copies whatever Gray report stands in ``build/own/gray``
+  and fails only when there is none. It does not check that the report
+  passed or that it measured the routed top rather than the plane alone.
+  ``make signoff`` runs ``signoff-gray`` on the routed top just before, so
+  the sign-off's hand-off is not affected, but ``make handoff`` on its own
+  can ship a stale or failing report.
 * The reference model keeps at most four take orders per merged outcome and
   drops the rest (44,418 in order seed 24). That can only make it stricter,
   so it can give a false failure but never a false pass.
