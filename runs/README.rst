@@ -687,7 +687,8 @@ has the engine's committed RTL.
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the
-egress queues.
+egress queues. `own-checks-missing-views <own-checks-missing-views.rst>`_
+shows each own check failing when a final view is missing.
 
 How to repeat a run: ``make LEVEL=plane report`` builds the plane through
 placement into ``build/plane`` and writes ``reports/6_summary.txt`` (the
