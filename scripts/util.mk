@@ -8,7 +8,7 @@ UTIL_TOP_LIMIT_PCT ?= 52
 UTIL_REGION_LIMIT_PCT ?= 52
 UTIL_CHANNEL_LIMIT_UM ?= 12
 util_measure = $(PNR_RUN) <(echo 'set argv {$(1) $(2) $(3)}; source scripts/util_measure.tcl') > $(3:.txt=.log) 2>&1 && \
-  grep -q '^util_measure: done' $(3:.txt=.log) || { tail -n 20 $(3:.txt=.log); echo "util: measuring $(2) failed"; exit 1; }
+  grep -q '^util_measure: done' $(3:.txt=.log) || { tail -n 20 $(3:.txt=.log); echo "util: measuring $(2) failed"; false; }
 
 .PHONY: signoff-util selftest-util util-measure-top
 
@@ -20,9 +20,9 @@ signoff-util:
 	done
 	@echo "util: plane $(UTIL_PLANE_DEF), top $(UTIL_TOP_DEF)"
 	@MACRO_LEFS= $(call util_measure,plane,$(UTIL_PLANE_DEF),$(UTIL_BUILD)/plane.txt) || \
-	  { echo "FAIL util: the plane's layout could not be measured" > $(UTIL_BUILD)/report.txt; exit 1; }
+	  { echo "FAIL util: the plane's layout $(UTIL_PLANE_DEF) could not be measured" | tee $(UTIL_BUILD)/report.txt; exit 1; }
 	@$(MAKE) --no-print-directory LEVEL=cresset util-measure-top UTIL_TOP_DEF=$(UTIL_TOP_DEF) UTIL_BUILD=$(UTIL_BUILD) || \
-	  { echo "FAIL util: the top's layout could not be measured" > $(UTIL_BUILD)/report.txt; exit 1; }
+	  { echo "FAIL util: the top's layout $(UTIL_TOP_DEF) could not be measured" | tee $(UTIL_BUILD)/report.txt; exit 1; }
 	python3 scripts/util.py --plane $(UTIL_BUILD)/plane.txt --top $(UTIL_BUILD)/top.txt \
 	  --plane-limit $(UTIL_PLANE_LIMIT_PCT) --top-limit $(UTIL_TOP_LIMIT_PCT) \
 	  --region-limit $(UTIL_REGION_LIMIT_PCT) --channel-limit $(UTIL_CHANNEL_LIMIT_UM) --report $(UTIL_BUILD)/report.txt
