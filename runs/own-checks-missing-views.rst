@@ -106,7 +106,17 @@ The verdict lines at 088f7a8 with the top's final views removed::
    PASS xreset: control outputs known after reset in plane_rtl PASS; top_rtl PASS; plane_netlist PASS; top_netlist PASS
 
 With the plane's DEF removed, util ended on ``util: measuring
-build/plane/final.def failed``.
+build/plane/final.def failed``. The same bare message ended it on any
+layout that the layout tool could not read, because the measurement's exit
+left the shell before the FAIL line was written. Since 0ecc8db such a run
+ends in a FAIL line as well. We gave it a text file as the layout::
+
+   make signoff-util UTIL_PLANE_DEF=README.rst THREADS=2
+   FAIL util: the plane's layout README.rst could not be measured
+   make signoff-util UTIL_TOP_DEF=README.rst THREADS=2
+   FAIL util: the top's layout README.rst could not be measured
+
+The util runs below were repeated at 0ecc8db with the same verdict lines.
 
 At c7ee4ce on the full build::
 
@@ -151,12 +161,12 @@ verdicts now end::
    ... core skew 35.4 of 100; netlists build/signoff/cresset/layout/final.v and build/signoff/plane/layout/final.v
    ... (u_plane3/g_lane[0].u_buffer.u_read_pointer.gray, SS); flat timing of build/signoff/plane/layout/final.v and build/signoff/cresset/layout/final.v
 
-``make selftest`` passed at c7ee4ce, with every check failing its bad
-input. The util, flat, clock and Gray self-tests now print the measured
-files at the end of their FAIL lines. ``make selftest THREADS=2`` still runs
-the hand-off self-test at the plane's own four threads, because the plane's
-make takes no settings from its caller, so we held the run to two cores
-with ``taskset``.
+``make selftest`` passed at c7ee4ce and again at 0ecc8db, with every
+check failing its bad input. The util, flat, clock and Gray self-tests now
+print the measured files at the end of their FAIL lines. ``make selftest
+THREADS=2`` still runs the hand-off self-test at the plane's own four
+threads, because the plane's make takes no settings from its caller, so we
+held the run to two cores with ``taskset``.
 
 Not run
 -------
