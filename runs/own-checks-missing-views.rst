@@ -24,7 +24,8 @@ work behind variables (``FLAT_LEVEL=plane``, ``GRAY_LEVEL=plane`` and the
 netlist of ``make flat-estimate``) whose verdict was the same line as on
 the routed top, so the flat, clock and Gray verdicts now name their
 netlists too. The hand-off builds its views from the final database through
-make and measures nothing else, so it was left as it is.
+make and checks them against that database, so it has no fallback and was
+left as it is.
 
 How it was run
 --------------
