@@ -23,7 +23,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
     set_clock_latency 0 [all_clocks]
     set_clock_latency 135 [get_clocks core]
-    set_clock_latency 0 [get_pins -quiet u_plane*/clk_core]
+    set_clock_latency 0 [get_pins u_plane*/clk_core]
 }
 
 # On-chip variation
@@ -143,7 +143,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
 # the planes.
 set plane_resets [get_pins {u_plane*/rst_core_n u_plane*/rst_lane0_n u_plane*/rst_lane1_n}]
 set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_core_n rst_lane*_n}] -to $plane_resets
-set_false_path -hold -to $plane_resets
+set_false_path -hold -from [get_ports {rst_core_n rst_lane*_n}] -to $plane_resets
 
 # Register port crossing
 # The request and acknowledge cross through two-flop synchronizers, and

@@ -21,7 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
     set_clock_latency 0 [all_clocks]
     set_clock_latency 135 [get_clocks scan_core]
-    set_clock_latency 0 [get_pins -quiet u_plane*/clk_core]
+    set_clock_latency 0 [get_pins u_plane*/clk_core]
 }
 
 # On-chip variation
