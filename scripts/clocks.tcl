@@ -134,6 +134,35 @@ proc pin_arrival {pin} {
   return 0.0
 }
 
+# Feedthrough columns against the mean arrival that their port budgets count
+# from, as the sign-off helper takes it: midway between the early and late
+# arrival, over the clock's registers outside the macros. The west column is
+# found from the fwd_in ports and the east column from the fwd_out ports.
+proc midway {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc column_offsets {label ports registers mean} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -of_objects $registers] -filter "is_register_clock == 1"]
+  set offsets [lmap pin $pins {expr {[midway $pin] - $mean}}]
+  if {[llength $offsets] != [llength $ports]} {
+    fault "feedthrough $label column: [llength $offsets] registers for [llength $ports] ports"
+    return
+  }
+  puts $::out [format "OFFSET %s %s %s: %d registers, %.1f to %.1f ps, mean %+.1f ps from the core mean arrival" \
+    $::level $::corner $label [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+}
+
+proc feedthrough_offsets {} {
+  set mean [mean_clock_arrival core]
+  puts $::out [format "core mean arrival at the top's registers (sign-off helper): %.1f ps" $mean]
+  set inputs [get_ports fwd_in*]
+  set outputs [get_ports fwd_out*]
+  column_offsets west $inputs [get_fanout -from $inputs -endpoints_only] $mean
+  column_offsets east $outputs [get_fanin -to $outputs -startpoints_only] $mean
+}
+
 set header [format "%-6s %-24s %6s %8s %8s %8s %8s" clock sinks count min max mean spread]
 
 # Plane alone, from its own pins
@@ -176,6 +205,7 @@ if {$level eq "top"} {
       judge "core insertion to the top's sinks" $high $::env(CLOCK_CORE_INSERTION)
     }
   }
+  feedthrough_offsets
 }
 
 # The whole hierarchy: the core clock from the block's pin, each lane from

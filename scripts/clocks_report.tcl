@@ -7,6 +7,7 @@ set faults {}
 set details ""
 set worst {}
 set met 0
+set offsets {}
 foreach session $sessions {
   lassign [split $session :] level corner
   set file [file join $folder ${level}_$corner.txt]
@@ -32,6 +33,9 @@ foreach session $sessions {
         dict set worst $kind [list $value $limit]
       }
     }
+    if {[regexp {^OFFSET \S+ (.*)$} $line -> offset]} {
+      lappend offsets $offset
+    }
     if {[regexp {^AHEAD .* (-?[0-9.]+) ps$} $line -> gap]} {
       if {![dict exists $worst "lane inputs ahead"] || $gap < [dict get $worst "lane inputs ahead"]} {
         dict set worst "lane inputs ahead" $gap
@@ -55,6 +59,12 @@ if {!$met && ![llength $faults]} {
 set out [open $report w]
 puts $out "Clock insertion delay and skew (ps), rising edge, late arrival at each sink"
 puts $out $details
+if {[llength $offsets]} {
+  puts $out "\nFeedthrough columns, clock arrival midway between early and late, against the core mean"
+  foreach offset $offsets {
+    puts $out "  $offset"
+  }
+}
 if {[llength $faults]} {
   set verdict "FAIL clocks: [join $faults {; }]"
 } else {
