@@ -36,7 +36,7 @@ HANDOFF_LEF_cresset_plane = $(B)/views/cresset_plane.lef
 
 HANDOFF_FILES := $(HANDOFF_DIR)/gds/$(TOP).gds $(HANDOFF_DIR)/lef/$(TOP).lef \
   $(HANDOFF_DIR)/netlist/$(TOP).v $(HANDOFF_DIR)/netlist/$(TOP)_supply.v \
-  $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(TOP)_$(m).sdc) \
+  $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(TOP)_$(m)_$(call corner_name,$(c)).sdc)) \
   $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(TOP)_$(call corner_name,$(c)).spef) \
   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(m)_$(call corner_name,$(c)).lib))
 
@@ -85,17 +85,22 @@ $(HANDOFF_DIR)/netlist/$(TOP)_supply.v: $(B)/9_final.odb scripts/handoff_netlist
 	@HANDOFF_FROM=$(B)/9_final.odb HANDOFF_NETLIST=$@ $(PNR_RUN) scripts/handoff_netlist.tcl > $(B)/logs/handoff_netlist.log 2>&1 || \
 	  { tail -n 30 $(B)/logs/handoff_netlist.log; echo "$(LEVEL) hand-off netlist failed"; exit 1; }
 
-# Constraints of a mode, resolved on the routed level with its slow wires
+# Constraints of a mode and corner, resolved on the routed level with that
+# corner's wires. Sign-off picks each mean-arrival reference pin with one
+# corner loaded, and the pin differs between corners, so each corner has its
+# own file, as it has its own timing model.
 define handoff_constraints
-$(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc: $(HW)/$(1)/slow.spef scripts/handoff_sdc.tcl $(handoff_sdc_$(1)) $(handoff_sdc_deps)
+$(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: $(HW)/$(1)/$(2).spef scripts/handoff_sdc.tcl $(handoff_sdc_$(1)) $(handoff_sdc_deps) \
+    $(call handoff_macro_libs,$(1),$(2))
 	@mkdir -p $$(@D) $(B)/logs
-	@echo "$(LEVEL) hand-off constraints, $(1) mode"
-	@HANDOFF_FROM=$(B)/9_final.odb HANDOFF_SDC=$(handoff_sdc_$(1)) HANDOFF_SPEF=$(HW)/$(1)/slow.spef HANDOFF_SDC_OUT=$$@ \
-	  MACRO_LIBS="$(call handoff_macro_libs,$(1),slow)" \
-	  $$(PNR_RUN) scripts/handoff_sdc.tcl > $(B)/logs/handoff_sdc_$(1).log 2>&1 || \
-	  { tail -n 30 $(B)/logs/handoff_sdc_$(1).log; echo "$(LEVEL) hand-off constraints failed"; exit 1; }
+	@echo "$(LEVEL) hand-off constraints, $(1) mode, $(2) corner"
+	@HANDOFF_FROM=$(B)/9_final.odb HANDOFF_SDC=$(handoff_sdc_$(1)) HANDOFF_SPEF=$(HW)/$(1)/$(2).spef HANDOFF_SDC_OUT=$$@ \
+	  HANDOFF_CORNER=$(2) LIB_FILES="$$(call corner_libs,$(3))" MACRO_LIBS="$(call handoff_macro_libs,$(1),$(2))" \
+	  $$(PNR_RUN) scripts/handoff_sdc.tcl > $(B)/logs/handoff_sdc_$(1)_$(2).log 2>&1 || \
+	  { tail -n 30 $(B)/logs/handoff_sdc_$(1)_$(2).log; echo "$(LEVEL) hand-off constraints failed"; exit 1; }
 endef
-$(foreach m,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(m))))
+$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(m),$(call corner_name,$(c)),$(call corner_kit,$(c))))))
 
 $(filter %.sdc %_supply.v,$(HANDOFF_FILES)): private THREADS := $(HANDOFF_THREADS)
 
@@ -119,10 +124,10 @@ tail -n 1 $$report;
 endef
 
 define handoff_sdc_check
-work=$(HW)/check/sdc_$(1); report=$(HANDOFF_DIR)/reports/$(TOP)_sdc_$(1).txt; rm -f $$work.*; \
-HANDOFF_LIBS="$(LIB_FILES) $(call handoff_macro_libs,$(1),slow)" HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v \
-  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc timeout 900 $(STA_RUN) scripts/handoff_sdc_read.tcl > $$work.log 2>&1; \
-python3 scripts/handoff_check.py sdc --sdc $(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc --read-log $$work.log > $$report 2>&1 || status=1; \
+work=$(HW)/check/sdc_$(1)_$(2); report=$(HANDOFF_DIR)/reports/$(TOP)_sdc_$(1)_$(2).txt; rm -f $$work.*; \
+HANDOFF_LIBS="$(call corner_libs,$(3)) $(call handoff_macro_libs,$(1),$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v \
+  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).sdc timeout 900 $(STA_RUN) scripts/handoff_sdc_read.tcl > $$work.log 2>&1; \
+python3 scripts/handoff_check.py sdc --sdc $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).sdc --read-log $$work.log > $$report 2>&1 || status=1; \
 tail -n 1 $$report;
 endef
 
@@ -143,7 +148,8 @@ handoff-checks:
 	python3 scripts/handoff_check.py lef --lef $(HANDOFF_DIR)/lef/$(TOP).lef --def $(B)/final.def --macro $(TOP) \
 	  --supply-layers $(HANDOFF_SUPPLY_LAYERS_$(TOP)) --obs-layers $(handoff_metals) > $$report 2>&1 || status=1; \
 	tail -n 1 $$report; \
-	$(foreach m,$(HANDOFF_MODES),$(call handoff_sdc_check,$(m))) \
+	$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
+	  $(call handoff_sdc_check,$(m),$(call corner_name,$(c)),$(call corner_kit,$(c))))) \
 	$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
 	  $(call handoff_lib_check,$(m),$(call corner_name,$(c)),$(call corner_kit,$(c))))) \
 	exit $$status

@@ -533,7 +533,8 @@ def lib_compare(args):
 # of the search for variables
 FORBIDDEN = (("source command", r"^\s*source\b"), ("mean-arrival helper", r"at_mean_arrival|mean_clock_arrival|clock_arrival::"),
              ("environment variable", r"\benv\(|::env"), ("Tcl variable", r"\$"),
-             ("condition, loop or procedure", r"^\s*(if|foreach|for|while|proc)\b"))
+             ("condition, loop or procedure", r"^\s*(if|foreach|for|while|proc)\b"),
+             ("port driver, which the level above supplies", r"^\s*(set_driving_cell|set_drive|set_input_transition)\b"))
 
 
 def check_sdc(args):
