@@ -131,6 +131,19 @@ python3 scripts/handoff_check.py sdc --sdc $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).s
 tail -n 1 $$report;
 endef
 
+# A chip around the top, read with each of the top's timing models: no path
+# may start at a reset port once the exceptions that the integration notes
+# give are applied
+HANDOFF_CHIP_LEVELS := cresset
+HANDOFF_CHIP_SDC ?= scripts/handoff_chip.sdc scripts/handoff_chip_exceptions.sdc
+define handoff_chip_check
+work=$(HW)/check/chip_$(1)_$(2); report=$(HANDOFF_DIR)/reports/$(TOP)_chip_$(1)_$(2).txt; rm -rf $$work; mkdir -p $$work; \
+HANDOFF_CHIP_LIB=$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib HANDOFF_CHIP_WORK=$$work HANDOFF_CHIP_SDC="$(HANDOFF_CHIP_SDC)" \
+  timeout 600 $(STA_RUN) scripts/handoff_chip.tcl > $$work/log.txt 2>&1; \
+python3 scripts/handoff_check.py chip --log $$work/log.txt --lib $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib > $$report 2>&1 || status=1; \
+tail -n 1 $$report;
+endef
+
 # The open static timer, for reading a written SDC as integration would
 STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 
@@ -152,6 +165,8 @@ handoff-checks:
 	  $(call handoff_sdc_check,$(m),$(call corner_name,$(c)),$(call corner_kit,$(c))))) \
 	$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
 	  $(call handoff_lib_check,$(m),$(call corner_name,$(c)),$(call corner_kit,$(c))))) \
+	$(if $(filter $(TOP),$(HANDOFF_CHIP_LEVELS)),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
+	  $(call handoff_chip_check,$(m),$(call corner_name,$(c)))))) \
 	exit $$status
 
 # Both levels built through their normal targets, their views, the checks,

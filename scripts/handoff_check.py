@@ -573,6 +573,33 @@ def check_sdc(args):
     return report.close(args.sdc)
 
 
+# Chip-level reading of the timing models
+
+def check_chip(args):
+    report = Report("chip")
+    try:
+        with open(args.log, encoding="utf-8", errors="replace") as handle:
+            log = handle.read().splitlines()
+    except OSError as error:
+        report.item(False, str(error))
+        return report.close(f"{args.log} not read")
+    report.item("handoff_chip: done" in log, f"the chip session ran to its end ({args.log})")
+    faults = [line.strip() for line in log if re.search(r"\berror\b|warning", line, re.I)
+              and "No common period" not in line]
+    report.item(not faults, "read without an error or a warning other than unrelated periods"
+                + (f"; {len(faults)}, first: {faults[0]}" if faults else ""))
+    counts = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: reset ports (\d+)$").match, log) if match]
+    report.item(bool(counts) and counts[0] > 0, f"{counts[0] if counts else 'no'} reset ports reach the block")
+    paths = [line.split(": ", 1)[1] for line in log if re.match(r"handoff_chip: (max|min) path ", line)]
+    totals = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: paths from reset ports (\d+)$").match, log) if match]
+    report.item(bool(totals) and totals[0] == len(paths), "every path counted was listed")
+    report.item(not paths, f"{len(paths)} timed paths from the reset ports"
+                + (f"; first: {paths[0]}" if paths else ""))
+    for path in paths[:args.most]:
+        print(f"  {path}")
+    return report.close(args.lib)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -595,12 +622,17 @@ def main():
     compare.add_argument("--tolerance-ps", type=float, default=2.0)
     compare.add_argument("--tolerance-pct", type=float, default=1.0)
     compare.add_argument("--verbose", action="store_true")
+    chip = sub.add_parser("chip", help="no reset path in a chip-level reading of a timing model")
+    chip.add_argument("--log", required=True, help="log of handoff_chip.tcl")
+    chip.add_argument("--lib", required=True)
+    chip.add_argument("--most", type=int, default=20, help="paths listed")
     sdc = sub.add_parser("sdc", help="a written SDC stands alone")
     sdc.add_argument("--sdc", required=True)
     sdc.add_argument("--read-log", required=True, help="log of handoff_sdc_read.tcl")
     sdc.add_argument("--expect", nargs="*", default=["create_clock", "set_input_delay", "set_output_delay"])
     args = parser.parse_args()
-    handlers = {"lef": check_lef, "lib-sample": lib_sample, "lib-compare": lib_compare, "sdc": check_sdc}
+    handlers = {"lef": check_lef, "lib-sample": lib_sample, "lib-compare": lib_compare, "chip": check_chip,
+                "sdc": check_sdc}
     return handlers[args.command](args)
 
 
