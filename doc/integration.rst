@@ -89,27 +89,33 @@ relation between the clocks of one copy, nor between copies.
    * - ``clk_core``
      - chip PLL
      - 1.09375 GHz
-     - 595 ps from the pin to every sink, planes included (494.5 ps); 100 ps
-       skew across the planes (55.0 ps)
+     - 595 ps from the pin to every sink, planes included (480.7 ps); 100 ps
+       skew across the planes (35.4 ps)
    * - ``clk_lane0`` to ``clk_lane7``
      - SerDes clock recovery of the lane
      - 781.25 MHz, +-100 ppm
-     - 350 ps from the plane's pin (180.8 ps); 80 ps skew in each lane
-       domain (30.2 ps)
+     - 350 ps from the plane's pin (181.6 ps); 80 ps skew in each lane
+       domain (35.8 ps)
    * - ``clk_cfg``
      - control fabric
      - 250 MHz
-     - brought to the core tree's mean arrival
+     - no limit; a tree of its own, not balanced with the core tree (mean
+       arrival 77.1 ps at SS)
    * - every clock port
      - tester, scan shift only
      - 100 MHz
      -
 
-The measured insertion delays come from ``make signoff-clocks`` on the
-final layouts of both levels (Cresset-RAS README, section Targets and
-results). A lane clock must keep running while its lane reset is asserted,
-because the lane side of the plane answers the flush handshake on that
-clock.
+The measured ``clk_core`` and lane figures come from ``make
+signoff-clocks``, and the ``clk_cfg`` mean arrival from the sign-off
+command's ``clocks`` check, both in the clean run of ``make signoff`` at
+cddcd1d (release 1.3). The tree builder builds one tree for each clock and
+balances none against another, so ``clk_cfg`` reaches its registers far
+earlier than ``clk_core`` reaches the core registers (407.8 ps at SS in the
+same check). That is harmless because every path between the two clocks
+goes through the register port's synchronizers. A lane clock must keep
+running while its lane reset is asserted, because the lane side of the
+plane answers the flush handshake on that clock.
 
 Constraints
 -----------
@@ -119,13 +125,29 @@ level and mode, in ps and fF, so the chip must keep its own part of each
 port path within these budgets. The tables give the budgets as the chip sees
 them at the block's ports, and where each counts from.
 
-Every SDC sources the sign-off command's helper (``/opt/signoff/sdc.tcl``)
-for ``at_mean_arrival``. Once the clock tree exists, that helper adds a
-``-reference_pin`` on one of the clock's registers, so a budget "from the
-mean arrival" counts from the clock as it arrives at the block's registers
-and not from the clock port. A chip flow that reads our SDC needs the
-helper, or the reference pins written out (the sign-off run keeps them in
-its effective SDC of each mode and corner).
+A chip flow reads the constraints that ``make handoff`` writes, one file
+for each level, mode and corner (``sdc/LEVEL_MODE_CORNER.sdc`` in the
+hand-off folder), and not the files in ``constraints/``. Each is resolved on
+the routed level at its corner and stands alone. It holds no ``source``
+command, helper call, variable or loop, and the hand-off check reads it in
+OpenSTA with the hand-off netlist and models and nothing else.
+
+A budget "from the mean arrival" counts from the clock as it reaches the
+block's registers, not from the clock port. In the written files such a
+budget names the register clock pin nearest the mean arrival as its
+``-reference_pin``, chosen with that corner alone loaded, as sign-off
+chooses it. The nearest register is a different one at each corner (three
+different core registers at SS, TT and FF), so a chip flow must read the
+file of the corner that it times. The head of each file lists its reference
+pins with their offset from the mean, at most 0.02 ps. Both figures are from
+``make handoff`` on the layouts of the clean run of ``make signoff`` at
+cddcd1d.
+
+The written files set no port driving cells, because the timing models are
+written without them too. The model writer counts a port's driver into
+every arc, so a driver in the constraints would be counted twice. The chip
+drives the block's ports with its own cells, and its timing gives the
+transitions at the ports.
 
 .. list-table:: Clocks by mode (top)
    :header-rows: 1
@@ -158,11 +180,12 @@ its effective SDC of each mode and corner).
      - 100 / 8
 
 In both modes every cell and net delay gets a 5% derate early and late, and
-the SRAMs 10%. Inputs are driven by ``BUFx4f_ASAP7_75t_R``, clock ports by
-``BUFx8_ASAP7_75t_R``, and every output drives 5 fF. Data transitions are
-limited to 228 ps, a quarter of the core period, in both modes
-(``set_max_transition -data_path``). ``scan_en`` is held at 0 in func and at
-1 in shift.
+the SRAMs 10%. The block was closed and signed off with its inputs driven by
+``BUFx4f_ASAP7_75t_R``, its clock ports by ``BUFx8_ASAP7_75t_R`` and 5 fF on
+every output. The hand-off files keep the loads and leave the drivers out, as
+said above. Data transitions are limited to 228 ps, a quarter of the core
+period, in both modes (``set_max_transition -data_path``). ``scan_en`` is
+held at 0 in func and at 1 in shift.
 
 .. list-table:: Port budgets of the top, func
    :header-rows: 1
@@ -239,13 +262,34 @@ limited to 228 ps, a quarter of the core period, in both modes
      - 4000 / 0
      - mean ``scan_core`` arrival
 
-The feedthrough's registers are clocked off the mean on purpose: from
-release 1.2 the tree builds the west column (``fwd_in``) 15 ps before its
-target and the east column (``fwd_out``) 15 ps after it, at SS, which gives
-both ports their 0 ps hold budget inside the block with few hold buffers.
-Sign-off's ``clocks`` check holds every port register within 45.7 ps of the
-mean; the Liberty views carry each port's real clock arrival, so a chip
-flow that times the views needs nothing more.
+The feedthrough's registers are clocked off the mean on purpose. The tree
+is asked to build the west column (``fwd_in``) 15 ps ahead of its own target
+and the east column (``fwd_out``) 15 ps behind it, so that both ports keep
+their 0 ps hold budget inside the block. The ``fwd_in`` budget rests on the
+latest west register, which is clocked 9.3 ps before the mean arrival at SS
+and 4.8 ps before it at FF. The table gives both columns against the mean
+arrival that their budgets count from, with each register's arrival taken
+midway between early and late, as the mean is.
+
+.. list-table:: Feedthrough columns against the core mean arrival (``make signoff-clocks`` on the layouts of the clean run of ``make signoff`` at cddcd1d)
+   :header-rows: 1
+
+   * - column
+     - SS
+     - FF
+   * - west (``fwd_in``)
+     - 20.3 to 9.3 ps before, 14.9 ps on average
+     - 12.8 to 4.8 ps before, 8.4 ps on average
+   * - east (``fwd_out``)
+     - 1.7 to 13.3 ps after, 6.3 ps on average
+     - 0.9 ps before to 9.0 ps after, 3.1 ps after on average
+
+Both columns stay inside the 45.7 ps from the mean that sign-off's
+``clocks`` check allows every port register. The worst port register of
+the top is an egress register, 28.9 ps from the mean at SS, in that check in
+the clean run of ``make signoff`` at cddcd1d. The timing models carry each
+port's real clock arrival, so a chip flow that times them needs nothing
+more.
 
 The lane inputs are the one budget that counts from the clock port. The top
 has no lane register, only a port buffer and a wire to the plane, so there
@@ -322,8 +366,8 @@ shows that a removal violation at a synchronizer cannot reach its output,
 which is why no hold check is timed on these paths. In shift mode the
 register port's crossings between ``scan_cfg`` and ``scan_core`` keep the
 functional bound of one core period and no hold check, since no chain crosses between
-domains. The chip must treat every reset input as asynchronous. None of these bounds needs an exception
-at the chip level, since the chip sees only the block's ports.
+domains. The chip must treat every reset input as asynchronous, and its
+timing must apply the exceptions under Resets at the chip.
 
 Resets
 ------
@@ -345,6 +389,52 @@ The chip must:
   link drops. The plane then flushes both lanes and waits for the next
   marker on both lanes.
 * keep every lane clock running through its lane reset.
+
+Resets at the chip
+~~~~~~~~~~~~~~~~~~
+
+The reset bounds above are path exceptions, which a Liberty timing model
+cannot express, and the model writer leaves them out. The top's timing
+models therefore carry each reset pin as a plain setup check against every
+clock whose synchronizers it reaches, and a chip that times the models as
+they are reports those paths, across clocks too.
+
+.. list-table:: Setup checks on the reset pins in the top's ``func`` models
+   :header-rows: 1
+
+   * - pin
+     - checked against
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_lane0`` to ``clk_lane7``
+   * - ``rst_lane{i}_n``
+     - ``clk_core``, ``clk_lane{i}``
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+
+The models have no hold check on these pins, and the ``shift`` models have
+no check on them at all, since the tester holds every reset inactive while
+the chains shift. For each copy of the block, the chip's timing must apply
+the following exception, here for an instance named ``u_block``:
+
+.. code-block:: tcl
+
+   set_false_path -through [get_pins u_block/rst_*_n]
+
+It covers exactly the ten reset pins, ``rst_core_n``, ``rst_cfg_n`` and
+``rst_lane0_n`` to ``rst_lane7_n``. Its reason is that of the bounds above.
+Every reset is asserted asynchronously and released inside the block through
+a synchronizer of its own domain, and the 640 ps from each pin to its
+synchronizers is signed off with the block. The chip may still bound its own
+reset tree up to the block's pins, and the block asks for no such bound.
+
+``make handoff`` checks this with each of the top's six timing models. It
+builds a chip netlist around one copy from the model's clock and reset pins,
+creates the block's clocks at their functional periods, drives each reset
+port from the clock of its own domain, applies the exception above and fails
+if any path starts at a reset port. In the hand-off on the layouts of the clean run of
+``make signoff`` at cddcd1d, no path was found with any model. Run once
+without the exception, each ``func`` model gave 26 paths, the worst
+``rst_core_n`` against ``clk_lane0`` at -193.6 ps at SS.
 
 Fabric and throttle
 -------------------
@@ -394,8 +484,8 @@ each inside one clock domain, so no lockup latches are needed. Chains 4p to
 16 to 21 through the top's core logic, chain 22 through the west
 feedthrough column and chain 23 through the east column (with one core flop
 at its end), each in column order, and chain 24 through the register port.
-The longest chain holds about 3,270 flops. ``scan_en`` must be 0 in
-functional mode.
+The longest chain holds 3,255 flops (``make signoff-scan`` in the clean run
+of ``make signoff`` at cddcd1d). ``scan_en`` must be 0 in functional mode.
 
 Power
 -----
@@ -461,39 +551,48 @@ in the chip's budget and not in the block's 2.5%.
 Hand-off views
 --------------
 
+``make handoff`` writes every view below into ``build/handoff`` from the
+final routed databases of both levels, and checks them (Cresset-RAS README,
+section Hand-off). LEVEL is ``cresset`` or ``cresset_plane``, MODE is
+``func`` or ``shift``, and CORNER is ``slow`` (SS), ``typical`` (TT) or
+``fast`` (FF).
+
 .. list-table::
    :header-rows: 1
 
    * - view
      - how it is built
      - what it rests on
-   * - GDS (``build/cresset/final.gds``)
-     - ``make LEVEL=cresset final``: the routed top streamed with the
-       planes' own GDS merged in
+   * - GDS (``gds/LEVEL.gds``)
+     - the routed level streamed out; the top's has the planes' own GDS
+       merged in
      - the kit's SRAMs have no layout, so their cells are empty and the
        chip must merge the SRAMs' layout
-   * - netlist (``build/cresset/final.v``)
-     - written from the routed top; the planes are instances of
-       ``cresset_plane``, whose netlist is ``build/plane/final.v``
+   * - netlists (``netlist/LEVEL.v``, ``netlist/LEVEL_supply.v``)
+     - written from the routed level, without and with supply pins; the
+       planes are instances of ``cresset_plane``
      -
-   * - SPEF of the top and of the plane, at SS, TT and FF
-     - extracted by the sign-off run of each level
-     - the kit's one set of RC rules, used at every corner
-   * - SDC, ``func`` and ``shift``
-     - ``constraints/cresset_func.sdc`` and ``cresset_shift.sdc``, with
-       ``drivers.tcl``
-     - the sign-off helper for ``at_mean_arrival``
-   * - abstract and timing models of the top
-     - ``make LEVEL=cresset views``, one session a corner
-     - the top's placed database, with ideal clocks and estimated wires,
-       since the top's flow leaves ``VIEWS_FROM`` at its default (no run has
-       written them from the routed top); the SRAMs' typical view and the
-       planes' timing models
-   * - abstract and timing models of the plane (``build/plane/views``)
-     - ``make LEVEL=plane views`` from the routed plane, one session a
-       corner, without the port drivers
-     - the kit's extraction rules, without the sign-off's via resistances
-   * - Gray report (``build/own/gray/report.txt``)
+   * - wires (``spef/LEVEL_CORNER.spef``)
+     - extracted from the routed level in the hand-off sessions
+     - the kit's one set of RC rules, used at every corner, without the
+       sign-off's via resistances
+   * - constraints (``sdc/LEVEL_MODE_CORNER.sdc``)
+     - the project's SDC of the mode, read on the routed level at the corner
+       with propagated clocks and extracted wires, and written out resolved
+       (see Constraints)
+     - the routed clock trees, for the reference pins
+   * - abstracts (``lef/LEVEL.lef``)
+     - the top's from its routed database, with its M8 and M9 straps as
+       supply pins; the plane's is the abstract that the top was built with
+     -
+   * - timing models (``lib/LEVEL_MODE_CORNER.lib``)
+     - one session a mode and corner on the routed database, with
+       propagated clocks and extracted wires, from constraints without the
+       port drivers; the top's are timed with the plane's model of the same
+       mode and corner
+     - the SRAMs' typical view; the models leave out the block's path
+       exceptions (see Resets at the chip)
+   * - Gray report (``reports/gray.txt``)
      - ``make signoff-gray``
      - flat timing of the top with every plane's netlist and parasitics
 

@@ -1230,7 +1230,9 @@ check fails there (``make selftest``, in CI).
    * - ``signoff-clocks``
      - insertion delay and skew per clock on each level and across the
        hierarchy (core 595 ps and 100 ps across the planes, lanes 350 ps and
-       80 ps), and the lane input registers ahead of their tree (DR-11)
+       80 ps), and the lane input registers ahead of their tree (DR-11);
+       as figures, the feedthrough columns' clock arrival against the core
+       mean at SS and FF, which fails only when a column is not found whole
      - a small design with a late lane tree and a skewed core
    * - ``signoff-gray``
      - every elastic buffer pointer of every lane of every plane (16 buses),
@@ -1255,9 +1257,12 @@ check fails there (``make selftest``, in CI).
    * - ``signoff-handoff`` (``make handoff``)
      - the hand-off views against what they were built from: abstracts
        against the final DEF, timing models of both modes against the
-       routed timing, the written constraints for self-containment
+       routed timing, the written constraints for self-containment; a chip
+       around the top, read with each of the top's models, for paths from
+       the reset ports
      - an abstract with one pin moved, a model with one setup value raised,
-       a constraints file that sources the helper
+       a constraints file that sources the helper; the chip reading without
+       its reset exceptions (by hand, 26 paths with each ``func`` model)
 
 Known weaknesses
 ----------------
@@ -1286,12 +1291,17 @@ Known weaknesses
   a bench that reaches inside the design. The plane's unit bench asserts it
   on every word, and the sign-off runs that bench only in its coverage and
   mutant checks, since its bench check runs the design's own bench alone.
-* The west feedthrough column stands at the die's edge, where the core
-  tree reaches its flops 30 to 55 ps after the mean arrival at FF, so each
-  ``fwd_in`` bit needs a delay cell as its port buffer and often a hold
-  buffer more. Clocking the column early on branches of its own, tried
-  twice, broke the port-register skew and clock-pin slew limits or missed
-  its own target by 40 ps (Runs, Top: closure).
+* The west feedthrough column stands at the die's edge, far from the root
+  of the core tree, and its ``fwd_in`` ports have a hold budget of 0 ps
+  from the mean arrival. Clocking the column early on branches of its own,
+  tried twice, broke the port-register skew and clock-pin slew limits or
+  missed its own target by 40 ps (Runs, Top: closure). The tree instead
+  builds the column 15 ps ahead of its own target, and each ``fwd_in`` bit
+  has a delay cell as its port buffer and often a hold buffer more. In the
+  clean run of ``make signoff`` at cddcd1d the column's flops are clocked
+  9.3 to 20.3 ps before the mean arrival at SS and 4.8 to 12.8 ps before it
+  at FF, by ``make signoff-clocks``, which reports both columns at both
+  corners.
 * The router's clean-up passes cannot clear a channel end that has more
   nets than tracks. The SRAM channels' north ends are kept free of logic
   for that reason; the global route still overflows there (DR-12).
