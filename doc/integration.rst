@@ -431,10 +431,12 @@ reset tree up to the block's pins, and the block asks for no such bound.
 builds a chip netlist around one copy from the model's clock and reset pins,
 creates the block's clocks at their functional periods, drives each reset
 port from the clock of its own domain, applies the exception above and fails
-if any path starts at a reset port. In the hand-off on the layouts of the clean run of
-``make signoff`` at cddcd1d, no path was found with any model. Run once
-without the exception, each ``func`` model gave 26 paths, the worst
-``rst_core_n`` against ``clk_lane0`` at -193.6 ps at SS.
+if any path starts at a reset port. It also reads the same chip without the
+exception, and its report gives what that reading times. In the hand-off on
+the layouts of the clean run of ``make signoff`` at cddcd1d, no path was
+found with any model and the exception. Without it, each ``func`` model gave
+26 paths, the worst ``rst_core_n`` against ``clk_lane6`` at -266.3 ps at SS,
+and the ``shift`` models none.
 
 Fabric and throttle
 -------------------

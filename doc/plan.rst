@@ -1262,7 +1262,7 @@ check fails there (``make selftest``, in CI).
        the reset ports
      - an abstract with one pin moved, a model with one setup value raised,
        a constraints file that sources the helper; the chip reading without
-       its reset exceptions (by hand, 26 paths with each ``func`` model)
+       its reset exceptions, which every run also makes and reports
 
 Known weaknesses
 ----------------

@@ -133,14 +133,19 @@ endef
 
 # A chip around the top, read with each of the top's timing models: no path
 # may start at a reset port once the exceptions that the integration notes
-# give are applied
+# give are applied. The same chip without them is read too, and the report
+# gives what it times.
 HANDOFF_CHIP_LEVELS := cresset
-HANDOFF_CHIP_SDC ?= scripts/handoff_chip.sdc scripts/handoff_chip_exceptions.sdc
+HANDOFF_CHIP_CLOCKS ?= scripts/handoff_chip.sdc
+HANDOFF_CHIP_SDC ?= $(HANDOFF_CHIP_CLOCKS) scripts/handoff_chip_exceptions.sdc
 define handoff_chip_check
-work=$(HW)/check/chip_$(1)_$(2); report=$(HANDOFF_DIR)/reports/$(TOP)_chip_$(1)_$(2).txt; rm -rf $$work; mkdir -p $$work; \
+work=$(HW)/check/chip_$(1)_$(2); report=$(HANDOFF_DIR)/reports/$(TOP)_chip_$(1)_$(2).txt; rm -rf $$work; mkdir -p $$work/control; \
 HANDOFF_CHIP_LIB=$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib HANDOFF_CHIP_WORK=$$work HANDOFF_CHIP_SDC="$(HANDOFF_CHIP_SDC)" \
   timeout 600 $(STA_RUN) scripts/handoff_chip.tcl > $$work/log.txt 2>&1; \
-python3 scripts/handoff_check.py chip --log $$work/log.txt --lib $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib > $$report 2>&1 || status=1; \
+HANDOFF_CHIP_LIB=$(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib HANDOFF_CHIP_WORK=$$work/control HANDOFF_CHIP_SDC="$(HANDOFF_CHIP_CLOCKS)" \
+  timeout 600 $(STA_RUN) scripts/handoff_chip.tcl > $$work/control/log.txt 2>&1; \
+python3 scripts/handoff_check.py chip --log $$work/log.txt --control-log $$work/control/log.txt \
+  --lib $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib > $$report 2>&1 || status=1; \
 tail -n 1 $$report;
 endef
 

@@ -575,6 +575,14 @@ def check_sdc(args):
 
 # Chip-level reading of the timing models
 
+def chip_paths(log):
+    return [line.split(": ", 1)[1] for line in log if re.match(r"handoff_chip: (max|min) path ", line)]
+
+
+def path_slack(path):
+    return float(re.search(r"slack (-?[0-9.]+) ps$", path).group(1))
+
+
 def check_chip(args):
     report = Report("chip")
     try:
@@ -584,18 +592,31 @@ def check_chip(args):
         report.item(False, str(error))
         return report.close(f"{args.log} not read")
     report.item("handoff_chip: done" in log, f"the chip session ran to its end ({args.log})")
+    if args.control_log:
+        try:
+            with open(args.control_log, encoding="utf-8", errors="replace") as handle:
+                control = handle.read().splitlines()
+        except OSError as error:
+            control = []
+            report.item(False, str(error))
+        ended = "handoff_chip: done" in control
+        report.item(ended, f"the same chip without the reset exceptions ran to its end ({args.control_log})")
+        if ended:
+            found = chip_paths(control)
+            worst = min(found, key=path_slack) if found else "none"
+            print(f"without the reset exceptions: {len(found)} timed paths from the reset ports, worst {worst}")
     faults = [line.strip() for line in log if re.search(r"\berror\b|warning", line, re.I)
               and "No common period" not in line]
     report.item(not faults, "read without an error or a warning other than unrelated periods"
                 + (f"; {len(faults)}, first: {faults[0]}" if faults else ""))
     counts = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: reset ports (\d+)$").match, log) if match]
     report.item(bool(counts) and counts[0] > 0, f"{counts[0] if counts else 'no'} reset ports reach the block")
-    paths = [line.split(": ", 1)[1] for line in log if re.match(r"handoff_chip: (max|min) path ", line)]
+    paths = chip_paths(log)
     totals = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: paths from reset ports (\d+)$").match, log) if match]
     report.item(bool(totals) and totals[0] == len(paths), "every path counted was listed")
     report.item(not paths, f"{len(paths)} timed paths from the reset ports"
                 + (f"; first: {paths[0]}" if paths else ""))
-    for path in paths[:args.most]:
+    for path in sorted(paths, key=path_slack)[:args.most]:
         print(f"  {path}")
     return report.close(args.lib)
 
@@ -625,6 +646,7 @@ def main():
     chip = sub.add_parser("chip", help="no reset path in a chip-level reading of a timing model")
     chip.add_argument("--log", required=True, help="log of handoff_chip.tcl")
     chip.add_argument("--lib", required=True)
+    chip.add_argument("--control-log", help="log of the same session without the exceptions")
     chip.add_argument("--most", type=int, default=20, help="paths listed")
     sdc = sub.add_parser("sdc", help="a written SDC stands alone")
     sdc.add_argument("--sdc", required=True)
