@@ -141,7 +141,9 @@ different core registers at SS, TT and FF), so a chip flow must read the
 file of the corner that it times. The head of each file lists its reference
 pins with their offset from the mean, at most 0.02 ps. Both figures are from
 ``make handoff`` on the layouts of the clean run of ``make signoff`` at
-cddcd1d.
+cddcd1d. The pins need not be those of sign-off's own resolved constraints,
+because the hand-off reads the flow's extraction and no drivers, but each
+stands at the mean of its own reading.
 
 The written files set no port driving cells, because the timing models are
 written without them too. The model writer counts a port's driver into
