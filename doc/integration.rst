@@ -434,7 +434,8 @@ builds a chip netlist around one copy from the model's clock and reset pins,
 creates the block's clocks at their functional periods, drives each reset
 port from the clock of its own domain, applies the exception above and fails
 if any path starts at a reset port. It also reads the same chip without the
-exception, and its report gives what that reading times. In the hand-off on
+exception, and its report gives what that reading times and the checks
+that the model gives each reset pin, as in the table above. In the hand-off on
 the layouts of the clean run of ``make signoff`` at cddcd1d, no path was
 found with any model and the exception. Without it, each ``func`` model gave
 26 paths, the worst ``rst_core_n`` against ``clk_lane6`` at -266.3 ps at SS,

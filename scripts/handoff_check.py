@@ -611,6 +611,18 @@ def check_chip(args):
                 + (f"; {len(faults)}, first: {faults[0]}" if faults else ""))
     counts = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: reset ports (\d+)$").match, log) if match]
     report.item(bool(counts) and counts[0] > 0, f"{counts[0] if counts else 'no'} reset ports reach the block")
+    try:
+        _, pins = read_liberty(args.lib)
+    except (OSError, ParseError) as error:
+        report.item(False, f"{args.lib} not read: {error}")
+        pins = {}
+    for name in sorted(pin for pin in pins if re.fullmatch(r"rst_\w+_n", pin)):
+        checks = {}
+        for group in timing_groups(pins[name]):
+            attributes = group["attributes"]
+            checks.setdefault(attributes.get("timing_type", "combinational"), set()).add(attributes.get("related_pin"))
+        text = "; ".join(f"{kind} against {', '.join(sorted(clocks))}" for kind, clocks in sorted(checks.items()))
+        print(f"model checks on {name}: {text or 'none'}")
     paths = chip_paths(log)
     totals = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: paths from reset ports (\d+)$").match, log) if match]
     report.item(bool(totals) and totals[0] == len(paths), "every path counted was listed")
