@@ -533,7 +533,8 @@ def lib_compare(args):
 # of the search for variables
 FORBIDDEN = (("source command", r"^\s*source\b"), ("mean-arrival helper", r"at_mean_arrival|mean_clock_arrival|clock_arrival::"),
              ("environment variable", r"\benv\(|::env"), ("Tcl variable", r"\$"),
-             ("condition, loop or procedure", r"^\s*(if|foreach|for|while|proc)\b"))
+             ("condition, loop or procedure", r"^\s*(if|foreach|for|while|proc)\b"),
+             ("port driver, which the level above supplies", r"^\s*(set_driving_cell|set_drive|set_input_transition)\b"))
 
 
 def check_sdc(args):
@@ -572,6 +573,66 @@ def check_sdc(args):
     return report.close(args.sdc)
 
 
+# Chip-level reading of the timing models
+
+def chip_paths(log):
+    return [line.split(": ", 1)[1] for line in log if re.match(r"handoff_chip: (max|min) path ", line)]
+
+
+def path_slack(path):
+    return float(re.search(r"slack (-?[0-9.]+) ps$", path).group(1))
+
+
+def check_chip(args):
+    report = Report("chip")
+    try:
+        with open(args.log, encoding="utf-8", errors="replace") as handle:
+            log = handle.read().splitlines()
+    except OSError as error:
+        report.item(False, str(error))
+        return report.close(f"{args.log} not read")
+    report.item("handoff_chip: done" in log, f"the chip session ran to its end ({args.log})")
+    if args.control_log:
+        try:
+            with open(args.control_log, encoding="utf-8", errors="replace") as handle:
+                control = handle.read().splitlines()
+        except OSError as error:
+            control = []
+            report.item(False, str(error))
+        ended = "handoff_chip: done" in control
+        report.item(ended, f"the same chip without the reset exceptions ran to its end ({args.control_log})")
+        if ended:
+            found = chip_paths(control)
+            worst = min(found, key=path_slack) if found else "none"
+            print(f"without the reset exceptions: {len(found)} timed paths from the reset ports, worst {worst}")
+    faults = [line.strip() for line in log if re.search(r"\berror\b|warning", line, re.I)
+              and "No common period" not in line]
+    report.item(not faults, "read without an error or a warning other than unrelated periods"
+                + (f"; {len(faults)}, first: {faults[0]}" if faults else ""))
+    counts = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: reset ports (\d+)$").match, log) if match]
+    report.item(bool(counts) and counts[0] > 0, f"{counts[0] if counts else 'no'} reset ports reach the block")
+    try:
+        _, pins = read_liberty(args.lib)
+    except (OSError, ParseError) as error:
+        report.item(False, f"{args.lib} not read: {error}")
+        pins = {}
+    for name in sorted(pin for pin in pins if re.fullmatch(r"rst_\w+_n", pin)):
+        checks = {}
+        for group in timing_groups(pins[name]):
+            attributes = group["attributes"]
+            checks.setdefault(attributes.get("timing_type", "combinational"), set()).add(attributes.get("related_pin"))
+        text = "; ".join(f"{kind} against {', '.join(sorted(clocks))}" for kind, clocks in sorted(checks.items()))
+        print(f"model checks on {name}: {text or 'none'}")
+    paths = chip_paths(log)
+    totals = [int(match.group(1)) for match in map(re.compile(r"handoff_chip: paths from reset ports (\d+)$").match, log) if match]
+    report.item(bool(totals) and totals[0] == len(paths), "every path counted was listed")
+    report.item(not paths, f"{len(paths)} timed paths from the reset ports"
+                + (f"; first: {paths[0]}" if paths else ""))
+    for path in sorted(paths, key=path_slack)[:args.most]:
+        print(f"  {path}")
+    return report.close(args.lib)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -594,12 +655,18 @@ def main():
     compare.add_argument("--tolerance-ps", type=float, default=2.0)
     compare.add_argument("--tolerance-pct", type=float, default=1.0)
     compare.add_argument("--verbose", action="store_true")
+    chip = sub.add_parser("chip", help="no reset path in a chip-level reading of a timing model")
+    chip.add_argument("--log", required=True, help="log of handoff_chip.tcl")
+    chip.add_argument("--lib", required=True)
+    chip.add_argument("--control-log", help="log of the same session without the exceptions")
+    chip.add_argument("--most", type=int, default=20, help="paths listed")
     sdc = sub.add_parser("sdc", help="a written SDC stands alone")
     sdc.add_argument("--sdc", required=True)
     sdc.add_argument("--read-log", required=True, help="log of handoff_sdc_read.tcl")
     sdc.add_argument("--expect", nargs="*", default=["create_clock", "set_input_delay", "set_output_delay"])
     args = parser.parse_args()
-    handlers = {"lef": check_lef, "lib-sample": lib_sample, "lib-compare": lib_compare, "sdc": check_sdc}
+    handlers = {"lef": check_lef, "lib-sample": lib_sample, "lib-compare": lib_compare, "chip": check_chip,
+                "sdc": check_sdc}
     return handlers[args.command](args)
 
 
