@@ -845,7 +845,10 @@ The findings of the design review, with the test or run that covers each
 and its state, are kept in the Design review table.
 
 The top testbench is self-checking against a reference model written from
-the interface specification, and it is written apart from the RTL. Each run
+the interface specification. It was not written ahead of the RTL. Its first
+commit (04a47ce) came after those of the cell-buffer side (97994e5), the
+plane with its unit testbench (de624aa) and the top module (c68c1db), and
+before the context engine's RTL (8e15d14). Each run
 ends by stopping the traffic and checking that every pointer is free again
 (``FREE`` reads 128 and ``CHARGE`` 0), that the counters agree with the
 model and that every plane is Ready and aligned. The top bench tests the
