@@ -12,7 +12,7 @@ gives for any depth with a macro definition on make's command line::
 
    make LEVEL=plane BUILD_DIR=build/flowdev2/eb12 SYNTH_DEFINES=CRESSET_EB_DEPTH=12 synth
 
-.. list-table:: First synthesis of the plane (``FLOW-040`` in ``logs/1_synth.log``)
+.. list-table:: First synthesis of the plane (the synthesis log's summary line, see Tools, Synthesis)
    :header-rows: 1
 
    * - ``EB_DEPTH``
