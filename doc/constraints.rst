@@ -78,6 +78,14 @@ into them 135 ps too short. So before the tree the top gives ``core`` (and
 0. The lane clocks have no register at the top and stay at 0. The plane
 itself keeps 0 on every clock.
 
+In ``cresset_func.sdc`` the query for the planes' ``clk_core`` pins has no
+``-quiet``, so if the planes' instances are renamed, the pattern that no
+longer matches is reported wherever the constraints are read before the
+tree. Note that this is a warning only: synthesis and the timer both go on,
+and the sign-off reads the constraints with the tree built (its early runs
+too), so it never reads this part. ``cresset_shift.sdc`` still has
+``-quiet`` on the same query.
+
 SRAM views
 ~~~~~~~~~~
 
@@ -279,7 +287,8 @@ below).
    * - ``set_max_delay 640`` from ``rst_core_n``, ``rst_cfg_n`` to the top's
        own synchronizers, ``set_max_delay 400`` from ``rst_core_n`` and
        ``rst_lane*_n`` to the planes' ``rst_*`` pins, each with
-       ``set_false_path -hold``
+       ``set_false_path -hold`` on the same ``-from`` (and, into the planes,
+       the same ``-to``)
      - top, func
      - asynchronous reset pins into the top's reset synchronizers and into the
        planes; the top's share of the bound into the planes
@@ -346,7 +355,17 @@ synchronizer take the release one edge later. The reset release proof
 synchronizer's output then still rises once, on a clock edge, two or three
 edges after the release, and is never unresolved, because the second stage
 still has 0 at its input at the first edge. The sign-off crossings check
-shows that every reset port reaches only reset synchronizers. In shift mode
+shows that every reset port reaches only reset synchronizers.
+
+Each hold exception names the same start points as its bound. Into the
+planes this matters: ``set_false_path -hold -to`` the planes' reset pins
+alone would also take the hold check from any later driver of those pins
+(a reset gate or a test multiplexer, say) without a word. The top's hold
+exception therefore has the ``-from`` of its 400 ps bound, ``rst_core_n``
+and ``rst_lane*_n``, so that only the paths from those ports lose their
+hold check.
+
+In shift mode
 the tester holds every reset inactive (``set_case_analysis 1``), so no
 reset path is timed there; timed with the 4 ns shift budget, a lane reset
 into the plane's core-side synchronizer ran into the 640 ps crossing
