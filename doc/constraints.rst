@@ -99,11 +99,190 @@ shorten the hold time), the sign-off command's rule for an instance with a
 typical view only.
 For comparison, the kit's ``DFFHQNx1`` moves from 46.9 ps clock to output at
 TT to 68.9 ps at SS (+47%) and 33.8 ps at FF (-28%). A real 256-word memory
-would move about as much, so the 10% is a floor, not a corner model. Its
-effect on the design is small: every SRAM output is registered on return
-and every SRAM input comes straight from a register, and the slack left on
-those paths at SS covers 47% of the 218 ps (about 100 ps) where the run
-record gives it. All SRAM figures are estimates for that reason.
+would move about as much, so the 10% is a floor, not a corner model. Every
+SRAM input comes straight from a register and every SRAM output is
+registered on return, so what matters is how far the slack on those paths
+lets the SRAM's own figures move.
+
+``make sram-slack`` measures it on a routed build. It times the routed top
+with propagated clocks and the sign-off's parasitics, setup at SS and hold
+at FF, each corner in a session of its own, and prints the worst slack into
+and out of each of the 16 SRAMs. The tree clocks the SRAMs early (a sink
+offset of -70 ps in the tree stage), which costs setup into them and hold
+out of them, and the table gives each SRAM's clock arrival against the mean
+of the core registers at SS (407.7 ps). It stops on a missing input, on a
+listed SRAM that the layout lacks and on an SRAM that is not listed. On
+release 1.3's build (the clean run of cddcd1d, script at 6b18c05) it gives,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - view
+     - clock at SS
+     - setup in
+     - setup out
+     - hold in (FF)
+     - hold out (FF)
+   * - ``u_cell_ram0``
+     - 256x128
+     - -4.2
+     - 341.4
+     - 429.0
+     - 21.3
+     - 177.0
+   * - ``u_cell_ram1``
+     - 256x128
+     - -14.4
+     - 408.5
+     - 568.1
+     - 18.6
+     - 148.4
+   * - ``u_cell_ram2``
+     - 256x128
+     - -42.4
+     - 422.6
+     - 397.3
+     - 22.8
+     - 158.7
+   * - ``u_cell_ram3``
+     - 256x128
+     - -33.1
+     - 376.7
+     - 468.2
+     - 23.3
+     - 164.6
+   * - ``u_cell_ram4``
+     - 256x128
+     - -4.6
+     - 360.6
+     - 425.3
+     - 20.5
+     - 175.5
+   * - ``u_cell_ram5``
+     - 256x128
+     - -34.1
+     - 478.4
+     - 573.5
+     - 15.9
+     - 123.1
+   * - ``u_cell_ram6``
+     - 256x128
+     - -39.2
+     - 295.0
+     - 391.8
+     - 24.9
+     - 159.7
+   * - ``u_cell_ram7``
+     - 256x128
+     - -33.7
+     - 360.7
+     - 479.3
+     - 14.9
+     - 162.6
+   * - ``u_ctx_ram0``
+     - 256x64
+     - -31.7
+     - 333.1
+     - 493.5
+     - 29.8
+     - 130.7
+   * - ``u_rob_ram0``
+     - 256x64
+     - -45.3
+     - 309.4
+     - 539.7
+     - 44.1
+     - 140.3
+   * - ``u_ctx_ram1``
+     - 256x64
+     - -43.0
+     - 312.9
+     - 536.9
+     - 28.2
+     - 125.7
+   * - ``u_rob_ram1``
+     - 256x64
+     - -46.6
+     - 348.5
+     - 530.9
+     - 40.4
+     - 133.4
+   * - ``u_ctx_ram2``
+     - 256x64
+     - -50.2
+     - 268.2
+     - 509.8
+     - 29.3
+     - 122.2
+   * - ``u_rob_ram2``
+     - 256x64
+     - -48.3
+     - 378.9
+     - 542.0
+     - 29.0
+     - 122.1
+   * - ``u_ctx_ram3``
+     - 256x64
+     - -50.8
+     - 275.8
+     - 518.1
+     - 28.3
+     - 125.6
+   * - ``u_rob_ram3``
+     - 256x64
+     - -46.2
+     - 283.5
+     - 442.4
+     - 29.2
+     - 133.2
+
+The open timer, run by the same script on the sign-off's own database,
+gave every figure within 0.8 ps. The worst of each column is the room that
+the SRAM's view has before a path fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of the view
+     - corner
+     - as timed (derated)
+     - the worst path fails at
+     - against the view's typical value
+     - worst SRAM
+   * - clock to output, late
+     - SS
+     - 239.8 ps
+     - 631.6 ps
+     - +190% on 218 ps
+     - ``u_cell_ram6``
+   * - setup time
+     - SS
+     - 55.0 ps
+     - 323.2 ps
+     - +546% on 50 ps
+     - ``u_ctx_ram2``
+   * - clock to output, early
+     - FF
+     - 196.2 ps
+     - 74.1 ps
+     - -66% on 218 ps
+     - ``u_rob_ram2``
+   * - hold time
+     - FF
+     - 55.0 ps
+     - 69.9 ps
+     - +40% on 50 ps
+     - ``u_cell_ram7``
+
+So the SRAMs could be 47% slower at SS, as the flop is, in clock to output
+and in setup with a wide margin, and 28% faster at FF in clock to output.
+The hold time into the SRAMs is the tight side: 14.9 ps of slack into
+``u_cell_ram7`` covers a hold time up to 40% above the typical view's, not
+47%. These figures are estimates, because they rest on the typical-only
+views with the 10% derate, and a real SRAM's hold time at FF is not known
+from them.
 
 Slew
 ~~~~
