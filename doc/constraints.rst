@@ -424,8 +424,9 @@ The top needs about 355 ps, or 375 ps with the derate, and the plane about
 seeds only change while the context table is disabled, but they are still
 timed as ordinary single-cycle inputs. The minimum is again 0.
 
-When the top is routed, these estimates are replaced by the measured arrival
-at each plane pin, and the budgets are moved if either side is short.
+The top is routed now, but these estimates have not been replaced by the
+measured arrival at each plane pin. The budgets are unchanged, and both
+levels meet them at sign-off (Checks run below).
 
 Exceptions
 ----------
@@ -621,39 +622,56 @@ can be pointed at views written from any plane database
 Checks run
 ----------
 
-These runs used the RTL as it stood when the constraints were written. The
-context engine did not exist yet, so the top was synthesized with a stand-in
-engine of the same ports, and plane views were written from the plane's
-synthesized netlist. Both live only in the build folder.
+The sign-off judges the constraints in its sdc, constrained, exceptions,
+crossings and slack checks, at both levels, in both modes and at three
+corners. In release 1.3's clean run of cddcd1d (``make signoff``, record in
+Runs, Release 1.3) every one of them passed at both levels. The figures
+below are those of each level's report (``build/signoff/LEVEL/report.json``),
+under the check and item or figure named in the first column.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - result
-   * - ``signoff run signoff/plane.toml --early build/sdc/plane/synth.v``
-     - SIGNOFF PARTIAL: lock, sdc (24 items), constrained (19), exceptions (3)
-       pass on 6,880 timed endpoints
-   * - the same on the flow's placed and scan-stitched ``build/plane/5_place.def``
-     - SIGNOFF PARTIAL, with taps; 13,244 timed endpoints, 12 exceptions, all
-       matching paths
-   * - ``signoff run signoff/cresset.toml --early build/sdc/top_synth.v``
-     - SIGNOFF PARTIAL; without plane views the paths into the planes are not
-       judged
-   * - the same with ``-D plane_views=build/sdc/views``
-     - SIGNOFF PARTIAL; constrained passes all 19 items on 35,496 endpoints
-   * - ``--only crossings`` on the plane (synthesized and placed)
-     - PASS: 14 reset, 26 synchroniser and 2,080 qualified crossings, none
-       unlisted
-   * - ``--only crossings`` on the top
-     - FAIL on 16 crossings from the planes' ``scan_out`` pins, which the
-       views of an unstitched plane leave without a clock; the register port
-       and reset entries pass
+   * - check (item or figure)
+     - plane
+     - top
+   * - ``sdc``
+     - 24 items pass, the periods of ``clk_core`` and both lanes at their
+       targets
+     - 29 items pass, with ``clk_cfg`` and all eight lanes
+   * - ``constrained`` (``timed_endpoints``)
+     - 19 items pass on 17,762 endpoints; the reset ports are timed by
+       their ``set_max_delay`` alone
+     - 19 items pass on 95,228 endpoints, with the same note for all ten
+       reset ports
+   * - ``exceptions`` (``exceptions``, ``excepted_endpoints``)
+     - 17 exceptions on 684 endpoints, each with its reason and matching
+       paths, no blanket exception
+     - 15 exceptions on 372 endpoints, the same
+   * - ``crossings``, functional mode
+     - 3,164 crossings, none unlisted: 14 reset (``rst_core_n``), 24
+       through the Gray write pointers' synchronizers, 6 through the flush
+       request's, 3,120 qualified (the elastic buffer entries)
+     - 99 crossings, none unlisted: 4 reset and 12 other from
+       ``rst_core_n``, 2 through the register port's request synchronizer,
+       81 qualified by the register port's handshake. The crossings inside
+       the planes are not seen here.
+   * - ``slack``, worst setup (SS) and hold (FF) in the functional mode
+     - +88.4 ps (output ``cell_word[127]``) and +16.6 ps
+     - +8.9 ps (``egress_tready`` into ``u_egress.read_select[28]``) and
+       +7.0 ps (``u_plane3/cell_word[60]`` into staging slot 2 of intake 3)
+   * - ``slack``, reset recovery (SS)
+     - +229.2 ps (``rst_lane1_n``)
+     - +472.7 ps (``rst_core_n``)
+   * - ``slack``, worst setup (SS) and hold (FF) in the shift mode
+     - +255.9 ps and +16.6 ps
+     - +465.2 ps and +7.0 ps
 
-One early run of the top was repeated with the 10% SRAM derate taken out of
-a copy of its SDC, and ``sdc`` then failed on ``u_cell_ram0.u_macro``, as it
-should. The top's crossings must be run again on views written after scan
-stitching. Setup and hold slack were not judged in any of these runs.
+The crossings check searches the functional mode only, since the shift mode
+only shifts the chains. Flat timing across the hierarchy (``make
+signoff-flat`` in the same run) gives +8.63 ps of setup at SS and +5.63 ps
+of hold at FF in the functional mode, with no unconstrained endpoint. The
+SRAM figures of ``make sram-slack`` are in SRAM views above.
 
 Hold margins
 ------------
@@ -677,9 +695,11 @@ is what the next reading can take away:
        against +0.2 ps); global route to extraction moved hold by under
        2 ps. Flat timing read the worst end from a plane into a staging
        slot 5.1 ps worse than the ECO stage had left it (-0.65 against
-       +4.4 ps; sign-off +1.3 ps) in release 1.3's layout with a margin of
-       4 ps, and 2.8 ps worse in release 1.2's, so the ECO keeps the larger
-       gap and 2 ps more
+       +4.4 ps, sign-off +1.3 ps) in trial T14 of the fourth closure pass,
+       routed with a margin of 4 ps, and 2.8 ps worse in release 1.2's
+       layout, so the ECO keeps the larger gap and 2 ps more. Release 1.3,
+       routed with 7 ps, reads +7.0 ps at sign-off and +5.63 ps in flat
+       timing
    * - plane
      - 12 ps
      - 10 ps
@@ -702,9 +722,12 @@ against Liberty's 320 ps (611 ps in the release run). The ECO stage
 therefore repairs slew and load with the functional mode's case analysis on
 ``scan_en`` lifted, and puts it back before any timing repair.
 
-Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
-which every other step leaves alone. One of them gives the delay of two or
-three of the smallest buffers for about 1.4 times the area.
+Hold repair keeps to the cells that every other repair may use. With the
+kit's delay cells (``HB3xp67``, ``HB4xp67``) it needed fewer cells, but the
+router then left 40 to 100 violations at the SRAM channels' ends, most on
+the repair's own nets (Runs, Top: closure). At the top, ``HB4xp67`` serves
+only as the port buffer of ``fwd_in``, whose 0 ps hold budget it covers
+without an added cell.
 
 Open points
 -----------
@@ -712,3 +735,10 @@ Open points
 * The plane's views are written in functional mode, where ``scan_en`` is a
   constant, so the top's shift mode has no arc for ``scan_en`` into the
   planes.
+* The budgets between the planes and the top are still the estimates of
+  Plane budgets. The measured arrivals at the plane pins have not been
+  compared with them.
+* Hold into the SRAMs at FF covers a hold time only 40% above the typical
+  view's (SRAM views), and the views say nothing of a real SRAM's hold.
+* A query of the planes' ``clk_core`` pins that no longer matches is only
+  a warning, and the sign-off never reads the constraints before the tree.
