@@ -684,6 +684,16 @@ has the engine's committed RTL.
      - 17,483 tracks
      - 0
      - 15,383
+   * - `sram-slack <sram-slack.rst>`_ (SRAM paths of release 1.3's routed top)
+     - top
+     - 6b18c05 on the build of cddcd1d
+     - timing of the routed top, SRAM paths only
+     - +268.2 (into ``u_ctx_ram2``)
+     -
+     - +14.9 fast (into ``u_cell_ram7``)
+     -
+     -
+     -
 
 Records of testbench runs that changed the design stand beside the layout
 records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the
