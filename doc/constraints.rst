@@ -81,7 +81,7 @@ itself keeps 0 on every clock.
 In ``cresset_func.sdc`` the query for the planes' ``clk_core`` pins has no
 ``-quiet``, so if the planes' instances are renamed, the pattern that no
 longer matches is reported wherever the constraints are read before the
-tree. Note that this is a warning only: synthesis and the timer both go on,
+tree. Note that this is only a warning. Synthesis and the timer both go on,
 and the sign-off reads the constraints with the tree built (its early runs
 too), so it never reads this part. ``cresset_shift.sdc`` still has
 ``-quiet`` on the same query.
@@ -278,7 +278,7 @@ the SRAM's view has before a path fails:
 
 So the SRAMs could be 47% slower at SS, as the flop is, in clock to output
 and in setup with a wide margin, and 28% faster at FF in clock to output.
-The hold time into the SRAMs is the tight side: 14.9 ps of slack into
+The hold time into the SRAMs is the tight side. The 14.9 ps of slack into
 ``u_cell_ram7`` covers a hold time up to 40% above the typical view's, not
 47%. These figures are estimates, because they rest on the typical-only
 views with the 10% derate, and a real SRAM's hold time at FF is not known
