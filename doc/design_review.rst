@@ -8,14 +8,25 @@ finding below was fixed in the plan or answered, and the same goes for the
 cases of a second review of the revised plan.
 
 A state is one of planned (the test does not exist yet), written (it exists
-and has not run, or cannot run yet), passing or failing, each with the make
-target or run record that shows it. The runs of the top testbench (``order``,
-``load`` and the others in the specification, section Verification plan) are
-those of the sign-off bench check, ``signoff run signoff/cresset.toml --only
-lock,design,bench``, which passes all 23 of its items on commit 092dcab. A run
-named as passing below is one of them. Layout figures are estimates from
-placement, with ideal clocks and the plane's views from placement. No layout
-has been routed yet.
+and has not run, or cannot run yet), passing, failing or open, each with the
+make target or run that shows it. The states are those of release 1.3, the
+clean ``make signoff`` of cddcd1d with its runs with ``--release`` (Runs,
+Release 1.3), where both levels end SIGNOFF PASS.
+
+The runs of the top testbench (``order``, ``load`` and the others in the
+specification, section Verification plan) are those of the sign-off bench
+check. In release 1.3 the top's configuration runs all twelve on the RTL at
+elastic buffer depth 12 and passes its 24 items, and the plane's runs eight
+of them with the plane at depth 24 and passes its 13. The sign-off's
+gate-level check runs the same runs on the synthesized and the final
+netlists of each level, from three random start states and from all ones,
+and every one passes. A run named as passing below is one of these. The
+unit benches are those of CI's ``make check`` on cddcd1d (exit 0). The
+formal proofs and the models were run again for this table on the same
+RTL, the models on three threads with a longer time limit. Layout figures
+are those of the routed layouts of release 1.3.
+
+Rows marked release 1.4 rest on runs that change in the next release.
 
 First review
 ------------
@@ -40,8 +51,10 @@ First review
        takes no descriptor, and its writes join the forwarding.
      - Engine pipeline model. Load run, relocation while the flows' cells
        keep coming, ending with all 128 pointers free.
-     - model passing (``make model-engine``, four parts) and catches other
-       ops between the relocation steps when planted, load run passing
+     - load run passing (release 1.3), model passing (``make
+       model-engine``, no error in any of its four parts when run again for
+       this table), and it caught other ops between the relocation steps
+       when they were planted (not run again)
    * - DR-2
      - Forwarding matched keys only. Two new flows sharing a candidate row,
        looked up a few cycles apart, both saw the same slot free, and the
@@ -52,8 +65,9 @@ First review
        and the chosen slot is reserved at compare time.
      - Load run, two new flows for one slot at six offsets. Engine pipeline
        model.
-     - load run passing, model passing and catches forwarding by key only
-       and no forwarding when they are planted
+     - load run passing (release 1.3), model passing (``make
+       model-engine``), and it caught forwarding by key only and no
+       forwarding when they were planted (not run again)
    * - DR-3
      - A new flow had no start rule. Cells 0 to 3 sprayed over four planes
        can arrive as 2, 0, 1, 3, so an expected number taken from the first
@@ -65,8 +79,9 @@ First review
      - Order run (arrival 2, 0, 1, 3, no flow start, late flow start).
        Throttle run, a flow back after the aging time at 1000. Reassembly
        model.
-     - order and throttle runs passing, model passing (``make
-       model-reassembly``)
+     - order and throttle runs passing (release 1.3), model passing
+       (``make model-reassembly``, no error in 6,079,825 states when run
+       again for this table)
    * - DR-4
      - A lost cell was never skipped. With 10 lost, 11 to 17 were held and
        every later cell dropped, and the flow never went idle. One plane
@@ -79,7 +94,7 @@ First review
      - Order run, one lost cell then 107 more. Errors run, delineation lost
        on plane 1 with 768 flows. Throttle run, egress stalled for twice
        the aging time.
-     - order, errors and throttle runs passing
+     - order, errors and throttle runs passing (release 1.3)
    * - DR-5
      - Busy came from the one shared free count. Cells held behind a late
        plane, or one that lost cells, made every plane Busy, the fabric
@@ -89,7 +104,8 @@ First review
        Warning and Busy come from its own charge within its share.
      - Throttle run, plane 3 late by 1 us with 768 flows. Cell-buffer unit
        bench, status codes against the charges.
-     - throttle run passing, unit bench passing (``make unit-top``)
+     - throttle run passing (release 1.3), unit bench passing (``make
+       unit-top``, CI on cddcd1d)
    * - DR-6
      - No reaction time backed the Busy room. 128 cells last about 594 ns
        at full rate, while the throttle loop of the CMS super-fragment
@@ -101,7 +117,7 @@ First review
      - Throttle run, the fabric sending for 15 cell times after Busy with
        egress stopped, no cell dropped for room and no plane above its
        share.
-     - throttle run passing
+     - throttle run passing (release 1.3)
    * - DR-7
      - A duplicate of a held cell overwrote its slot and leaked the first
        copy's pointer. 116 duplicates left the block Busy for good.
@@ -110,7 +126,8 @@ First review
        copy of the expected cell is late and is dropped the same way.
      - Order run, 120 copies of a held and of the expected cell, ending with
        all pointers free. Reassembly model.
-     - order run passing, model passing (``make model-reassembly``)
+     - order run passing (release 1.3), model passing (``make
+       model-reassembly``)
    * - DR-8
      - One side of an elastic buffer reset alone. A core reset moved the
        read pointer from 23 to 0, and the lane side saw 23 words in 16
@@ -124,8 +141,12 @@ First review
        mid-cell, all together, and 150 random resets over the flush
        handshake, at depths 12, 16 and 24. Top bench, lane and core resets
        stepped across a Gray pointer step.
-     - unit bench passing at all three depths (``make unit-plane``),
-       ``reset_lane``, ``reset_core`` and ``reset_all`` runs passing
+     - unit bench passing at all three depths (``make unit-plane``, CI on
+       cddcd1d), ``reset_lane``, ``reset_core`` and ``reset_all`` runs
+       passing (release 1.3). Release 1.4: a proof or a test settles
+       whether the core reset's path into the lane receiver's hold is
+       needed, which the plane's and the top's surviving mutants on that
+       path leave open
    * - DR-9
      - The context and reorder SRAMs kept their contents through a core
        reset while the free list was reset, so old windows released
@@ -136,8 +157,11 @@ First review
        rows of the eight SRAMs, with every plane Busy meanwhile.
      - Sign-off gate simulation from all ones and random starts. Four-state
        reset simulation. Core reset run with held cells.
-     - ``reset_core`` run passing, gate and four-state simulations planned
-       (no final netlist)
+     - passing in release 1.3: ``reset_core`` run, every run on the
+       synthesized and final netlists of both levels from all ones and
+       three random starts (sign-off gate-level check), and the four-state
+       reset simulation on the RTL and final netlists of both levels
+       (``make signoff-xreset``)
    * - DR-10
      - A plain Gray pointer of period 2 x ``EB_DEPTH`` breaks at six of the
        seven allowed depths. At 12 the wrap from 11100 to 00000 changes
@@ -149,10 +173,18 @@ First review
        shown to fail at 12. Plane unit bench at 12, 16 and 24 with lanes at
        +-100 ppm and skew at the tolerance. Top bench ppm and skew runs on
        builds of other depths.
-     - proof passing (``make formal-gray``), plain code fails as it should
-       (``make formal-gray-plain``), unit bench passing (``make
-       unit-plane``), top bench passing at depth 24 only, builds at other
-       depths planned
+     - proof passing at every even depth from 12 to 24 (``make
+       formal-gray``), plain code fails at 12 as it should (``make
+       formal-gray-plain``), unit bench passing at 12, 16 and 24 (``make
+       unit-plane``, CI on cddcd1d). Top bench ppm and skew runs passing
+       in release 1.3 at depth 12 in the top's bench check, and at 24 in
+       the plane's bench check and in the gate-level check on the final
+       netlists, the ppm run also in ``make gate-bench``. The Gray report on the routed planes gives 16 buses within
+       bounds, worst spread 123.8 ps and delay 170.2 ps (``make
+       signoff-gray``). Release 1.4: the ppm run with every pair at -100
+       and +100 ppm and the skew at the tolerance, at depths 12 and 24, on
+       the RTL and the final netlists. There is no sign-off build at depth
+       16.
    * - DR-11
      - Lane input hold failed at the top. The mean-arrival reference leaves
        the hardened planes out, so the 50 ps minimum input delay met up to
@@ -165,12 +197,12 @@ First review
      - The plane's sign-off configuration, lane budgets against the pin.
        Hold on the lane inputs in the plane's and the top's timing after the
        tree. Flat timing.
-     - passing: the plane's lane input registers are 21 to 24 ps ahead of
-       the rest of their tree and its sign-off passes (hold +10.2 ps); at the
-       top every lane input meets hold in sign-off (the top's two hold misses
-       are scan inputs), and the lane trees measure 180.8 ps and 30.2 ps of
-       skew across the hierarchy (``make signoff-clocks``; Runs, Top: first
-       route)
+     - passing in release 1.3: the lane input registers are at least
+       24.5 ps ahead of the rest of their tree, lane insertion is at most
+       181.6 ps of 350 and lane skew 35.8 ps of 80 across the hierarchy
+       (``make signoff-clocks``). The plane's sign-off hold is +16.6 ps and
+       the top's +7.0 ps at FF, every lane input meets hold, and flat
+       timing gives +5.63 ps (``make signoff-flat``)
    * - DR-12
      - No strip was sized. Every vertical cut carries about 1,900 horizontal
        wires on M6 alone, against about 1,755 usable tracks in a die 150 um
@@ -231,9 +263,8 @@ First review
        scan netlist plus 8 to 24% growth.
      - Utilization in the floorplan check of the placed plane. The routed
        plane's utilization in the README.
-     - passing routed: 56.0% in sign-off's placement check and in the
-       utilization check, against 58% (Runs, Plane: first whole sign-off
-       runs, SIGNOFF PASS on the plane)
+     - passing routed: 53.97% in release 1.3, against 58% (``make
+       signoff-util`` and the sign-off's figure ``utilisation_pct``)
    * - DR-15
      - The IR split missed the drop along the plane's M5 straps. Fed at all
        its M5 pins, the plane's run sees none of it, nor does the top's. With
@@ -246,9 +277,10 @@ First review
      - The plane's sign-off IR run with those sources, within 0.5%.
        ``scripts/plane_ir_sources.py`` writes the sources from the top's DEF
        and checks the configuration against it.
-     - passing: 0.405% with 96 VDD and 84 VSS feed points; 0.82% with the
-       straps every 10.8 um, which failed (Runs, Plane: first whole
-       sign-off runs)
+     - passing in release 1.3: 0.306% on VDD and 0.431% on VSS in the
+       plane's sign-off IR run. The first whole runs gave 0.405% with 96
+       VDD and 84 VSS feed points, and 0.82% with the straps every 10.8 um,
+       which failed (Runs, Plane: first whole sign-off runs)
    * - DR-16
      - A core reset in mid-cell leaves egress without ``tlast``, and the
        receiver joins the next cell to the cut one.
@@ -257,7 +289,8 @@ First review
        notes require.
      - Core reset run, a reset during an egress cell. Cell-buffer unit bench,
        ``egress_tvalid`` low through a core reset.
-     - ``reset_core`` run passing, unit bench passing (``make unit-top``)
+     - ``reset_core`` run passing (release 1.3), unit bench passing
+       (``make unit-top``, CI on cddcd1d)
    * - DR-17
      - The cell figures in the limits (42,000 and 38,000) are twice the
        planned sizes, and the size check allows half as much again, so a
@@ -267,12 +300,13 @@ First review
        half. ``EB_DEPTH`` and our own count at first synthesis hold the
        planned size.
      - Cell count at first synthesis in the run records and the README.
-     - recorded: the plane at 5,862, 6,838 and 8,373 cells at depths 12, 16
-       and 24 (Runs, Plane: the top's outline at elastic buffer depth 24),
-       so depth 24 without added logic. The top synthesizes to 58,380 cells
-       with 21,307
-       registers (Runs, Top: the outline for the context engine), about three
-       times its planned 19,000, and the sign-off size check has not run
+     - passing in release 1.3, the sign-off size check: the plane 8,367
+       cells against at most 25,200 (16,800 planned), the top's own cells
+       58,554 against at most 177,000 (118,000 planned), buffers and ties
+       aside. At first synthesis the plane had 5,862, 6,838 and 8,373 cells
+       at depths 12, 16 and 24 (Runs, Plane: the top's outline at elastic
+       buffer depth 24), so depth 24 without added logic. Release 1.3's
+       synthesis gives the top 58,713 cells with 21,665 registers
 
 Second review
 -------------
@@ -299,7 +333,8 @@ Second review
      - Order run, a CRC error in the number on four flows with the rest of
        each flow behind it, and CRC errors at every position. Reassembly
        model with damaged numbers.
-     - order run passing, model passing (``make model-reassembly``)
+     - order run passing (release 1.3), model passing (``make
+       model-reassembly``)
    * - R2-2
      - Busy stopped the one time base that had to release the held cells
        causing Busy, so a plane could hang.
@@ -309,7 +344,8 @@ Second review
      - Throttle run, hold time while every plane is Busy, and egress
        stalled for twice the aging time. Cell-buffer unit bench,
        ``egress_stalled`` against the port.
-     - throttle run passing, unit bench passing (``make unit-top``)
+     - throttle run passing (release 1.3), unit bench passing (``make
+       unit-top``, CI on cddcd1d)
    * - R2-3
      - Disabling the context table lost the pointers of held cells and left
        stale CAM entries and queued descriptors.
@@ -319,8 +355,8 @@ Second review
        cleared. Seeds may change only after that.
      - Errors run, disable with at least 16 held cells, ending with all
        pointers free. Load run, two seed changes. Engine pipeline model.
-     - errors and load runs passing, model's drain part passing (``make
-       model-engine``)
+     - errors and load runs passing (release 1.3), model's drain part
+       passing (``make model-engine``)
    * - R2-4
      - With one plane stopped, a flow ran eight ahead of its cell waiting
        there, the window slid, and good cells were dropped as late.
@@ -330,7 +366,7 @@ Second review
        one of its cells waits on a stopped or late plane.
      - The bench's fabric keeps at most four cells of a flow in flight.
        Throttle run, plane 3 late by 1 us with 768 flows.
-     - throttle run passing
+     - throttle run passing (release 1.3)
    * - R2-5
      - Deskew could pair markers of different cells and stay wrongly paired
        for good.
@@ -340,7 +376,8 @@ Second review
        lane only.
      - Plane unit bench, a stray marker that pairs wrongly and overflows
        once. Skew run, lane resets with markers four cells apart.
-     - unit bench passing (``make unit-plane``), skew run passing
+     - unit bench passing (``make unit-plane``, CI on cddcd1d), skew run
+       passing (release 1.3)
    * - R2-6
      - A registered ``egress_tready`` reaches the port logic a cycle late.
        Either a beat moves on while ready is low, which AXI4-Stream forbids,
@@ -353,6 +390,9 @@ Second review
      - Cell-buffer unit bench, one beat in every cycle at full rate and
        beats held while stalled under random ready. Throttle run, full rate
        over a backlog. Port timing at 457 ps on the routed top.
-     - unit bench and throttle run passing, port timing planned (no routed
-       top). At placement the port misses by 18.9 ps with six entries (Runs,
-       Top: placement of the trial netlist).
+     - passing: unit bench (CI on cddcd1d) and throttle run (release 1.3).
+       In release 1.3's sign-off the top's worst setup path at SS is the
+       port's own, ``egress_tready`` into ``u_egress.read_select[28]`` at
+       +8.9 ps against the 457 ps budget, and the egress outputs meet their
+       411 ps with +59.9 ps. At placement the port had missed by 18.9 ps
+       (Runs, Top: placement of the trial netlist).
