@@ -78,6 +78,14 @@ into them 135 ps too short. So before the tree the top gives ``core`` (and
 0. The lane clocks have no register at the top and stay at 0. The plane
 itself keeps 0 on every clock.
 
+In ``cresset_func.sdc`` the query for the planes' ``clk_core`` pins has no
+``-quiet``, so if the planes' instances are renamed, the pattern that no
+longer matches is reported wherever the constraints are read before the
+tree. Note that this is only a warning. Synthesis and the timer both go on,
+and the sign-off reads the constraints with the tree built (its early runs
+too), so it never reads this part. ``cresset_shift.sdc`` still has
+``-quiet`` on the same query.
+
 SRAM views
 ~~~~~~~~~~
 
@@ -91,11 +99,190 @@ shorten the hold time), the sign-off command's rule for an instance with a
 typical view only.
 For comparison, the kit's ``DFFHQNx1`` moves from 46.9 ps clock to output at
 TT to 68.9 ps at SS (+47%) and 33.8 ps at FF (-28%). A real 256-word memory
-would move about as much, so the 10% is a floor, not a corner model. Its
-effect on the design is small: every SRAM output is registered on return
-and every SRAM input comes straight from a register, and the slack left on
-those paths at SS covers 47% of the 218 ps (about 100 ps) where the run
-record gives it. All SRAM figures are estimates for that reason.
+would move about as much, so the 10% is a floor, not a corner model. Every
+SRAM input comes straight from a register and every SRAM output is
+registered on return, so what matters is how far the slack on those paths
+lets the SRAM's own figures move.
+
+``make sram-slack`` measures it on a routed build. It times the routed top
+with propagated clocks and the sign-off's parasitics, setup at SS and hold
+at FF, each corner in a session of its own, and prints the worst slack into
+and out of each of the 16 SRAMs. The tree clocks the SRAMs early (a sink
+offset of -70 ps in the tree stage), which costs setup into them and hold
+out of them, and the table gives each SRAM's clock arrival against the mean
+of the core registers at SS (407.7 ps). It stops on a missing input, on a
+listed SRAM that the layout lacks and on an SRAM that is not listed. On
+release 1.3's build (the clean run of cddcd1d, script at 6b18c05) it gives,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - view
+     - clock at SS
+     - setup in
+     - setup out
+     - hold in (FF)
+     - hold out (FF)
+   * - ``u_cell_ram0``
+     - 256x128
+     - -4.2
+     - 341.4
+     - 429.0
+     - 21.3
+     - 177.0
+   * - ``u_cell_ram1``
+     - 256x128
+     - -14.4
+     - 408.5
+     - 568.1
+     - 18.6
+     - 148.4
+   * - ``u_cell_ram2``
+     - 256x128
+     - -42.4
+     - 422.6
+     - 397.3
+     - 22.8
+     - 158.7
+   * - ``u_cell_ram3``
+     - 256x128
+     - -33.1
+     - 376.7
+     - 468.2
+     - 23.3
+     - 164.6
+   * - ``u_cell_ram4``
+     - 256x128
+     - -4.6
+     - 360.6
+     - 425.3
+     - 20.5
+     - 175.5
+   * - ``u_cell_ram5``
+     - 256x128
+     - -34.1
+     - 478.4
+     - 573.5
+     - 15.9
+     - 123.1
+   * - ``u_cell_ram6``
+     - 256x128
+     - -39.2
+     - 295.0
+     - 391.8
+     - 24.9
+     - 159.7
+   * - ``u_cell_ram7``
+     - 256x128
+     - -33.7
+     - 360.7
+     - 479.3
+     - 14.9
+     - 162.6
+   * - ``u_ctx_ram0``
+     - 256x64
+     - -31.7
+     - 333.1
+     - 493.5
+     - 29.8
+     - 130.7
+   * - ``u_rob_ram0``
+     - 256x64
+     - -45.3
+     - 309.4
+     - 539.7
+     - 44.1
+     - 140.3
+   * - ``u_ctx_ram1``
+     - 256x64
+     - -43.0
+     - 312.9
+     - 536.9
+     - 28.2
+     - 125.7
+   * - ``u_rob_ram1``
+     - 256x64
+     - -46.6
+     - 348.5
+     - 530.9
+     - 40.4
+     - 133.4
+   * - ``u_ctx_ram2``
+     - 256x64
+     - -50.2
+     - 268.2
+     - 509.8
+     - 29.3
+     - 122.2
+   * - ``u_rob_ram2``
+     - 256x64
+     - -48.3
+     - 378.9
+     - 542.0
+     - 29.0
+     - 122.1
+   * - ``u_ctx_ram3``
+     - 256x64
+     - -50.8
+     - 275.8
+     - 518.1
+     - 28.3
+     - 125.6
+   * - ``u_rob_ram3``
+     - 256x64
+     - -46.2
+     - 283.5
+     - 442.4
+     - 29.2
+     - 133.2
+
+The open timer, run by the same script on the sign-off's own database,
+gave every figure within 0.8 ps. The worst of each column is the room that
+the SRAM's view has before a path fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of the view
+     - corner
+     - as timed (derated)
+     - the worst path fails at
+     - against the view's typical value
+     - worst SRAM
+   * - clock to output, late
+     - SS
+     - 239.8 ps
+     - 631.6 ps
+     - +190% on 218 ps
+     - ``u_cell_ram6``
+   * - setup time
+     - SS
+     - 55.0 ps
+     - 323.2 ps
+     - +546% on 50 ps
+     - ``u_ctx_ram2``
+   * - clock to output, early
+     - FF
+     - 196.2 ps
+     - 74.1 ps
+     - -66% on 218 ps
+     - ``u_rob_ram2``
+   * - hold time
+     - FF
+     - 55.0 ps
+     - 69.9 ps
+     - +40% on 50 ps
+     - ``u_cell_ram7``
+
+So the SRAMs could be 47% slower at SS, as the flop is, in clock to output
+and in setup with a wide margin, and 28% faster at FF in clock to output.
+The hold time into the SRAMs is the tight side. The 14.9 ps of slack into
+``u_cell_ram7`` covers a hold time up to 40% above the typical view's, not
+47%. These figures are estimates, because they rest on the typical-only
+views with the 10% derate, and a real SRAM's hold time at FF is not known
+from them.
 
 Slew
 ~~~~
@@ -237,8 +424,9 @@ The top needs about 355 ps, or 375 ps with the derate, and the plane about
 seeds only change while the context table is disabled, but they are still
 timed as ordinary single-cycle inputs. The minimum is again 0.
 
-When the top is routed, these estimates are replaced by the measured arrival
-at each plane pin, and the budgets are moved if either side is short.
+The top is routed now, but these estimates have not been replaced by the
+measured arrival at each plane pin. The budgets are unchanged, and both
+levels meet them at sign-off (Checks run below).
 
 Exceptions
 ----------
@@ -279,7 +467,8 @@ below).
    * - ``set_max_delay 640`` from ``rst_core_n``, ``rst_cfg_n`` to the top's
        own synchronizers, ``set_max_delay 400`` from ``rst_core_n`` and
        ``rst_lane*_n`` to the planes' ``rst_*`` pins, each with
-       ``set_false_path -hold``
+       ``set_false_path -hold`` on the same ``-from`` (and, into the planes,
+       the same ``-to``)
      - top, func
      - asynchronous reset pins into the top's reset synchronizers and into the
        planes; the top's share of the bound into the planes
@@ -346,7 +535,17 @@ synchronizer take the release one edge later. The reset release proof
 synchronizer's output then still rises once, on a clock edge, two or three
 edges after the release, and is never unresolved, because the second stage
 still has 0 at its input at the first edge. The sign-off crossings check
-shows that every reset port reaches only reset synchronizers. In shift mode
+shows that every reset port reaches only reset synchronizers.
+
+Each hold exception names the same start points as its bound. Into the
+planes this matters: ``set_false_path -hold -to`` the planes' reset pins
+alone would also take the hold check from any later driver of those pins
+(a reset gate or a test multiplexer, say) without a word. The top's hold
+exception therefore has the ``-from`` of its 400 ps bound, ``rst_core_n``
+and ``rst_lane*_n``, so that only the paths from those ports lose their
+hold check.
+
+In shift mode
 the tester holds every reset inactive (``set_case_analysis 1``), so no
 reset path is timed there; timed with the 4 ns shift budget, a lane reset
 into the plane's core-side synchronizer ran into the 640 ps crossing
@@ -423,39 +622,56 @@ can be pointed at views written from any plane database
 Checks run
 ----------
 
-These runs used the RTL as it stood when the constraints were written. The
-context engine did not exist yet, so the top was synthesized with a stand-in
-engine of the same ports, and plane views were written from the plane's
-synthesized netlist. Both live only in the build folder.
+The sign-off judges the constraints in its sdc, constrained, exceptions,
+crossings and slack checks, at both levels, in both modes and at three
+corners. In release 1.3's clean run of cddcd1d (``make signoff``, record in
+Runs, Release 1.3) every one of them passed at both levels. The figures
+below are those of each level's report (``build/signoff/LEVEL/report.json``),
+under the check and item or figure named in the first column.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - result
-   * - ``signoff run signoff/plane.toml --early build/sdc/plane/synth.v``
-     - SIGNOFF PARTIAL: lock, sdc (24 items), constrained (19), exceptions (3)
-       pass on 6,880 timed endpoints
-   * - the same on the flow's placed and scan-stitched ``build/plane/5_place.def``
-     - SIGNOFF PARTIAL, with taps; 13,244 timed endpoints, 12 exceptions, all
-       matching paths
-   * - ``signoff run signoff/cresset.toml --early build/sdc/top_synth.v``
-     - SIGNOFF PARTIAL; without plane views the paths into the planes are not
-       judged
-   * - the same with ``-D plane_views=build/sdc/views``
-     - SIGNOFF PARTIAL; constrained passes all 19 items on 35,496 endpoints
-   * - ``--only crossings`` on the plane (synthesized and placed)
-     - PASS: 14 reset, 26 synchroniser and 2,080 qualified crossings, none
-       unlisted
-   * - ``--only crossings`` on the top
-     - FAIL on 16 crossings from the planes' ``scan_out`` pins, which the
-       views of an unstitched plane leave without a clock; the register port
-       and reset entries pass
+   * - check (item or figure)
+     - plane
+     - top
+   * - ``sdc``
+     - 24 items pass, the periods of ``clk_core`` and both lanes at their
+       targets
+     - 29 items pass, with ``clk_cfg`` and all eight lanes
+   * - ``constrained`` (``timed_endpoints``)
+     - 19 items pass on 17,762 endpoints; the reset ports are timed by
+       their ``set_max_delay`` alone
+     - 19 items pass on 95,228 endpoints, with the same note for all ten
+       reset ports
+   * - ``exceptions`` (``exceptions``, ``excepted_endpoints``)
+     - 17 exceptions on 684 endpoints, each with its reason and matching
+       paths, no blanket exception
+     - 15 exceptions on 372 endpoints, the same
+   * - ``crossings``, functional mode
+     - 3,164 crossings, none unlisted: 14 reset (``rst_core_n``), 24
+       through the Gray write pointers' synchronizers, 6 through the flush
+       request's, 3,120 qualified (the elastic buffer entries)
+     - 99 crossings, none unlisted: 4 reset and 12 other from
+       ``rst_core_n``, 2 through the register port's request synchronizer,
+       81 qualified by the register port's handshake. The crossings inside
+       the planes are not seen here.
+   * - ``slack``, worst setup (SS) and hold (FF) in the functional mode
+     - +88.4 ps (output ``cell_word[127]``) and +16.6 ps
+     - +8.9 ps (``egress_tready`` into ``u_egress.read_select[28]``) and
+       +7.0 ps (``u_plane3/cell_word[60]`` into staging slot 2 of intake 3)
+   * - ``slack``, reset recovery (SS)
+     - +229.2 ps (``rst_lane1_n``)
+     - +472.7 ps (``rst_core_n``)
+   * - ``slack``, worst setup (SS) and hold (FF) in the shift mode
+     - +255.9 ps and +16.6 ps
+     - +465.2 ps and +7.0 ps
 
-One early run of the top was repeated with the 10% SRAM derate taken out of
-a copy of its SDC, and ``sdc`` then failed on ``u_cell_ram0.u_macro``, as it
-should. The top's crossings must be run again on views written after scan
-stitching. Setup and hold slack were not judged in any of these runs.
+The crossings check searches the functional mode only, since the shift mode
+only shifts the chains. Flat timing across the hierarchy (``make
+signoff-flat`` in the same run) gives +8.63 ps of setup at SS and +5.63 ps
+of hold at FF in the functional mode, with no unconstrained endpoint. The
+SRAM figures of ``make sram-slack`` are in SRAM views above.
 
 Hold margins
 ------------
@@ -479,9 +695,11 @@ is what the next reading can take away:
        against +0.2 ps); global route to extraction moved hold by under
        2 ps. Flat timing read the worst end from a plane into a staging
        slot 5.1 ps worse than the ECO stage had left it (-0.65 against
-       +4.4 ps; sign-off +1.3 ps) in release 1.3's layout with a margin of
-       4 ps, and 2.8 ps worse in release 1.2's, so the ECO keeps the larger
-       gap and 2 ps more
+       +4.4 ps, sign-off +1.3 ps) in trial T14 of the fourth closure pass,
+       routed with a margin of 4 ps, and 2.8 ps worse in release 1.2's
+       layout, so the ECO keeps the larger gap and 2 ps more. Release 1.3,
+       routed with 7 ps, reads +7.0 ps at sign-off and +5.63 ps in flat
+       timing
    * - plane
      - 12 ps
      - 10 ps
@@ -504,9 +722,12 @@ against Liberty's 320 ps (611 ps in the release run). The ECO stage
 therefore repairs slew and load with the functional mode's case analysis on
 ``scan_en`` lifted, and puts it back before any timing repair.
 
-Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
-which every other step leaves alone. One of them gives the delay of two or
-three of the smallest buffers for about 1.4 times the area.
+Hold repair keeps to the cells that every other repair may use. With the
+kit's delay cells (``HB3xp67``, ``HB4xp67``) it needed fewer cells, but the
+router then left 40 to 100 violations at the SRAM channels' ends, most on
+the repair's own nets (Runs, Top: closure). At the top, ``HB4xp67`` serves
+only as the port buffer of ``fwd_in``, whose 0 ps hold budget it covers
+without an added cell.
 
 Open points
 -----------
@@ -514,3 +735,10 @@ Open points
 * The plane's views are written in functional mode, where ``scan_en`` is a
   constant, so the top's shift mode has no arc for ``scan_en`` into the
   planes.
+* The budgets between the planes and the top are still the estimates of
+  Plane budgets. The measured arrivals at the plane pins have not been
+  compared with them.
+* Hold into the SRAMs at FF covers a hold time only 40% above the typical
+  view's (SRAM views), and the views say nothing of a real SRAM's hold.
+* A query of the planes' ``clk_core`` pins that no longer matches is only
+  a warning, and the sign-off never reads the constraints before the tree.
