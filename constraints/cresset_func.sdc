@@ -12,6 +12,13 @@ set_clock_uncertainty -setup 38 [get_clocks lane*]
 set_clock_uncertainty -setup 120 [get_clocks cfg]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The planes' clock pins, which the ideal latency below names. A pattern
+# that matches nothing is only a warning to synthesis and the timer, so the
+# count is checked here, where every reading of the constraints meets it.
+if {[llength [get_pins u_plane*/clk_core]] != 4} {
+    error "the clk_core pins of the four planes u_plane0 to u_plane3 are not found"
+}
+
 # Before the tree the clocks are ideal. The planes' timing models carry
 # their own core insertion (120 to 150 ps at SS), which the tree later
 # matches by clocking the planes' pins that much earlier than the top's

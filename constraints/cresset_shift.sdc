@@ -14,6 +14,13 @@ foreach lane {0 1 2 3 4 5 6 7} {
 set_clock_uncertainty -setup 100 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The planes' clock pins, which the ideal latency below names. A pattern
+# that matches nothing is only a warning to synthesis and the timer, so the
+# count is checked here, where every reading of the constraints meets it.
+if {[llength [get_pins u_plane*/clk_core]] != 4} {
+    error "the clk_core pins of the four planes u_plane0 to u_plane3 are not found"
+}
+
 # Before the tree the clocks are ideal, and the top's core registers take the
 # planes' insertion as latency, as in the functional mode.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

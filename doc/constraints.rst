@@ -78,13 +78,12 @@ into them 135 ps too short. So before the tree the top gives ``core`` (and
 0. The lane clocks have no register at the top and stay at 0. The plane
 itself keeps 0 on every clock.
 
-In ``cresset_func.sdc`` the query for the planes' ``clk_core`` pins has no
-``-quiet``, so if the planes' instances are renamed, the pattern that no
-longer matches is reported wherever the constraints are read before the
-tree. Note that this is only a warning. Synthesis and the timer both go on,
-and the sign-off reads the constraints with the tree built (its early runs
-too), so it never reads this part. ``cresset_shift.sdc`` still has
-``-quiet`` on the same query.
+In both modes' constraints the query for the planes' ``clk_core`` pins has
+no ``-quiet``, and the constraints stop with an error unless it finds four
+pins. A pattern that matches nothing is only a warning to synthesis and the
+timer, so the count is what stops them. It stands outside the part that is
+read before the tree, so the sign-off meets it in every run, CI's early runs
+included.
 
 SRAM views
 ~~~~~~~~~~
