@@ -196,10 +196,11 @@ CTS_IDEAL_LATENCY := 135
 CTS_SINK_OFFSETS := u_cell_ram*.u_macro/clk:-70 u_ctx_ram*.u_macro/clk:-70 \
   u_rob_ram*.u_macro/clk:-70 u_feedthrough.west*/CLK:-15 u_feedthrough.east_n*/CLK:15
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
-# fwd_in has a hold budget of 0 against the core tree's mean arrival, and the
-# west column's flops, at the die's edge, are clocked up to about 30 ps after
-# it at FF. A delay cell as their port buffer gives that hold with no cell
-# added (doc/floorplan.rst, Feedthrough).
+# fwd_in has a hold budget of 0 against the core tree's mean arrival. The
+# west column's flops are aimed 15 ps ahead of it (above), and the clocks
+# check reports where they land at SS and FF. A delay cell as their port
+# buffer keeps hold on a flop that lands late, with no cell added
+# (doc/floorplan.rst, Feedthrough).
 CTS_PORT_DELAY_PORTS := fwd_in*
 CTS_PORT_DELAY_BUFFER := HB4xp67_ASAP7_75t_R
 # Every port that switches gets a buffer, sign-off's rule
