@@ -870,11 +870,16 @@ bench items.
      - what it covers
      - state
    * - ``workload``
-     - all eight lanes full with 64 flows, ``FIGURE sustained_gbps`` over a
-       window of 256 cell times, ``FIGURE lane_to_egress_cycles``, and the
-       activity for power over the same window (``FIGURE sustained_from_ns``
-       and ``sustained_to_ns``)
-     - passing, 400 Gb/s and 30 cycles
+     - all eight lanes full with 64 flows, ``FIGURE sustained_gbps`` from the
+       beats that egress takes in a window of 250 cell times, with no growth
+       of the backlog across it (``FIGURE sustained_held_growth`` and
+       ``sustained_latency_growth_cycles``), ``FIGURE
+       lane_to_egress_cycles``, and the activity for power over the same
+       window (``FIGURE sustained_from_ns`` and ``sustained_to_ns``)
+     - passing, 400 Gb/s and 30 cycles. On a copy of the RTL whose egress
+       starts a cell only every six cycles it reads 373 Gb/s and fails
+       (Runs, Top bench: sustained throughput at egress and the ppm run at
+       its extremes)
    * - ``ppm``
      - lanes at +-100 ppm and random offsets, full and with idle words,
        and the overflow bits that its checkpoints found (``FIGURE
@@ -933,6 +938,34 @@ bench items.
        Passes with the time base stopped on a stalled beat as well (the
        context engine's age prescaler gated by ``egress_stalled``, tried on a
        copy of the RTL)
+
+The workload run measures what leaves the block. Its window opens 40 cell
+times after the traffic starts, once the pipeline and the cell buffer have
+reached their steady state, and lasts 250 cell times (5,120 ns). That is
+5,600 core cycles, 4,000 lane cycles and 1,280 ``clk_cfg`` cycles, so both
+ends fall at the same phase of every clock. At 400 Gb/s a cell time carries
+four cells of 2,048 bits, which egress sends as 16 beats of 512 bits, so a
+block that keeps up takes 4,000 beats in the window. The count of a single
+window still moves by a few beats with what is inside the block at its two
+ends (3,996 to 4,002 with seeds 1 to 16 at depth 12). The run therefore
+averages the counts of the 112 windows that start one core cycle apart in
+the first five cell times, which gave 3,997.9 to 4,001.6 beats with the same
+seeds, and prints the figure in whole Gb/s, which is ten beats. A block that
+keeps up reads 400, and the run fails below that, so a shortfall of more
+than about 0.1% shows. The bench's core period of 0.914286 ns is 0.2 ppm
+long, far below that resolution.
+
+The backlog must not grow across the window either. The run reads ``FREE``
+at both ends, and takes the worst latency, from a cell's last lane word to
+its first egress beat, of the cells whose last word left the pins in the
+first and in the last five cell times. At the end the buffer may hold at
+most four cells more than at the start, one for each plane whose cell
+boundary can fall on either side of the read, and the worst latency may be
+at most 12 core cycles longer, the time that egress needs for one cell of
+each of the other three planes. With seeds 1 to 16 neither grew by more
+than 0 cells and 4 cycles. An egress that starts a cell only every six
+cycles gives 373 Gb/s, and its buffer held 39 more cells at the end and its
+latency grew by 216 cycles.
 
 The reference model lets two cells of one flow on different planes be
 taken in either order when their last words reach the pins fewer than 21
@@ -1306,6 +1339,10 @@ Known weaknesses
 * The bench prints a checkpoint's "passed the register checks" line even
   after errors in that checkpoint. The errors still count, and the run ends
   BENCH FAIL.
+
+* The sustained figure is given in whole Gb/s, so an egress up to about
+  0.1% short of 400 Gb/s still reads 400, and over the 250 cell times of
+  the window it stays within the backlog bounds as well.
 
 What is not built yet
 ---------------------

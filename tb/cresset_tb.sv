@@ -569,6 +569,8 @@ module cresset_tb;
   longint cell_first_cycle = 0;
   longint first_beat_cycle [int];
   int beats_taken = 0;
+  bit log_beats = 1'b0;
+  longint beat_log [$];
 
   always @(negedge clk_core) begin
     case (ready_mode)
@@ -603,6 +605,9 @@ module cresset_tb;
       if (egress_tvalid === 1'b1 && egress_tready === 1'b1) begin
         beats_taken++;
         last_beat_cycle = cyc;
+        if (log_beats) begin
+          beat_log.push_back(cyc);
+        end
         for (int j = 0; j < 4; j++) begin
           beat_word[4 * beat + j] = egress_tdata[128 * j +: 128];
         end

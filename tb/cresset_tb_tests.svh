@@ -240,27 +240,119 @@
 
   // Run: sustained workload -----------------------------------------------------
 
+  // The window is 250 cell times, 5,600 core cycles and 4,000 lane cycles,
+  // so that it holds whole periods of every clock and of the egress pattern
+  localparam int WindowCells = 250;
+  localparam int WindowCycles = 5600;
+  localparam int EdgeCycles = 112;
+  localparam int OccupancyGrowth = 4;
+  localparam int LatencyGrowth = 12;
+
+  // Worst pin-to-egress latency of the cells whose last word left the pins
+  // in cycles from to from + EdgeCycles - 1
+  function automatic longint worst_latency(longint from);
+    longint worst;
+    worst = -1;
+    foreach (cell_by_id[id]) begin
+      if (cell_by_id[id].t_last >= from && cell_by_id[id].t_last < from + EdgeCycles) begin
+        if (!first_beat_cycle.exists(id)) begin
+          return 64'h7FFF_FFFF;
+        end
+        if (first_beat_cycle[id] - cell_by_id[id].t_last > worst) begin
+          worst = first_beat_cycle[id] - cell_by_id[id].t_last;
+        end
+      end
+    end
+    return worst;
+  endfunction
+
   task automatic test_workload();
+    bit [31:0] data;
     realtime window_start;
     realtime window_end;
+    longint first_cycle;
+    int beats;
+    longint weighted;
+    real mean_beats;
+    int held [2];
+    longint latency [2];
     int entered;
     int intact;
     real gbps;
-    int window_cells;
     watchdog_ns = 30000.0;
     bring_up("workload");
     check_reset_values("workload reset");
     measure_latency();
     traffic_start(64, 2);
     cells(40.0);
-    window_cells = 256;
+
+    // Beats taken at egress over the window, and over the windows that
+    // start up to EdgeCycles - 1 cycles later
+    @(negedge clk_core);
+    first_cycle = cyc;
     window_start = $realtime;
-    cells(window_cells);
+    beat_log.delete();
+    log_beats = 1'b1;
+    cfg_read(RegFree, data);
+    held[0] = 128 - data[7:0];
+    while (cyc < first_cycle + WindowCycles) begin
+      @(negedge clk_core);
+    end
     window_end = $realtime;
+    cfg_read(RegFree, data);
+    held[1] = 128 - data[7:0];
+    while (cyc < first_cycle + WindowCycles + EdgeCycles) begin
+      @(negedge clk_core);
+    end
+    log_beats = 1'b0;
     $display("FIGURE sustained_from_ns %0.1f", window_start);
     $display("FIGURE sustained_to_ns %0.1f", window_end);
+
     cells(10.0);
     checkpoint("workload");
+
+    // Each beat counts in as many of the EdgeCycles windows as hold it. A
+    // beat is 512 bits, and a window is WindowCells cell times of 20.48 ns.
+    beats = 0;
+    weighted = 0;
+    foreach (beat_log[i]) begin
+      longint offset;
+      longint from;
+      longint to;
+      offset = beat_log[i] - first_cycle;
+      from = offset - WindowCycles + 1 > 0 ? offset - WindowCycles + 1 : 0;
+      to = offset < EdgeCycles - 1 ? offset : EdgeCycles - 1;
+      if (to >= from) begin
+        weighted += to - from + 1;
+      end
+      if (offset < WindowCycles) begin
+        beats++;
+      end
+    end
+    mean_beats = real'(weighted) / EdgeCycles;
+    gbps = 512.0 * mean_beats / (WindowCells * CellTime);
+    // What is inside the block differs by up to half a cell between the two
+    // ends of a window, so the figure is given to 1 Gb/s, ten beats
+    $display("FIGURE sustained_gbps %0.0f", gbps);
+    if (gbps < 399.5) begin
+      fail($sformatf("egress took %0.2f beats on average in %0d cell times, %0.1f Gb/s, below 400 Gb/s", mean_beats, WindowCells, gbps));
+    end
+
+    // The backlog must not grow across the window
+    latency[0] = worst_latency(first_cycle);
+    latency[1] = worst_latency(first_cycle + WindowCycles - EdgeCycles);
+    note($sformatf("window: %0.2f beats on average, %0d in the first window, %0d cells held at its start and %0d at its end, worst latency %0d and %0d cycles",
+                   mean_beats, beats, held[0], held[1], latency[0], latency[1]));
+    $display("FIGURE sustained_held_growth %0d", held[1] - held[0]);
+    $display("FIGURE sustained_latency_growth_cycles %0d", latency[1] - latency[0]);
+    if (held[1] > held[0] + OccupancyGrowth) begin
+      fail($sformatf("the cell buffer held %0d cells at the window's end against %0d at its start", held[1], held[0]));
+    end
+    if (latency[0] < 0 || latency[1] > latency[0] + LatencyGrowth) begin
+      fail($sformatf("the worst latency grew from %0d cycles at the window's start to %0d at its end", latency[0], latency[1]));
+    end
+
+    // The lanes were kept full, and every cell of the window left intact
     entered = 0;
     intact = 0;
     foreach (cell_by_id[id]) begin
@@ -271,14 +363,11 @@
         end
       end
     end
-    if (entered != 4 * window_cells) begin
-      fail($sformatf("the lanes carried %0d cells in the window, not %0d: the bench did not keep them full", entered, 4 * window_cells));
+    if (entered < 4 * WindowCells) begin
+      fail($sformatf("the lanes carried %0d cells in the window, not %0d: the bench did not keep them full", entered, 4 * WindowCells));
     end
-    // A cell of 2048 bits per cell time of 20.48 ns is 100 Gb/s
-    gbps = 100.0 * intact / window_cells;
-    $display("FIGURE sustained_gbps %0.3f", gbps);
-    if (gbps < 400.0) begin
-      fail($sformatf("sustained throughput %0.3f Gb/s is below 400 Gb/s (%0d of %0d cells left intact)", gbps, intact, entered));
+    if (intact != entered) begin
+      fail($sformatf("%0d of the %0d cells that entered in the window left egress intact", intact, entered));
     end
   endtask
 
