@@ -881,10 +881,12 @@ bench items.
        (Runs, Top bench: sustained throughput at egress and the ppm run at
        its extremes)
    * - ``ppm``
-     - lanes at +-100 ppm and random offsets, full and with idle words,
-       and the overflow bits that its checkpoints found (``FIGURE
-       ppm_overflows``)
-     - passing, no overflow at depths 12 and 24
+     - after the depth probe, every pair at -100 and +100 ppm with the skew
+       at the tolerance, in two phases of 320 cell times with the fast lane
+       swapped, then idle words on the leading lanes; ``FIGURE
+       ppm_least_headroom_words`` and the overflow bits that its
+       checkpoints found (``FIGURE ppm_overflows``)
+     - passing, no overflow and a headroom of 8 words at depths 12 and 24
    * - ``skew``
      - skew at the tolerance, markers four cells apart, lane resets with
        close markers, skew beyond the depth with overflow and recovery
@@ -994,8 +996,8 @@ runs among them, at 24 on its RTL and on its final netlist. The top's
 configuration adds the ppm and skew runs at 24 as an extra bench, for
 coverage and mutants, which a release does not count.
 
-The two runs that derive a skew from the depth, skew and reset_lane, first
-find the depth that the planes were built with. They bring the planes up at
+The three runs that derive a skew from the depth, ppm, skew and reset_lane,
+first find the depth that the planes were built with. They bring the planes up at
 16 words of skew, the tolerance of depth 24. A plane built at 24 must align
 there, and a plane of depth 20 or less cannot, because its deskew gives a
 waiting marker up after ``EB_DEPTH - 6`` dropped words. If any plane aligns,
@@ -1010,6 +1012,37 @@ applied: 5.12 ns in the top's bench check, and 20.48 ns at the plane's level
 and wherever the top's planes stand at 24 (its extra bench, and its own bench
 under the mutant check). The reset_lane run keeps its lanes 12 words apart,
 or at the tolerance where that is less.
+
+The ppm run puts every pair at the extremes. After the depth probe the even
+lane of each plane runs at -100 ppm and the odd lane at +100 ppm, and the
+second phase swaps them. Planes 0 and 2 lead with the even lane and planes
+1 and 3 with the odd one, so in each phase two planes have a fast lead lane
+and two a slow one. Both lanes carry the same words, so the slow lane sends
+on every edge and the fast lane idles as the interface allows. A fast lead
+lane waits while it is the tolerance ahead in words, and a fast late lane
+waits until its word is at least one word short of the tolerance behind the
+lead. The skew then lies within the last word below the tolerance, and where
+it lies in that word follows the pair's relative phase. At 200 ppm that
+phase slips by one lane word every 5,000 words (6.4 us). Each phase
+therefore lasts 320 cell times, which is 5,120 words and a slip of 1.02
+words, so that the skew sweeps the whole word and reaches the tolerance. A
+third part of 60 cell times adds idle words on the leading lanes. The run
+fails where the largest skew of a plane is more than 10 ps from the
+tolerance (5.12 ns at depth 12 and 20.48 ns at 24). Those 10 ps cover the
+bench's 1 ps time step and the 2 ps that 100 ppm adds over 16 words.
+
+``FIGURE ppm_least_headroom_words`` is ``EB_DEPTH`` less the most words
+that one lane of a pair had sent beyond its partner, counted at the pins on
+every lane edge after the depth probe. The bench may not look inside the
+design, and a count at the pins works the same on the final netlists. The
+buffer also holds the words of the pointer round trip, which the pins do not
+show, so the entries that are really free are fewer. Run by hand with
+``+ppm_extra_skew=N``, which adds N words to the skew, the run has no
+overflow up to four words past the tolerance at depths 12 and 24, and every
+plane overflows at five words past. The round trip therefore takes about
+three of the eight words that the tolerance leaves, and one word past the
+tolerance shows nothing (Runs, Top bench: sustained throughput at egress and
+the ppm run at its extremes).
 
 The sign-off asks that all runs together take under 40 s, because gate
 simulation and mutants repeat them. ``signoff run signoff/cresset.toml
@@ -1343,6 +1376,12 @@ Known weaknesses
 * The sustained figure is given in whole Gb/s, so an egress up to about
   0.1% short of 400 Gb/s still reads 400, and over the 250 cell times of
   the window it stays within the backlog bounds as well.
+
+* The ppm run's headroom figure is counted at the pins and cannot see the
+  pointer round trip inside the buffer. At the tolerance the buffers still
+  keep about four words free (by hand, the first overflow comes at five
+  words past), so neither the figure nor a run one word past the tolerance
+  tells how close a buffer came to overflowing.
 
 What is not built yet
 ---------------------

@@ -171,6 +171,11 @@ package cresset_stim_pkg;
     realtime lane_period;
     int idle_permille;
 
+    // With pace_lead the lead side stays at most skew words ahead in count,
+    // so that a faster lead lane idles instead of stretching the skew
+    bit pace_lead;
+    int most_ahead;
+
     // Markers
     int since_marker;
     int marker_gap;
@@ -204,6 +209,8 @@ package cresset_stim_pkg;
       skew = 0;
       lane_period = 1.28;
       idle_permille = 0;
+      pace_lead = 1'b0;
+      most_ahead = 0;
       marker_min = 4;
       marker_max = 64;
       marker_gap = 0;
@@ -284,7 +291,7 @@ package cresset_stim_pkg;
       other = 1 - side;
       index = pos[side];
       if (side == lead) begin
-        if (sent_count[side] - sent_count[other] >= skew + 1) begin
+        if (sent_count[side] - sent_count[other] >= skew + (pace_lead ? 0 : 1)) begin
           return 0;
         end
         if (idle_permille > 0 && $urandom_range(999, 0) < idle_permille) begin
@@ -327,6 +334,9 @@ package cresset_stim_pkg;
       end
       pos[side]++;
       sent_count[side]++;
+      if (sent_count[side] - sent_count[other] > most_ahead) begin
+        most_ahead = int'(sent_count[side] - sent_count[other]);
+      end
       while (pos[0] > 0 && pos[1] > 0) begin
         void'(word.pop_front());
         void'(am.pop_front());

@@ -373,34 +373,72 @@
 
   // Run: +-100 ppm lanes ----------------------------------------------------------
 
-  task automatic test_ppm();
-    watchdog_ns = 40000.0;
-    for (int i = 0; i < 8; i++) begin
-      int ppm;
-      ppm = ($urandom_range(1, 0) == 1) ? 100 : -100;
-      if (i >= 4) begin
-        ppm = $urandom_range(200, 0) - 100;
-      end
-      lane_half[i] = LanePeriod * (1.0 + ppm * 1.0e-6) / 2.0;
-    end
+  // Every pair 200 ppm apart, the slow lane of each plane in phase 0 and the
+  // fast one in phase 1 on the even lane
+  task automatic set_ppm_phase(int phase);
     for (int p = 0; p < 4; p++) begin
-      tx[p].skew = $urandom_range(2, 0);
-      tx[p].marker_min = 4;
-      tx[p].marker_max = 64;
+      lane_half[2 * p] = LanePeriod * (1.0 + (phase == 0 ? 100.0 : -100.0) * 1.0e-6) / 2.0;
+      lane_half[2 * p + 1] = LanePeriod * (1.0 + (phase == 0 ? -100.0 : 100.0) * 1.0e-6) / 2.0;
+    end
+  endtask
+
+  // 320 cell times are 5,120 words, in which a pair 200 ppm apart slips by
+  // 1.02 words against each other
+  localparam int PpmPhaseCells = 320;
+
+  task automatic test_ppm();
+    int extra;
+    int most;
+    realtime tolerance;
+    watchdog_ns = 50000.0;
+    extra = 0;
+    void'($value$plusargs("ppm_extra_skew=%d", extra));
+    set_ppm_phase(0);
+    for (int p = 0; p < 4; p++) begin
+      tx[p].lead = p % 2;
+      tx[p].pace_lead = 1'b1;
     end
     bring_up("ppm");
+    find_depth();
+    for (int p = 0; p < 4; p++) begin
+      tx[p].skew = eb_depth - 8 + extra;
+      tx[p].most_ahead = 0;
+      tx[p].max_skew = 0.0;
+    end
+    if (extra != 0) begin
+      note($sformatf("skew %0d words, %0d past the tolerance", eb_depth - 8 + extra, extra));
+    end
 
-    // Full lanes, then idle words on the leading lanes
-    traffic_start(48, 2);
-    cells(200.0);
-    checkpoint("ppm full");
+    // Full lanes, then the fast and slow lanes swapped
+    for (int phase = 0; phase < 2; phase++) begin
+      set_ppm_phase(phase);
+      traffic_start(48, 2);
+      cells(PpmPhaseCells);
+      checkpoint($sformatf("ppm, %0s lanes slow", phase == 0 ? "even" : "odd"));
+    end
+
+    // Idle words on the leading lanes
     for (int p = 0; p < 4; p++) begin
       tx[p].idle_permille = 60;
-      tx[p].skew = $urandom_range(3, 0);
     end
     traffic_start(48, 3);
-    cells(200.0);
+    cells(60.0);
     checkpoint("ppm idle words");
+
+    most = 0;
+    tolerance = (eb_depth - 8) * LanePeriod;
+    for (int p = 0; p < 4; p++) begin
+      if (tx[p].most_ahead > most) begin
+        most = tx[p].most_ahead;
+      end
+      if (extra == 0 && (tx[p].max_skew < tolerance - 0.010 || tx[p].max_skew > tolerance + 0.010)) begin
+        fail($sformatf("the bench gave plane %0d a skew of %0.3f ns at most, not the tolerance of %0.3f ns", p, tx[p].max_skew,
+                       tolerance));
+      end
+    end
+    note($sformatf("skew reached %0.3f, %0.3f, %0.3f and %0.3f ns on planes 0 to 3, at most %0d words ahead", tx[0].max_skew,
+                   tx[1].max_skew, tx[2].max_skew, tx[3].max_skew, most));
+    $display("FIGURE ppm_least_headroom_words %0d", eb_depth - most);
     $display("FIGURE ppm_overflows %0d", overflows_seen);
   endtask
 
