@@ -1369,9 +1369,6 @@ Known weaknesses
   make the skew and reset_lane runs fall back to the define's tolerance, as
   before the probe. The reset_lane run caught the full pointer's Gray bit
   mutant with one of three seeds tried, the skew run with all three.
-* The bench prints a checkpoint's "passed the register checks" line even
-  after errors in that checkpoint. The errors still count, and the run ends
-  BENCH FAIL.
 
 * The sustained figure is given in whole Gb/s, so an egress up to about
   0.1% short of 400 Gb/s still reads 400, and over the 250 cell times of

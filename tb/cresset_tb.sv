@@ -901,10 +901,12 @@ module cresset_tb;
     int polls;
     string label;
     bit [3:0] overflow_mask;
+    int errors_before;
     forever begin
       wait (check_posted);
       label = check_label;
       overflow_mask = check_mask;
+      errors_before = errors + model.errors;
     stop_traffic();
     polls = 0;
     do begin
@@ -941,7 +943,11 @@ module cresset_tb;
         fail($sformatf("%s: status%0d is %b with nothing charged, not Ready", label, p, status[p]));
       end
     end
-    note($sformatf("checkpoint %s passed the register checks", label));
+    if (errors + model.errors == errors_before) begin
+      note($sformatf("checkpoint %s passed the register checks", label));
+    end else begin
+      note($sformatf("checkpoint %s added %0d errors", label, errors + model.errors - errors_before));
+    end
       check_posted = 1'b0;
     end
   end
