@@ -76,6 +76,31 @@ No port accepts a transfer while the logic behind it is in reset: lane words
 are discarded, ``cfg_req`` is not acknowledged, and ``egress_tvalid`` stays
 low.
 
+The first cycle after a reset ends still belongs to it, because the logic
+leaves reset only when its synchronizer releases. An access in that cycle
+sees the following, and so does one in the second cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset released
+     - access in the first cycle of its clock after the pin rises
+     - what it must see
+   * - ``rst_lane{i}_n``
+     - a lane word on the first ``clk_lane{i}`` edge, valid and with its
+       marker bit set
+     - the word is discarded, and its marker never pairs with one on the
+       other lane of the plane
+   * - ``rst_core_n``
+     - ``egress_tready`` high or low
+     - ``egress_tvalid`` is low, so nothing is transferred, and every
+       ``statusP`` shows Busy, or Error for a plane with a lane still in
+       reset
+   * - ``rst_cfg_n``
+     - ``cfg_req`` raised before the first ``clk_cfg`` edge
+     - ``cfg_ack`` is low on the first two edges, and the request is then
+       served and acknowledged as usual
+
 Top ports
 ---------
 

@@ -916,19 +916,25 @@ bench items.
      - passing
    * - ``reset_core``
      - core reset in mid-traffic stepped over a lane and a core period, in an
-       egress cell and with held cells, and an access in the first cycle
-       after it
+       egress cell and with held cells. In the first core cycle after each
+       release ``egress_tready`` changes, ``egress_tvalid`` must be low and
+       every status Busy, and a register read follows
      - passing
    * - ``reset_lane``
      - each lane reset alone, mid-cell, released across both periods, and
-       lanes of one and of several planes together
+       lanes of one and of several planes together. Every lane release in
+       every run puts a valid marker word on the first lane edge after it,
+       which must be discarded
      - passing
    * - ``reset_cfg``
      - cfg reset stepped over every cycle of a write's handshake, core reset
-       over the same, cfg reset at its minimum length in traffic
+       over the same, cfg reset at its minimum length in traffic with a read
+       raised as ``rst_cfg_n`` rises, which ``cfg_ack`` must leave on the
+       first two edges and then serve
      - passing
    * - ``reset_all``
-     - every reset together at minimum length, from random points of traffic
+     - every reset together at minimum length, from random points of
+       traffic, with the first-cycle access of each domain
      - passing
    * - ``long_stall``
      - one beat waiting at egress for 300,000 core cycles with no plane
@@ -1379,6 +1385,18 @@ Known weaknesses
   keep about four words free (by hand, the first overflow comes at five
   words past), so neither the figure nor a run one word past the tolerance
   tells how close a buffer came to overflowing.
+
+* A lane word taken in the first cycle after a lane reset shows at the top
+  only through its marker, which must pair with the other lane's. The
+  reset runs put a marker on that word, and with the marker moved to the
+  sixth lane edge after the release the reset_lane run fails on header and
+  CRC counts and overflow bits (Runs, Top bench: sustained throughput at
+  egress and the ppm run at its extremes). A taken word whose marker finds
+  no partner within ``EB_DEPTH - 6`` words is given up and leaves no trace.
+* In Verilator, an event control on ``clk_lane[lane]`` with ``lane`` an
+  argument of an automatic task did not wake the task, so the bench ends
+  its first-cycle marker from each lane's own process. The unused task
+  ``wait_lane`` has the same form.
 
 What is not built yet
 ---------------------

@@ -28,6 +28,7 @@ module cresset_tb;
   logic [63:0] lane_data [8];
   logic lane_valid [8];
   logic lane_am [8];
+  logic stray [8] = '{default: 1'b0};
   wire [511:0] egress_tdata;
   wire egress_tvalid;
   wire egress_tlast;
@@ -66,29 +67,29 @@ module cresset_tb;
     .rst_lane6_n   (rst_lane_n[6]),
     .rst_lane7_n   (rst_lane_n[7]),
     .lane0_data    (lane_data[0]),
-    .lane0_valid   (lane_valid[0]),
-    .lane0_am      (lane_am[0]),
+    .lane0_valid   (lane_valid[0] | stray[0]),
+    .lane0_am      (lane_am[0] | stray[0]),
     .lane1_data    (lane_data[1]),
-    .lane1_valid   (lane_valid[1]),
-    .lane1_am      (lane_am[1]),
+    .lane1_valid   (lane_valid[1] | stray[1]),
+    .lane1_am      (lane_am[1] | stray[1]),
     .lane2_data    (lane_data[2]),
-    .lane2_valid   (lane_valid[2]),
-    .lane2_am      (lane_am[2]),
+    .lane2_valid   (lane_valid[2] | stray[2]),
+    .lane2_am      (lane_am[2] | stray[2]),
     .lane3_data    (lane_data[3]),
-    .lane3_valid   (lane_valid[3]),
-    .lane3_am      (lane_am[3]),
+    .lane3_valid   (lane_valid[3] | stray[3]),
+    .lane3_am      (lane_am[3] | stray[3]),
     .lane4_data    (lane_data[4]),
-    .lane4_valid   (lane_valid[4]),
-    .lane4_am      (lane_am[4]),
+    .lane4_valid   (lane_valid[4] | stray[4]),
+    .lane4_am      (lane_am[4] | stray[4]),
     .lane5_data    (lane_data[5]),
-    .lane5_valid   (lane_valid[5]),
-    .lane5_am      (lane_am[5]),
+    .lane5_valid   (lane_valid[5] | stray[5]),
+    .lane5_am      (lane_am[5] | stray[5]),
     .lane6_data    (lane_data[6]),
-    .lane6_valid   (lane_valid[6]),
-    .lane6_am      (lane_am[6]),
+    .lane6_valid   (lane_valid[6] | stray[6]),
+    .lane6_am      (lane_am[6] | stray[6]),
     .lane7_data    (lane_data[7]),
-    .lane7_valid   (lane_valid[7]),
-    .lane7_am      (lane_am[7]),
+    .lane7_valid   (lane_valid[7] | stray[7]),
+    .lane7_am      (lane_am[7] | stray[7]),
     .egress_tdata  (egress_tdata),
     .egress_tvalid (egress_tvalid),
     .egress_tlast  (egress_tlast),
@@ -290,6 +291,9 @@ module cresset_tb;
   task automatic release_core_reset();
     rst_core_n = 1'b1;
     core_release_at = $realtime;
+    fork
+      first_core_cycles();
+    join_none
     walk_until = $realtime + 300.0 * CorePeriod;
     for (int p = 0; p < 4; p++) begin
       if (rst_lane_n[2 * p] === 1'b1 && rst_lane_n[2 * p + 1] === 1'b1) begin
@@ -305,8 +309,40 @@ module cresset_tb;
 
   task automatic release_lane_reset(int lane);
     rst_lane_n[lane] = 1'b1;
+    lane_release_at[lane] = $realtime;
+    stray[lane] = 1'b1;
     if (rst_lane_n[lane ^ 1] === 1'b1 && rst_core_n === 1'b1) begin
       blind_end(lane / 2, $realtime + 2.0 * LanePeriod);
+    end
+  endtask
+
+  // The logic behind a reset leaves it two or three cycles after the pin
+  // rises, so what the first cycle after the release offers is ignored, and
+  // what the first cycle shows is the reset state
+
+  realtime lane_release_at [8] = '{default: 0.0};
+
+
+  // egress_tvalid low and every status Busy, or Error where a lane of the
+  // plane is still in reset or has just left it
+  task automatic first_core_cycles();
+    repeat (2) begin
+      @(posedge clk_core);
+      if (egress_tvalid !== 1'b0) begin
+        fail("egress_tvalid is not low in the first core cycle after a core reset");
+      end
+      for (int p = 0; p < 4; p++) begin
+        bit lane_down;
+        lane_down = 1'b0;
+        for (int side = 0; side < 2; side++) begin
+          if (rst_lane_n[2 * p + side] !== 1'b1 || $realtime - lane_release_at[2 * p + side] < 8.0 * CorePeriod) begin
+            lane_down = 1'b1;
+          end
+        end
+        if (status[p] !== StatusBusy && !(lane_down && status[p] === StatusError)) begin
+          fail($sformatf("status%0d is %b in the first core cycle after a core reset, not Busy", p, status[p]));
+        end
+      end
     end
   endtask
 
@@ -327,6 +363,50 @@ module cresset_tb;
     rst_cfg_n = 1'b0;
     #(cycles * CfgPeriod);
     rst_cfg_n = 1'b1;
+  endtask
+
+  // A cfg reset of the minimum length with a read of ID raised as the pin
+  // rises. The port is still in reset on the first two clk_cfg edges, and a
+  // request raised that early is served.
+  task automatic pulse_cfg_reset_read();
+    int waited;
+    while (cfg_busy) begin
+      @(posedge clk_cfg);
+    end
+    cfg_busy = 1'b1;
+    rst_cfg_n = 1'b0;
+    cfg_req = 1'b0;
+    #(4.0 * CfgPeriod);
+    rst_cfg_n = 1'b1;
+    cfg_addr = RegId;
+    cfg_we = 1'b0;
+    cfg_req = 1'b1;
+    for (waited = 0; waited < 2; waited++) begin
+      @(posedge clk_cfg);
+      if (cfg_ack !== 1'b0) begin
+        fail($sformatf("cfg_ack is %b on clk_cfg edge %0d after a cfg reset", cfg_ack, waited + 1));
+      end
+    end
+    while (cfg_ack !== 1'b1 && waited < cfg_timeout) begin
+      @(posedge clk_cfg);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1) begin
+      fail("no cfg_ack for a read raised in the first cycle after a cfg reset");
+    end else if (cfg_rdata !== 32'hC2E5_0001) begin
+      fail($sformatf("ID reads 0x%08h in the first cycle after a cfg reset", cfg_rdata));
+    end
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited < cfg_timeout) begin
+      @(posedge clk_cfg);
+      waited++;
+    end
+    if (cfg_ack !== 1'b0) begin
+      fail("cfg_ack stays high after the first read after a cfg reset");
+    end
+    cfg_busy = 1'b0;
   endtask
 
   // Where resets leave the cells in flight uncertain --------------------------
@@ -482,6 +562,21 @@ module cresset_tb;
   bit lane_junk = 1'b1;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
+    // A valid marker word on the first lane edge after a lane reset, which
+    // would pair wrongly with the partner's next marker if it were taken
+    bit stray_sampled = 1'b0;
+
+    always @(posedge clk_lane[i]) begin
+      stray_sampled = stray[i];
+    end
+
+    always @(negedge clk_lane[i]) begin
+      if (stray_sampled) begin
+        stray[i] = 1'b0;
+        stray_sampled = 1'b0;
+      end
+    end
+
     always @(negedge clk_lane[i]) begin
       bit [63:0] half;
       bit marker;

@@ -1630,10 +1630,10 @@
     checkpoint("core reset with held cells");
   endtask
 
-  // The first cycle after a reset ends: a register request and a ready change
+  // A ready change in the first core cycle after a core reset, from the next
+  // falling edge, then a register read
   task automatic first_cycle_access(int which);
     bit [31:0] data;
-    @(posedge clk_core);
     ready_mode = which % 2 == 0 ? 2 : 0;
     cfg_read(RegId, data);
     if (data !== 32'hC2E5_0001) begin
@@ -1812,12 +1812,7 @@
     for (int trial = 0; trial < 4; trial++) begin
       cells(3.0);
       #($urandom_range(4000, 0) / 1000.0);
-      pulse_cfg_reset(4);
-      @(posedge clk_cfg);
-      cfg_read(RegId, data);
-      if (data !== 32'hC2E5_0001) begin
-        fail($sformatf("ID reads 0x%08h in the first access after a cfg reset", data));
-      end
+      pulse_cfg_reset_read();
     end
     cells(10.0);
     checkpoint("cfg resets");
@@ -1839,7 +1834,7 @@
       cfg_protocol_checks = 1'b0;
       fork
         pulse_core_reset(16);
-        pulse_cfg_reset(4);
+        pulse_cfg_reset_read();
         begin
           #($urandom_range(4000, 0) / 1000.0);
           for (int i = 0; i < 8; i++) begin
