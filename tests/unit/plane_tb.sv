@@ -332,9 +332,11 @@ module plane_tb;
     word_count = 1;
   endtask
 
+  // scan_out has no meaning in functional mode, and on a netlist it comes
+  // from flops that no reset clears, so it may stay unknown for a while
   always @(negedge clk_core) begin
     if (sending && $isunknown({cell_valid, cell_sop, cell_eop, cell_crc_ok, state_aligned, state_link_down,
-                               state_overflow, state_hdr_err, state_resync, scan_out})) begin
+                               state_overflow, state_hdr_err, state_resync})) begin
       fail("unknown control output");
     end
 
