@@ -786,14 +786,20 @@ lock,design,bench`` on commit 092dcab.
      - measured
    * - sustained 400 Gb/s with all eight lanes full
      - top bench, workload run (``FIGURE sustained_gbps``)
-     - 400 Gb/s in the sign-off bench, and 400.000 Gb/s on the final
-       netlists of both levels in the gate-level simulator (Runs, Top bench:
-       the sustained and ppm runs on the final netlists)
+     - 400 Gb/s at egress in the sign-off bench (depth 12), and 400 Gb/s
+       on release 1.3's final netlists of both levels in the gate-level
+       simulator (Runs, Top bench: sustained throughput at egress and the
+       ppm run at its extremes). The earlier figure counted cells that
+       entered the lanes and could not read less while none was lost.
    * - no elastic buffer overflow at +-100 ppm
      - plane unit bench, and the top bench's ppm run
-     - none at depths 12, 16 and 24 in the plane unit bench; the ppm run
-       with no overflow at depth 12 (top) and 24 (plane level) in the
-       sign-off bench, and at 24 on the final netlists (same record)
+     - none at depths 12, 16 and 24 in the plane unit bench, which also
+       passes on release 1.3's plane netlist (``make gate-bench``). The ppm
+       run, every pair at the extremes with the skew at the tolerance, has
+       no overflow and 8 words of headroom at the pins at depth 12 (top)
+       and 24 (plane level) in the sign-off bench, and at 24 on release
+       1.3's final netlists (Runs, Top bench: sustained throughput at
+       egress and the ppm run at its extremes)
    * - lane pin to ``cell_word`` at most 12 core cycles plus absorbed skew
      - plane unit bench, and the latency check on the plane's final netlist
      - 7.62 to 7.67 core cycles at depths 12, 16 and 24 (``make
@@ -877,9 +883,10 @@ bench items.
        lane_to_egress_cycles``, and the activity for power over the same
        window (``FIGURE sustained_from_ns`` and ``sustained_to_ns``)
      - passing, 400 Gb/s and 30 cycles. On a copy of the RTL whose egress
-       starts a cell only every six cycles it reads 373 Gb/s and fails
-       (Runs, Top bench: sustained throughput at egress and the ppm run at
-       its extremes)
+       falls behind to 389.6 Gb/s without reaching Busy it reads 390 and
+       fails, where release 1.3's run read 400.000 and passed (Runs, Top
+       bench: sustained throughput at egress and the ppm run at its
+       extremes)
    * - ``ppm``
      - after the depth probe, every pair at -100 and +100 ppm with the skew
        at the tolerance, in two phases of 320 cell times with the fast lane
@@ -970,10 +977,11 @@ first and in the last five cell times. At the end the buffer may hold at
 most four cells more than at the start, one for each plane whose cell
 boundary can fall on either side of the read, and the worst latency may be
 at most 12 core cycles longer, the time that egress needs for one cell of
-each of the other three planes. With seeds 1 to 16 neither grew by more
-than 0 cells and 4 cycles. An egress that starts a cell only every six
-cycles gives 373 Gb/s, and its buffer held 39 more cells at the end and its
-latency grew by 216 cycles.
+each of the other three planes. With seeds 1 to 16 the held cells did not
+grow, and the worst latency grew by 4 cycles at most (runs by hand, Runs,
+Top bench: sustained throughput at egress and the ppm run at its extremes).
+An egress slowed to 389.6 Gb/s held 26 more
+cells at the end, and its worst latency grew by 147 cycles.
 
 The reference model lets two cells of one flow on different planes be
 taken in either order when their last words reach the pins fewer than 21
@@ -1055,6 +1063,12 @@ simulation and mutants repeat them. ``signoff run signoff/cresset.toml
 --only lock,design,bench`` reported 36 to 42 s of RTL simulation for the
 top's twelve runs in three checks on a shared machine, of which the
 long_stall run took 7.5 to 9 s, and 19 to 21 s for the plane's eight.
+The ppm run at its extremes takes about 0.9 s more than the run before it.
+``signoff run signoff/cresset.toml --only bench`` gave 37.7 s for the
+twelve runs with it, of which the ppm run took 1.9 s, where the bench of
+release 1.3 had given 34.0 s in the same check on the same machine an hour
+before. ``--only bench,coverage`` gave 33.8 s, and the plane's bench check
+20.0 s for its eight. No run was shortened to make room.
 
 The sign-off's mutant check (``--only mutants``) passes at both levels.
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the

@@ -685,9 +685,11 @@ has the engine's committed RTL.
      - 0
      - 15,383
 
-Records of testbench runs that changed the design stand beside the layout
-records: `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the
-egress queues.
+Records of testbench runs stand beside the layout records:
+`cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the egress
+queues, and `cresset-bench-egress <cresset-bench-egress.rst>`_ shows the
+sustained figure, now measured at egress, failing on a slower egress, and
+the ppm run at its extremes.
 
 How to repeat a run: ``make LEVEL=plane report`` builds the plane through
 placement into ``build/plane`` and writes ``reports/6_summary.txt`` (the
