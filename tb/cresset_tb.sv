@@ -245,6 +245,7 @@ module cresset_tb;
   realtime core_reset_at = 0.0;
   realtime core_release_at = 0.0;
   realtime walk_until = 0.0;
+  realtime lane_release_at [8] = '{default: 0.0};
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -317,14 +318,10 @@ module cresset_tb;
   endtask
 
   // The logic behind a reset leaves it two or three cycles after the pin
-  // rises, so what the first cycle after the release offers is ignored, and
-  // what the first cycle shows is the reset state
+  // rises, so the first cycle after a release still shows the reset state.
+  // In the core's: egress_tvalid low and every status Busy, or Error where a
+  // lane of the plane is still in reset or has just left it.
 
-  realtime lane_release_at [8] = '{default: 0.0};
-
-
-  // egress_tvalid low and every status Busy, or Error where a lane of the
-  // plane is still in reset or has just left it
   task automatic first_core_cycles();
     repeat (2) begin
       @(posedge clk_core);

@@ -241,15 +241,15 @@
   // Run: sustained workload -----------------------------------------------------
 
   // The window is 250 cell times, 5,600 core cycles and 4,000 lane cycles,
-  // so that it holds whole periods of every clock and of the egress pattern
+  // so that both of its ends fall at the same phase of every clock
   localparam int WindowCells = 250;
   localparam int WindowCycles = 5600;
   localparam int EdgeCycles = 112;
   localparam int OccupancyGrowth = 4;
   localparam int LatencyGrowth = 12;
 
-  // Worst pin-to-egress latency of the cells whose last word left the pins
-  // in cycles from to from + EdgeCycles - 1
+  // Worst latency from the pins to egress of the cells whose last word left
+  // the pins in the EdgeCycles cycles from cycle from on
   function automatic longint worst_latency(longint from);
     longint worst;
     worst = -1;
@@ -373,8 +373,7 @@
 
   // Run: +-100 ppm lanes ----------------------------------------------------------
 
-  // Every pair 200 ppm apart, the slow lane of each plane in phase 0 and the
-  // fast one in phase 1 on the even lane
+  // Every pair 200 ppm apart, the even lane slow in phase 0 and fast in phase 1
   task automatic set_ppm_phase(int phase);
     for (int p = 0; p < 4; p++) begin
       lane_half[2 * p] = LanePeriod * (1.0 + (phase == 0 ? 100.0 : -100.0) * 1.0e-6) / 2.0;
