@@ -408,13 +408,15 @@
       note($sformatf("skew %0d words, %0d past the tolerance", eb_depth - 8 + extra, extra));
     end
 
-    // Full lanes, then the fast and slow lanes swapped
+    // Full lanes, then the fast and slow lanes swapped in traffic. One
+    // checkpoint judges both phases, and the one at the end of the run the
+    // idle words, since each checkpoint costs about 1.5 us.
+    traffic_start(48, 2);
     for (int phase = 0; phase < 2; phase++) begin
       set_ppm_phase(phase);
-      traffic_start(48, 2);
       cells(PpmPhaseCells);
-      checkpoint($sformatf("ppm, %0s lanes slow", phase == 0 ? "even" : "odd"));
     end
+    checkpoint("ppm, both phases");
 
     // Idle words on the leading lanes
     for (int p = 0; p < 4; p++) begin
@@ -422,7 +424,6 @@
     end
     traffic_start(48, 3);
     cells(60.0);
-    checkpoint("ppm idle words");
 
     most = 0;
     tolerance = (eb_depth - 8) * LanePeriod;
