@@ -1029,7 +1029,7 @@ or at the tolerance where that is less.
 
 The ppm run puts every pair at the extremes. After the depth probe the even
 lane of each plane runs at -100 ppm and the odd lane at +100 ppm, and the
-second phase swaps them. Planes 0 and 2 lead with the even lane and planes
+second phase swaps them while the traffic runs. Planes 0 and 2 lead with the even lane and planes
 1 and 3 with the odd one, so in each phase two planes have a fast lead lane
 and two a slow one. Both lanes carry the same words, so the slow lane sends
 on every edge and the fast lane idles as the interface allows. A fast lead
@@ -1063,12 +1063,17 @@ simulation and mutants repeat them. ``signoff run signoff/cresset.toml
 --only lock,design,bench`` reported 36 to 42 s of RTL simulation for the
 top's twelve runs in three checks on a shared machine, of which the
 long_stall run took 7.5 to 9 s, and 19 to 21 s for the plane's eight.
-The ppm run at its extremes takes about 0.9 s more than the run before it.
-``signoff run signoff/cresset.toml --only bench`` gave 37.7 s for the
-twelve runs with it, of which the ppm run took 1.9 s, where the bench of
-release 1.3 had given 34.0 s in the same check on the same machine an hour
-before. ``--only bench,coverage`` gave 33.8 s, and the plane's bench check
-20.0 s for its eight. No run was shortened to make room.
+The ppm run at its extremes takes about 0.5 s more than the run before it,
+after two of its checkpoints were folded into others (a checkpoint costs
+about 1.5 us of simulated time). ``signoff run signoff/cresset.toml --only
+bench`` gave 35.7 s for the twelve runs, of which the ppm run took 1.6 s,
+and ``--only bench,coverage`` gave 42.7 s and, run again, 37.7 s. The first
+of those printed the note that the runs took 40 s in all. The bench of
+release 1.3 gave 34.0 and 34.5 s with ``--only bench`` and 33.3 s with
+``--only bench,coverage`` on the same machine the same morning. The sums
+move by several seconds with the machine's load, so the margin under 40 s
+is small. The plane's bench check gave 18.8 s for its eight runs. No run was
+shortened to make room.
 
 The sign-off's mutant check (``--only mutants``) passes at both levels.
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the

@@ -7,8 +7,9 @@ checkpoint. It read 400 whenever no cell was lost, so it measured the bench's
 own input rate. Its ppm run gave lanes 0 to 3 a random sign and lanes 4 to 7
 a random offset, with 0 to 3 words of skew and 200 cells a phase, so the
 buffers stayed nearly empty. Both runs now work as the plan's section on the
-testbench runs describes. The runs below used the bench of commit 583646b
-(``make gate-bench`` that of c6ce712) on the RTL of 088f7a8.
+testbench runs describes. The runs below used the RTL of 088f7a8 with the
+bench of commit 583646b for the workload run, and of b818f77 for the ppm run
+and ``make gate-bench``.
 
 Sustained throughput
 --------------------
@@ -83,8 +84,9 @@ The ppm run
 -----------
 
 The run now probes the depth, puts each plane's lanes at -100 and +100 ppm
-with the skew at the tolerance, swaps the fast lane after 320 cell times,
-and ends with 60 cell times of idle words on the leading lanes. Its new
+with the skew at the tolerance, swaps the fast lane in traffic after 320
+cell times, judges both phases at one checkpoint, and ends with 60 cell
+times of idle words on the leading lanes. Its new
 figure, ``ppm_least_headroom_words``, is ``EB_DEPTH`` less the most words
 that one lane had sent beyond its partner, counted at the pins.
 
@@ -105,49 +107,49 @@ that one lane had sent beyond its partner, counted at the pins.
      -
      - 0
      - BENCH PASS
-   * - 583646b
+   * - b818f77
      - RTL, 12
      - sign-off bench check
-     - 5.123, 5.123, 5.122, 5.123
+     - 5.123, 5.123, 5.123, 5.123
      - 8
      - 0
      - BENCH PASS
-   * - 583646b
+   * - b818f77
      - RTL, 24
      - Verilator, by hand
      - 20.486, 20.482, 20.486, 20.482
      - 8
      - 0
      - BENCH PASS
-   * - 583646b
+   * - b818f77
      - RTL, 12 and 24
      - gate-level simulator, by hand
      -
      - 8
      - 0
      - BENCH PASS
-   * - 583646b, one word past the tolerance
+   * - b818f77, one word past the tolerance
      - RTL, 12
      - Verilator, by hand
-     - 6.403, 6.403, 6.403, 6.403
+     - 6.402, 6.403, 6.403, 6.403
      - 7
      - 0
      - BENCH PASS
-   * - 583646b, one word past the tolerance
+   * - b818f77, one word past the tolerance
      - RTL, 24
      - Verilator, by hand
      - 21.761, 21.763, 21.761, 21.763
      - 7
      - 0
      - BENCH PASS
-   * - 583646b, four words past
+   * - b818f77, four words past
      - RTL, 12 and 24
      - Verilator, by hand
      - 10.243 at 12, 25.602 at 24
      - 4
      - 0
      - BENCH PASS
-   * - 583646b, five words past
+   * - b818f77, five words past
      - RTL, 12 and 24
      - Verilator, by hand
      -
@@ -161,10 +163,11 @@ show an overflow there. The first overflow comes at five words past, at
 both depths, where depth 12 printed::
 
    NOTE: 3111.1 ns: skew 9 words, 5 past the tolerance
-   ERROR: 41731.1 ns: ppm, even lanes slow: FREE reads 124 after the traffic stopped, not 128
-   ERROR: 42075.1 ns: ppm, even lanes slow: PLANE_CELLS 0 reads 0, expected 320
-   ERROR: 42931.1 ns: ppm, even lanes slow: STATE overflow bits read 1111, expected 0000
-   ERROR: 43015.1 ns: ppm, even lanes slow: status0 is 0010 with nothing charged, not Ready
+   ERROR: 48295.1 ns: ppm, both phases: FREE reads 124 after the traffic stopped, not 128
+   ERROR: 48635.1 ns: ppm, both phases: PLANE_CELLS 0 reads 0, expected 640
+   ERROR: 49491.1 ns: ppm, both phases: STATE overflow bits read 1111, expected 0000
+   ERROR: 49575.1 ns: ppm, both phases: status0 is 0010 with nothing charged, not Ready
+   NOTE: 49575.1 ns: checkpoint ppm, both phases added 65 errors
 
 The planes overflow as soon as the skew grows, and deskew cannot pair
 markers again at that skew, so they stay Out-of-Sync until the watchdog
@@ -172,15 +175,18 @@ ends the run. The pointer round trip therefore takes about three of the
 eight words that the tolerance leaves, and the bench cannot see the
 remaining margin of about four words. The plan lists this as a weakness.
 
+All twelve runs passed at depths 12 and 24 by hand, in Verilator and in the
+gate-level simulator, with the bench of 583646b, and the ppm run again with
+that of b818f77.
+
 The final netlists
 ------------------
 
 ``make gate-bench`` now runs the plane's unit testbench as well, seeds 1 to
 3 at depth 24, on the plane's RTL and final netlist. We ran it on release
-1.3's netlists::
-
-   make gate-bench GATE_BENCH_TOP_NETLIST=/var/cache/clean-14/build/cresset/final.v \
-     GATE_BENCH_PLANE_NETLIST=/var/cache/clean-14/build/plane/final.v GATE_BENCH_DIR=build/gate-bench THREADS=4
+1.3's final netlists from its clean build, read in place, with
+``GATE_BENCH_TOP_NETLIST``, ``GATE_BENCH_PLANE_NETLIST``,
+``GATE_BENCH_DIR=build/gate-bench`` and ``THREADS=4``.
 
 The first try failed the plane's unit bench on the netlist on every seed,
 with lines such as::
@@ -194,10 +200,10 @@ functional mode. The bench no longer checks it (commit d5610d4), and the
 second try passed. From ``build/gate-bench/report.txt``::
 
    workload seed 1 on the rtl: BENCH PASS, 1 s wall; lane_to_egress_cycles 34,sustained_from_ns 2151.6,sustained_to_ns 7271.6,sustained_gbps 400,sustained_held_growth 0,sustained_latency_growth_cycles 2,cycles 11262
-   workload seed 1 on the netlist: BENCH PASS, 4 s wall; lane_to_egress_cycles 34,sustained_from_ns 2151.6,sustained_to_ns 7271.6,sustained_gbps 400,sustained_held_growth 0,sustained_latency_growth_cycles 2,cycles 11262
-   ppm seed 2 on the rtl: BENCH PASS, 1 s wall; ppm_least_headroom_words 8,ppm_overflows 0,cycles 22221
-   ppm seed 2 on the netlist: BENCH PASS, 6 s wall; ppm_least_headroom_words 8,ppm_overflows 0,cycles 22221
-   plane unit bench seed 1 on the rtl: BENCH PASS, 0 s wall; depth 24 skew 16: 504 cells, 379 lost, 15 cut, 4 CRC errors, 1 overflows, 2 resyncs, latency 6765.8 ps (7.40 core cycles)
+   workload seed 1 on the netlist: BENCH PASS, 3 s wall; lane_to_egress_cycles 34,sustained_from_ns 2151.6,sustained_to_ns 7271.6,sustained_gbps 400,sustained_held_growth 0,sustained_latency_growth_cycles 2,cycles 11262
+   ppm seed 2 on the rtl: BENCH PASS, 1 s wall; ppm_least_headroom_words 8,ppm_overflows 0,cycles 19246
+   ppm seed 2 on the netlist: BENCH PASS, 4 s wall; ppm_least_headroom_words 8,ppm_overflows 0,cycles 19246
+   plane unit bench seed 1 on the rtl: BENCH PASS, 1 s wall; depth 24 skew 16: 504 cells, 379 lost, 15 cut, 4 CRC errors, 1 overflows, 2 resyncs, latency 6765.8 ps (7.40 core cycles)
    plane unit bench seed 1 on the netlist: BENCH PASS, 0 s wall; depth 24 skew 16: 504 cells, 379 lost, 15 cut, 4 CRC errors, 1 overflows, 2 resyncs, latency 6765.8 ps (7.40 core cycles)
 
 Seeds 2 and 3 passed on both as well. The one overflow and the lost and cut
