@@ -1391,8 +1391,8 @@ Known weaknesses
   so it can give a false failure but never a false pass.
 * The top bench's depth probe tells only the define's depth from 24. A
   change that kept all four planes from aligning at 16 words of skew would
-  make the skew and reset_lane runs fall back to the define's tolerance, as
-  before the probe. The reset_lane run caught the full pointer's Gray bit
+  make the ppm, skew and reset_lane runs fall back to the define's
+  tolerance, as before the probe. The reset_lane run caught the full pointer's Gray bit
   mutant with one of three seeds tried, the skew run with all three.
 
 * The sustained figure is given in whole Gb/s, so an egress up to about
