@@ -786,14 +786,20 @@ lock,design,bench`` on commit 092dcab.
      - measured
    * - sustained 400 Gb/s with all eight lanes full
      - top bench, workload run (``FIGURE sustained_gbps``)
-     - 400 Gb/s in the sign-off bench, and 400.000 Gb/s on the final
-       netlists of both levels in the gate-level simulator (Runs, Top bench:
-       the sustained and ppm runs on the final netlists)
+     - 400 Gb/s at egress in the sign-off bench (depth 12), and 400 Gb/s
+       on release 1.3's final netlists of both levels in the gate-level
+       simulator (Runs, Top bench: sustained throughput at egress and the
+       ppm run at its extremes). The earlier figure counted cells that
+       entered the lanes and could not read less while none was lost.
    * - no elastic buffer overflow at +-100 ppm
      - plane unit bench, and the top bench's ppm run
-     - none at depths 12, 16 and 24 in the plane unit bench; the ppm run
-       with no overflow at depth 12 (top) and 24 (plane level) in the
-       sign-off bench, and at 24 on the final netlists (same record)
+     - none at depths 12, 16 and 24 in the plane unit bench, which also
+       passes on release 1.3's plane netlist (``make gate-bench``). The ppm
+       run, every pair at the extremes with the skew at the tolerance, has
+       no overflow and 8 words of headroom at the pins at depth 12 (top)
+       and 24 (plane level) in the sign-off bench, and at 24 on release
+       1.3's final netlists (Runs, Top bench: sustained throughput at
+       egress and the ppm run at its extremes)
    * - lane pin to ``cell_word`` at most 12 core cycles plus absorbed skew
      - plane unit bench, and the latency check on the plane's final netlist
      - 7.62 to 7.67 core cycles at depths 12, 16 and 24 (``make
@@ -873,16 +879,24 @@ bench items.
      - what it covers
      - state
    * - ``workload``
-     - all eight lanes full with 64 flows, ``FIGURE sustained_gbps`` over a
-       window of 256 cell times, ``FIGURE lane_to_egress_cycles``, and the
-       activity for power over the same window (``FIGURE sustained_from_ns``
-       and ``sustained_to_ns``)
-     - passing, 400 Gb/s and 30 cycles
+     - all eight lanes full with 64 flows, ``FIGURE sustained_gbps`` from the
+       beats that egress takes in a window of 250 cell times, with no growth
+       of the backlog across it (``FIGURE sustained_held_growth`` and
+       ``sustained_latency_growth_cycles``), ``FIGURE
+       lane_to_egress_cycles``, and the activity for power over the same
+       window (``FIGURE sustained_from_ns`` and ``sustained_to_ns``)
+     - passing, 400 Gb/s and 30 cycles. On a copy of the RTL whose egress
+       falls behind to 389.6 Gb/s without reaching Busy it reads 390 and
+       fails, where release 1.3's run read 400.000 and passed (Runs, Top
+       bench: sustained throughput at egress and the ppm run at its
+       extremes)
    * - ``ppm``
-     - lanes at +-100 ppm and random offsets, full and with idle words,
-       and the overflow bits that its checkpoints found (``FIGURE
-       ppm_overflows``)
-     - passing, no overflow at depths 12 and 24
+     - after the depth probe, every pair at -100 and +100 ppm with the skew
+       at the tolerance, in two phases of 320 cell times with the fast lane
+       swapped, then idle words on the leading lanes; ``FIGURE
+       ppm_least_headroom_words`` and the overflow bits that its
+       checkpoints found (``FIGURE ppm_overflows``)
+     - passing, no overflow and a headroom of 8 words at depths 12 and 24
    * - ``skew``
      - skew at the tolerance, markers four cells apart, lane resets with
        close markers, skew beyond the depth with overflow and recovery
@@ -912,19 +926,25 @@ bench items.
      - passing
    * - ``reset_core``
      - core reset in mid-traffic stepped over a lane and a core period, in an
-       egress cell and with held cells, and an access in the first cycle
-       after it
+       egress cell and with held cells. In the first core cycle after each
+       release ``egress_tready`` changes, ``egress_tvalid`` must be low and
+       every status Busy, and a register read follows
      - passing
    * - ``reset_lane``
      - each lane reset alone, mid-cell, released across both periods, and
-       lanes of one and of several planes together
+       lanes of one and of several planes together. Every lane release in
+       every run puts a valid marker word on the first lane edge after it,
+       which must be discarded
      - passing
    * - ``reset_cfg``
      - cfg reset stepped over every cycle of a write's handshake, core reset
-       over the same, cfg reset at its minimum length in traffic
+       over the same, cfg reset at its minimum length in traffic with a read
+       raised as ``rst_cfg_n`` rises, which ``cfg_ack`` must leave on the
+       first two edges and then serve
      - passing
    * - ``reset_all``
-     - every reset together at minimum length, from random points of traffic
+     - every reset together at minimum length, from random points of
+       traffic, with the first-cycle access of each domain
      - passing
    * - ``long_stall``
      - one beat waiting at egress for 300,000 core cycles with no plane
@@ -936,6 +956,35 @@ bench items.
        Passes with the time base stopped on a stalled beat as well (the
        context engine's age prescaler gated by ``egress_stalled``, tried on a
        copy of the RTL)
+
+The workload run measures what leaves the block. Its window opens 40 cell
+times after the traffic starts, once the pipeline and the cell buffer have
+reached their steady state, and lasts 250 cell times (5,120 ns). That is
+5,600 core cycles, 4,000 lane cycles and 1,280 ``clk_cfg`` cycles, so both
+ends fall at the same phase of every clock. At 400 Gb/s a cell time carries
+four cells of 2,048 bits, which egress sends as 16 beats of 512 bits, so a
+block that keeps up takes 4,000 beats in the window. The count of a single
+window still moves by a few beats with what is inside the block at its two
+ends (3,996 to 4,002 with seeds 1 to 16 at depth 12). The run therefore
+averages the counts of the 112 windows that start one core cycle apart in
+the first five cell times, which gave 3,997.9 to 4,001.6 beats with the same
+seeds, and prints the figure in whole Gb/s, which is ten beats. A block that
+keeps up reads 400, and the run fails below that, so a shortfall of more
+than about 0.1% shows. The bench's core period of 0.914286 ns is 0.2 ppm
+long, far below that resolution.
+
+The backlog must not grow across the window either. The run reads ``FREE``
+at both ends, and takes the worst latency, from a cell's last lane word to
+its first egress beat, of the cells whose last word left the pins in the
+first and in the last five cell times. At the end the buffer may hold at
+most four cells more than at the start, one for each plane whose cell
+boundary can fall on either side of the read, and the worst latency may be
+at most 12 core cycles longer, the time that egress needs for one cell of
+each of the other three planes. With seeds 1 to 16 the held cells did not
+grow, and the worst latency grew by 4 cycles at most (runs by hand, Runs,
+Top bench: sustained throughput at egress and the ppm run at its extremes).
+An egress slowed to 389.6 Gb/s held 26 more
+cells at the end, and its worst latency grew by 147 cycles.
 
 The reference model lets two cells of one flow on different planes be
 taken in either order when their last words reach the pins fewer than 21
@@ -964,8 +1013,8 @@ runs among them, at 24 on its RTL and on its final netlist. The top's
 configuration adds the ppm and skew runs at 24 as an extra bench, for
 coverage and mutants, which a release does not count.
 
-The two runs that derive a skew from the depth, skew and reset_lane, first
-find the depth that the planes were built with. They bring the planes up at
+The three runs that derive a skew from the depth, ppm, skew and reset_lane,
+first find the depth that the planes were built with. They bring the planes up at
 16 words of skew, the tolerance of depth 24. A plane built at 24 must align
 there, and a plane of depth 20 or less cannot, because its deskew gives a
 waiting marker up after ``EB_DEPTH - 6`` dropped words. If any plane aligns,
@@ -981,11 +1030,53 @@ and wherever the top's planes stand at 24 (its extra bench, and its own bench
 under the mutant check). The reset_lane run keeps its lanes 12 words apart,
 or at the tolerance where that is less.
 
+The ppm run puts every pair at the extremes. After the depth probe the even
+lane of each plane runs at -100 ppm and the odd lane at +100 ppm, and the
+second phase swaps them while the traffic runs. Planes 0 and 2 lead with the even lane and planes
+1 and 3 with the odd one, so in each phase two planes have a fast lead lane
+and two a slow one. Both lanes carry the same words, so the slow lane sends
+on every edge and the fast lane idles as the interface allows. A fast lead
+lane waits while it is the tolerance ahead in words, and a fast late lane
+waits until its word is at least one word short of the tolerance behind the
+lead. The skew then lies within the last word below the tolerance, and where
+it lies in that word follows the pair's relative phase. At 200 ppm that
+phase slips by one lane word every 5,000 words (6.4 us). Each phase
+therefore lasts 320 cell times, which is 5,120 words and a slip of 1.02
+words, so that the skew sweeps the whole word and reaches the tolerance. A
+third part of 60 cell times adds idle words on the leading lanes. The run
+fails where the largest skew of a plane is more than 10 ps from the
+tolerance (5.12 ns at depth 12 and 20.48 ns at 24). Those 10 ps cover the
+bench's 1 ps time step and the 2 ps that 100 ppm adds over 16 words.
+
+``FIGURE ppm_least_headroom_words`` is ``EB_DEPTH`` less the most words
+that one lane of a pair had sent beyond its partner, counted at the pins on
+every lane edge after the depth probe. The bench may not look inside the
+design, and a count at the pins works the same on the final netlists. The
+buffer also holds the words of the pointer round trip, which the pins do not
+show, so the entries that are really free are fewer. Run by hand with
+``+ppm_extra_skew=N``, which adds N words to the skew, the run has no
+overflow up to four words past the tolerance at depths 12 and 24, and every
+plane overflows at five words past. The round trip therefore takes about
+three of the eight words that the tolerance leaves, and one word past the
+tolerance shows nothing (Runs, Top bench: sustained throughput at egress and
+the ppm run at its extremes).
+
 The sign-off asks that all runs together take under 40 s, because gate
 simulation and mutants repeat them. ``signoff run signoff/cresset.toml
 --only lock,design,bench`` reported 36 to 42 s of RTL simulation for the
 top's twelve runs in three checks on a shared machine, of which the
 long_stall run took 7.5 to 9 s, and 19 to 21 s for the plane's eight.
+The ppm run at its extremes takes about 0.5 s more than the run before it,
+after two of its checkpoints were folded into others (a checkpoint costs
+about 1.5 us of simulated time). ``signoff run signoff/cresset.toml --only
+bench`` gave 35.7 s for the twelve runs, of which the ppm run took 1.6 s,
+and ``--only bench,coverage`` gave 42.7 s and, run again, 37.7 s. The first
+of those printed the note that the runs took 40 s in all. The bench of
+release 1.3 gave 34.0 and 34.5 s with ``--only bench`` and 33.3 s with
+``--only bench,coverage`` on the same machine the same morning. The sums
+move by several seconds with the machine's load, so the margin under 40 s
+is small. The plane's bench check gave 18.8 s for its eight runs. No run was
+shortened to make room.
 
 The sign-off's mutant check (``--only mutants``) passes at both levels.
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
@@ -1330,12 +1421,31 @@ Known weaknesses
   so it can give a false failure but never a false pass.
 * The top bench's depth probe tells only the define's depth from 24. A
   change that kept all four planes from aligning at 16 words of skew would
-  make the skew and reset_lane runs fall back to the define's tolerance, as
-  before the probe. The reset_lane run caught the full pointer's Gray bit
+  make the ppm, skew and reset_lane runs fall back to the define's
+  tolerance, as before the probe. The reset_lane run caught the full pointer's Gray bit
   mutant with one of three seeds tried, the skew run with all three.
-* The bench prints a checkpoint's "passed the register checks" line even
-  after errors in that checkpoint. The errors still count, and the run ends
-  BENCH FAIL.
+
+* The sustained figure is given in whole Gb/s, so an egress up to about
+  0.1% short of 400 Gb/s still reads 400, and over the 250 cell times of
+  the window it stays within the backlog bounds as well.
+
+* The ppm run's headroom figure is counted at the pins and cannot see the
+  pointer round trip inside the buffer. At the tolerance the buffers still
+  keep about four words free (by hand, the first overflow comes at five
+  words past), so neither the figure nor a run one word past the tolerance
+  tells how close a buffer came to overflowing.
+
+* A lane word taken in the first cycle after a lane reset shows at the top
+  only through its marker, which must pair with the other lane's. The
+  reset runs put a marker on that word, and with the marker moved to the
+  sixth lane edge after the release the reset_lane run fails on header and
+  CRC counts and overflow bits (Runs, Top bench: sustained throughput at
+  egress and the ppm run at its extremes). A taken word whose marker finds
+  no partner within ``EB_DEPTH - 6`` words is given up and leaves no trace.
+* In Verilator, an event control on ``clk_lane[lane]`` with ``lane`` an
+  argument of an automatic task did not wake the task, so the bench ends
+  its first-cycle marker from each lane's own process. The unused task
+  ``wait_lane`` has the same form.
 
 What is not built yet
 ---------------------

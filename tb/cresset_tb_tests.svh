@@ -240,27 +240,119 @@
 
   // Run: sustained workload -----------------------------------------------------
 
+  // The window is 250 cell times, 5,600 core cycles and 4,000 lane cycles,
+  // so that both of its ends fall at the same phase of every clock
+  localparam int WindowCells = 250;
+  localparam int WindowCycles = 5600;
+  localparam int EdgeCycles = 112;
+  localparam int OccupancyGrowth = 4;
+  localparam int LatencyGrowth = 12;
+
+  // Worst latency from the pins to egress of the cells whose last word left
+  // the pins in the EdgeCycles cycles from cycle from on
+  function automatic longint worst_latency(longint from);
+    longint worst;
+    worst = -1;
+    foreach (cell_by_id[id]) begin
+      if (cell_by_id[id].t_last >= from && cell_by_id[id].t_last < from + EdgeCycles) begin
+        if (!first_beat_cycle.exists(id)) begin
+          return 64'h7FFF_FFFF;
+        end
+        if (first_beat_cycle[id] - cell_by_id[id].t_last > worst) begin
+          worst = first_beat_cycle[id] - cell_by_id[id].t_last;
+        end
+      end
+    end
+    return worst;
+  endfunction
+
   task automatic test_workload();
+    bit [31:0] data;
     realtime window_start;
     realtime window_end;
+    longint first_cycle;
+    int beats;
+    longint weighted;
+    real mean_beats;
+    int held [2];
+    longint latency [2];
     int entered;
     int intact;
     real gbps;
-    int window_cells;
     watchdog_ns = 30000.0;
     bring_up("workload");
     check_reset_values("workload reset");
     measure_latency();
     traffic_start(64, 2);
     cells(40.0);
-    window_cells = 256;
+
+    // Beats taken at egress over the window, and over the windows that
+    // start up to EdgeCycles - 1 cycles later
+    @(negedge clk_core);
+    first_cycle = cyc;
     window_start = $realtime;
-    cells(window_cells);
+    beat_log.delete();
+    log_beats = 1'b1;
+    cfg_read(RegFree, data);
+    held[0] = 128 - data[7:0];
+    while (cyc < first_cycle + WindowCycles) begin
+      @(negedge clk_core);
+    end
     window_end = $realtime;
+    cfg_read(RegFree, data);
+    held[1] = 128 - data[7:0];
+    while (cyc < first_cycle + WindowCycles + EdgeCycles) begin
+      @(negedge clk_core);
+    end
+    log_beats = 1'b0;
     $display("FIGURE sustained_from_ns %0.1f", window_start);
     $display("FIGURE sustained_to_ns %0.1f", window_end);
+
     cells(10.0);
     checkpoint("workload");
+
+    // Each beat counts in as many of the EdgeCycles windows as hold it. A
+    // beat is 512 bits, and a window is WindowCells cell times of 20.48 ns.
+    beats = 0;
+    weighted = 0;
+    foreach (beat_log[i]) begin
+      longint offset;
+      longint from;
+      longint to;
+      offset = beat_log[i] - first_cycle;
+      from = offset - WindowCycles + 1 > 0 ? offset - WindowCycles + 1 : 0;
+      to = offset < EdgeCycles - 1 ? offset : EdgeCycles - 1;
+      if (to >= from) begin
+        weighted += to - from + 1;
+      end
+      if (offset < WindowCycles) begin
+        beats++;
+      end
+    end
+    mean_beats = real'(weighted) / EdgeCycles;
+    gbps = 512.0 * mean_beats / (WindowCells * CellTime);
+    // What is inside the block differs by up to half a cell between the two
+    // ends of a window, so the figure is given to 1 Gb/s, ten beats
+    $display("FIGURE sustained_gbps %0.0f", gbps);
+    if (gbps < 399.5) begin
+      fail($sformatf("egress took %0.2f beats on average in %0d cell times, %0.1f Gb/s, below 400 Gb/s", mean_beats, WindowCells, gbps));
+    end
+
+    // The backlog must not grow across the window
+    latency[0] = worst_latency(first_cycle);
+    latency[1] = worst_latency(first_cycle + WindowCycles - EdgeCycles);
+    note($sformatf("window: %0.2f beats on average, %0d in the first window, %0d cells held at its start and %0d at its end, worst latency %0d and %0d cycles",
+                   mean_beats, beats, held[0], held[1], latency[0], latency[1]));
+    $display("FIGURE sustained_held_growth %0d", held[1] - held[0]);
+    $display("FIGURE sustained_latency_growth_cycles %0d", latency[1] - latency[0]);
+    if (held[1] > held[0] + OccupancyGrowth) begin
+      fail($sformatf("the cell buffer held %0d cells at the window's end against %0d at its start", held[1], held[0]));
+    end
+    if (latency[0] < 0 || latency[1] > latency[0] + LatencyGrowth) begin
+      fail($sformatf("the worst latency grew from %0d cycles at the window's start to %0d at its end", latency[0], latency[1]));
+    end
+
+    // The lanes were kept full, and every cell of the window left intact
     entered = 0;
     intact = 0;
     foreach (cell_by_id[id]) begin
@@ -271,47 +363,82 @@
         end
       end
     end
-    if (entered != 4 * window_cells) begin
-      fail($sformatf("the lanes carried %0d cells in the window, not %0d: the bench did not keep them full", entered, 4 * window_cells));
+    if (entered < 4 * WindowCells) begin
+      fail($sformatf("the lanes carried %0d cells in the window, not %0d: the bench did not keep them full", entered, 4 * WindowCells));
     end
-    // A cell of 2048 bits per cell time of 20.48 ns is 100 Gb/s
-    gbps = 100.0 * intact / window_cells;
-    $display("FIGURE sustained_gbps %0.3f", gbps);
-    if (gbps < 400.0) begin
-      fail($sformatf("sustained throughput %0.3f Gb/s is below 400 Gb/s (%0d of %0d cells left intact)", gbps, intact, entered));
+    if (intact != entered) begin
+      fail($sformatf("%0d of the %0d cells that entered in the window left egress intact", intact, entered));
     end
   endtask
 
   // Run: +-100 ppm lanes ----------------------------------------------------------
 
-  task automatic test_ppm();
-    watchdog_ns = 40000.0;
-    for (int i = 0; i < 8; i++) begin
-      int ppm;
-      ppm = ($urandom_range(1, 0) == 1) ? 100 : -100;
-      if (i >= 4) begin
-        ppm = $urandom_range(200, 0) - 100;
-      end
-      lane_half[i] = LanePeriod * (1.0 + ppm * 1.0e-6) / 2.0;
-    end
+  // Every pair 200 ppm apart, the even lane slow in phase 0 and fast in phase 1
+  task automatic set_ppm_phase(int phase);
     for (int p = 0; p < 4; p++) begin
-      tx[p].skew = $urandom_range(2, 0);
-      tx[p].marker_min = 4;
-      tx[p].marker_max = 64;
+      lane_half[2 * p] = LanePeriod * (1.0 + (phase == 0 ? 100.0 : -100.0) * 1.0e-6) / 2.0;
+      lane_half[2 * p + 1] = LanePeriod * (1.0 + (phase == 0 ? -100.0 : 100.0) * 1.0e-6) / 2.0;
+    end
+  endtask
+
+  // 320 cell times are 5,120 words, in which a pair 200 ppm apart slips by
+  // 1.02 words against each other
+  localparam int PpmPhaseCells = 320;
+
+  task automatic test_ppm();
+    int extra;
+    int most;
+    realtime tolerance;
+    watchdog_ns = 50000.0;
+    extra = 0;
+    void'($value$plusargs("ppm_extra_skew=%d", extra));
+    set_ppm_phase(0);
+    for (int p = 0; p < 4; p++) begin
+      tx[p].lead = p % 2;
+      tx[p].pace_lead = 1'b1;
     end
     bring_up("ppm");
+    find_depth();
+    for (int p = 0; p < 4; p++) begin
+      tx[p].skew = eb_depth - 8 + extra;
+      tx[p].most_ahead = 0;
+      tx[p].max_skew = 0.0;
+    end
+    if (extra != 0) begin
+      note($sformatf("skew %0d words, %0d past the tolerance", eb_depth - 8 + extra, extra));
+    end
 
-    // Full lanes, then idle words on the leading lanes
+    // Full lanes, then the fast and slow lanes swapped in traffic. One
+    // checkpoint judges both phases, and the one at the end of the run the
+    // idle words, since each checkpoint costs about 1.5 us.
     traffic_start(48, 2);
-    cells(200.0);
-    checkpoint("ppm full");
+    for (int phase = 0; phase < 2; phase++) begin
+      set_ppm_phase(phase);
+      cells(PpmPhaseCells);
+    end
+    checkpoint("ppm, both phases");
+
+    // Idle words on the leading lanes
     for (int p = 0; p < 4; p++) begin
       tx[p].idle_permille = 60;
-      tx[p].skew = $urandom_range(3, 0);
     end
     traffic_start(48, 3);
-    cells(200.0);
-    checkpoint("ppm idle words");
+    cells(60.0);
+
+    most = 0;
+    tolerance = (eb_depth - 8) * LanePeriod;
+    for (int p = 0; p < 4; p++) begin
+      if (tx[p].most_ahead > most) begin
+        most = tx[p].most_ahead;
+      end
+      if (extra == 0 && (tx[p].max_skew < tolerance - 0.010 || tx[p].max_skew > tolerance + 0.010)) begin
+        fail($sformatf("the bench gave plane %0d a skew of %0.3f ns at most, not the tolerance of %0.3f ns", p, tx[p].max_skew,
+                       tolerance));
+      end
+    end
+    note($sformatf("skew reached %0.3f, %0.3f, %0.3f and %0.3f ns on planes 0 to 3, at most %0d words ahead", tx[0].max_skew,
+                   tx[1].max_skew, tx[2].max_skew, tx[3].max_skew, most));
+    $display("FIGURE ppm_least_headroom_words %0d", eb_depth - most);
     $display("FIGURE ppm_overflows %0d", overflows_seen);
   endtask
 
@@ -1503,10 +1630,10 @@
     checkpoint("core reset with held cells");
   endtask
 
-  // The first cycle after a reset ends: a register request and a ready change
+  // A ready change in the first core cycle after a core reset, from the next
+  // falling edge, then a register read
   task automatic first_cycle_access(int which);
     bit [31:0] data;
-    @(posedge clk_core);
     ready_mode = which % 2 == 0 ? 2 : 0;
     cfg_read(RegId, data);
     if (data !== 32'hC2E5_0001) begin
@@ -1685,12 +1812,7 @@
     for (int trial = 0; trial < 4; trial++) begin
       cells(3.0);
       #($urandom_range(4000, 0) / 1000.0);
-      pulse_cfg_reset(4);
-      @(posedge clk_cfg);
-      cfg_read(RegId, data);
-      if (data !== 32'hC2E5_0001) begin
-        fail($sformatf("ID reads 0x%08h in the first access after a cfg reset", data));
-      end
+      pulse_cfg_reset_read();
     end
     cells(10.0);
     checkpoint("cfg resets");
@@ -1712,7 +1834,7 @@
       cfg_protocol_checks = 1'b0;
       fork
         pulse_core_reset(16);
-        pulse_cfg_reset(4);
+        pulse_cfg_reset_read();
         begin
           #($urandom_range(4000, 0) / 1000.0);
           for (int i = 0; i < 8; i++) begin
