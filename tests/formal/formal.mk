@@ -71,3 +71,48 @@ formal-reset-bad:
 	test -s $(RESET_BAD)/failed
 	! grep -v 'reset_release_check\.output_resolved ' $(RESET_BAD)/failed
 	@echo "synchronizer without its second stage fails output_resolved as expected"
+
+# Plane outputs with and without the core reset's direct term in the lane
+# hold. The proof runs on copies of the lane receiver and the elastic buffer
+# whose entry is narrowed to one data bit and the marker, and the copy
+# without the term has the patch applied and its module renamed.
+HOLD_SBY := tests/formal/hold_term/hold_term.sby
+HOLD_BUILD := $(FORMAL_BUILD)/hold_term
+HOLD_RTL := $(HOLD_BUILD)/rtl
+
+.PHONY: formal-hold-term formal-hold-term-bad hold-term-rtl
+
+hold-term-rtl:
+	rm -rf $(HOLD_RTL)
+	mkdir -p $(HOLD_RTL)/tree/rtl/plane
+	cp rtl/plane/cresset_lane_rx.sv rtl/plane/cresset_plane.sv $(HOLD_RTL)/tree/rtl/plane/
+	patch -s -p1 -d $(HOLD_RTL)/tree < tests/formal/hold_term/without_term.patch
+	for f in rtl/plane/cresset_lane_rx.sv rtl/plane/cresset_elastic_buffer.sv; do \
+	  sed -e 's/\[63:0\]/[0:0]/' -e 's/\[64:0\]/[1:0]/' -e 's/{65{/{2{/' $$f > $(HOLD_RTL)/$$(basename $$f); \
+	done
+	sed -e 's/^module cresset_lane_rx (/module cresset_lane_rx_without_term (/' \
+	  -e 's/\[63:0\]/[0:0]/' -e 's/\[64:0\]/[1:0]/' \
+	  $(HOLD_RTL)/tree/rtl/plane/cresset_lane_rx.sv > $(HOLD_RTL)/cresset_lane_rx_without_term.sv
+	grep -q 'hold <= flush_seen;' $(HOLD_RTL)/cresset_lane_rx_without_term.sv
+	grep -q 'hold <= !core_rst_n || flush_seen;' $(HOLD_RTL)/cresset_lane_rx.sv
+	test $$(grep -c '\[1:0\]\|{2{' $(HOLD_RTL)/cresset_elastic_buffer.sv) -eq 6
+	test $$(grep -c '\[[01]:0\]' $(HOLD_RTL)/cresset_lane_rx.sv) -eq 2
+	! grep -n '63\|64\|65' $(HOLD_RTL)/cresset_lane_rx.sv $(HOLD_RTL)/cresset_lane_rx_without_term.sv $(HOLD_RTL)/cresset_elastic_buffer.sv
+
+formal-hold-term: hold-term-rtl
+	rm -rf $(HOLD_BUILD)/prove
+	sed 's#^HOLD_RTL/#$(HOLD_RTL)/#' $(HOLD_SBY) > $(HOLD_BUILD)/hold_term.sby
+	sby -f -d $(HOLD_BUILD)/prove $(HOLD_BUILD)/hold_term.sby prove
+	grep -q '^PASS' $(HOLD_BUILD)/prove/status
+
+# A core reset of two clk_core edges, the plane's own minimum. The target
+# passes only if the outputs differ, and only on the equality assertions.
+formal-hold-term-bad: hold-term-rtl
+	rm -rf $(HOLD_BUILD)/short_core_reset
+	sed 's#^HOLD_RTL/#$(HOLD_RTL)/#' $(HOLD_SBY) > $(HOLD_BUILD)/hold_term.sby
+	! sby -f -d $(HOLD_BUILD)/short_core_reset $(HOLD_BUILD)/hold_term.sby short_core_reset > $(HOLD_BUILD)/short_core_reset.log 2>&1
+	grep -q 'DONE (FAIL' $(HOLD_BUILD)/short_core_reset.log
+	grep 'summary: *failed assertion' $(HOLD_BUILD)/short_core_reset.log > $(HOLD_BUILD)/short_core_reset.failed
+	test -s $(HOLD_BUILD)/short_core_reset.failed
+	! grep -v 'hold_term_check\.[a-z_]*_equal ' $(HOLD_BUILD)/short_core_reset.failed
+	@echo "a core reset of two edges makes the two versions differ, as expected"
