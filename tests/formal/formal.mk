@@ -75,7 +75,8 @@ formal-reset-bad:
 # Plane outputs with and without the core reset's direct term in the lane
 # hold. The proof runs on copies of the lane receiver and the elastic buffer
 # whose entry is narrowed to one data bit and the marker, and the copy
-# without the term has the patch applied and its module renamed.
+# without the term has the patch applied and its module renamed. The prove
+# task stops after an hour, and anything but PASS fails the target.
 HOLD_SBY := tests/formal/hold_term/hold_term.sby
 HOLD_BUILD := $(FORMAL_BUILD)/hold_term
 HOLD_RTL := $(HOLD_BUILD)/rtl

@@ -4,9 +4,9 @@ short_core_reset
 
 [options]
 prove: mode prove
+prove: timeout 3600
 short_core_reset: mode bmc
 short_core_reset: depth 60
-multiclock on
 
 [engines]
 prove: abc pdr
@@ -21,6 +21,10 @@ flatten
 opt_dff
 select -assert-min 1 t:$adff
 techmap -max_iter 1 -map removal_flop.v t:$adff
+dffunmap
+select -assert-none t:$*ff* t:$*latch* %u t:$dff t:$adff t:$dlatch t:$ff %u %u %u %d
+techmap -max_iter 1 -map step_flops.v t:$dff t:$adff t:$dlatch
+select -assert-none t:$*ff* t:$*latch* %u t:$ff %d
 opt_clean
 stat
 
@@ -37,3 +41,4 @@ tests/formal/hold_term/environment.v
 tests/formal/hold_term/hold_slice.sv
 tests/formal/hold_term/hold_term_check.sv
 tests/formal/reset/removal_flop.v
+tests/formal/hold_term/step_flops.v

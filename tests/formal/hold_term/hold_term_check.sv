@@ -196,13 +196,13 @@ module hold_term_check #(
     assume (!scan_en);
   end
 
-  // Outputs to the rest of the plane
-
+  // Outputs to the rest of the plane, in one assertion so that the
+  // property-directed engine works on a single property
   always_comb begin
-    run_equal: assert (run[0] == run[1]);
-    overflow_equal: assert (overflow_event[0] == overflow_event[1]);
-    head_valid_equal: assert (head_valid[0] == head_valid[1]);
-    head_entry_equal: assert (head_entry[0] == head_entry[1]);
+    outputs_equal: assert (run[0] == run[1]
+                           && overflow_event[0] == overflow_event[1]
+                           && head_valid[0] == head_valid[1]
+                           && head_entry[0] == head_entry[1]);
   end
 
 endmodule
