@@ -726,7 +726,9 @@ drops it, and runs again once it has seen both holds low. A lane reset, an
 overflow while running or a core reset returns it to the request.
 
 Each lane side holds during its own reset, during the core reset and while it
-sees the request. While held, it keeps its write pointer at 0, discards lane
+sees the request. The core reset reaches each lane side through a reset
+synchronizer of its own, so the hold starts at the first lane edge after
+``rst_core_n`` falls, without waiting for the request. While held, it keeps its write pointer at 0, discards lane
 words and clears its overflow flag. The synchronizers of the other side's
 pointer are held clear for as long as the hold lasts. Deskew reads again only after
 it has seen each lane held and released, so no word written before the flush
