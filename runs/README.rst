@@ -694,6 +694,26 @@ has the engine's committed RTL.
      -
      -
      -
+   * - `cresset-closure-5 <cresset-closure-5.rst>`_ (trial T18: the core reset's direct path into the lane hold left out)
+     - top
+     - 5cad433 with the trial's changes
+     - sign-off, slack FAIL
+     - +8.3 (-1.5 sign-off, ``egress_tready``)
+     - 0
+     - +7.8 fast
+     - 14,765 tracks
+     - 0
+     - 51,258 with planes and SRAMs
+   * - `cresset-closure-5 <cresset-closure-5.rst>`_ (trial T19: T18 with the ECO stage reading the constraints on its wires)
+     - top
+     - 9c89050 with the trial's changes
+     - sign-off of slack and slew
+     - +8.0 (+11.0 sign-off)
+     - 0
+     - +8.4 fast (+6.7 sign-off)
+     - 11,336 tracks
+     - 0
+     - 51,159 with planes and SRAMs
 
 Records of testbench runs stand beside the layout records:
 `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the egress
@@ -701,7 +721,12 @@ queues, and `cresset-bench-egress <cresset-bench-egress.rst>`_ shows the
 sustained figure, now measured at egress, failing on a slower egress, and
 the ppm run at its extremes. `own-checks-missing-views
 <own-checks-missing-views.rst>`_ shows each own check failing when a final
-view is missing.
+view is missing. `constraints-plane-clock-pins
+<constraints-plane-clock-pins.rst>`_ shows the top's constraints stopping
+the sign-off's early run when the planes' clock pins are not found, and
+`plane-hold-term-proof <plane-hold-term-proof.rst>`_ records the proof that
+compared the plane's lane hold with and without the core reset's direct
+path.
 
 How to repeat a run: ``make LEVEL=plane report`` builds the plane through
 placement into ``build/plane`` and writes ``reports/6_summary.txt`` (the
