@@ -1095,11 +1095,13 @@ the depth first and holds 16 words, and plane 0 overflows at its first
 checkpoint. The top ran on a copy of the
 RTL with the aging fix, because the check needs every run to pass with no
 mutant on, and the long_stall run fails without the fix. Every survivor
-either changes nothing that the ports can show under the interface's rules,
-or changes behaviour only beyond the skew tolerance, where the interface
-leaves the outcome open. So no test that
-keeps to the interface can catch them, and we give the reason for each
-instead. The reasons are arguments from the RTL, and only the deskew
+but the two on the core reset's direct path into the lane hold either
+changes nothing that the ports can show under the interface's rules, or
+changes behaviour only beyond the skew tolerance, where the interface
+leaves the outcome open. So no test that keeps to the interface can catch
+them, and we give the reason for each instead. The two on the direct path
+are open: a proof did not show the path redundant, and no test catches
+them. The reasons are arguments from the RTL, and only the deskew
 counter's is checked by enumeration. The sign-off's own proof left each
 of them undecided.
 
@@ -1112,12 +1114,13 @@ of them undecided.
    * - top
      - ``u_plane1.g_lane_reset[1].u_core_reset_lane.stage2`` never reset,
        the second stage of the core reset's synchronizer into a lane domain
-     - The lane side's hold then rises one lane edge later in a core reset.
-       The flush request rises with the core reset as well and holds the
-       lane side two or three lane edges into it, and the core side's read
-       side stays cleared until it has seen that hold. No word written in
-       between can reach the core side, so this is the plane's
-       ``core_rst_n`` survivor below, one edge later.
+     - Open. The lane side's hold then rises one lane edge later in a core
+       reset. At the top a core reset lasts at least 16 cycles, and no
+       difference at the plane's outputs is known there. The proof of the
+       plane's hold with and without the whole direct path (run record
+       plane-hold-term-proof) found none in its first 39 steps, about 19
+       core cycles, but ended without a verdict, so this is not shown
+       equivalent either. No test catches it.
    * - top
      - ``hit1[1]`` stuck at 1 in the second step of a relocation (the victim
        is still in its row at bank 1)
@@ -1171,11 +1174,15 @@ of them undecided.
        bit 3.
    * - plane
      - ``core_rst_n`` stuck at 1 in the lane receiver's hold
-     - The direct path from the core reset to the lane hold is redundant.
-       The flush request is 1 during a core reset and until the core side
-       has seen both holds, so the hold rises two lane edges later through
-       the request's synchronizer, and the read side, cleared meanwhile,
-       never sees a word written in between.
+     - Open, not redundant at the plane's own minimum. With a core reset of
+       two ``clk_core`` cycles that comes just after a flush ends, the
+       request drops briefly, and without this term the lanes let their
+       hold fall for a few lane cycles. The core side then sees the holds
+       later, and the plane runs again two core cycles later (the proof's
+       counterexample, run record plane-hold-term-proof). The interface
+       does not fix that cycle, so no test that keeps to it catches the
+       mutant. Under the top's 16-cycle minimum the proof ended without a
+       verdict. The path stays, since its removal is not shown to be safe.
 
 Unit testbenches, proofs and models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1219,6 +1226,17 @@ Unit testbenches, proofs and models
      - the same proof with the offset forced to 0 must fail at depth 12, and
        only on the one-bit assertions
      - passing (the proof fails as it should)
+   * - hold-term proof (``make formal-hold-term``)
+     - the plane's flush control, lane receivers and elastic buffers with
+       and without the core reset's direct path into the lane hold, at
+       depth 12, with free clocks that contain the real ones and core
+       resets of at least 15 edges; the outputs that the rest of the plane
+       reads must be equal
+     - failing: no verdict within its hour (run record
+       plane-hold-term-proof), a listed miss
+   * - short core reset (``make formal-hold-term-bad``)
+     - the same comparison with core resets of two edges must fail
+     - passing (the comparison fails, in about 5 s)
    * - Murphi model of reassembly (``make model-reassembly``)
      - one message per cell on four planes, one flow, four pointers and
        damaged numbers, with numbers modulo 32, checking that every pointer
