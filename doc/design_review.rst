@@ -9,24 +9,24 @@ cases of a second review of the revised plan.
 
 A state is one of planned (the test does not exist yet), written (it exists
 and has not run, or cannot run yet), passing, failing or open, each with the
-make target or run that shows it. The states are those of release 1.3, the
-clean ``make signoff`` of cddcd1d with its runs with ``--release`` (Runs,
-Release 1.3), where both levels end SIGNOFF PASS.
+make target or run that shows it. The states are those of release 1.4, the
+clean ``make signoff`` of 7956aad with its runs with ``--release`` (Runs,
+Release 1.4), where both levels end SIGNOFF PASS. Its layouts are byte for
+byte those of release 1.3.
 
 The runs of the top testbench (``order``, ``load`` and the others in the
 specification, section Verification plan) are those of the sign-off bench
-check. In release 1.3 the top's configuration runs all twelve on the RTL at
+check. In release 1.4 the top's configuration runs all twelve on the RTL at
 elastic buffer depth 12 and passes its 24 items, and the plane's runs eight
 of them with the plane at depth 24 and passes its 13. The sign-off's
 gate-level check runs the same runs on the synthesized and the final
 netlists of each level, from three random start states and from all ones,
 and every one passes. A run named as passing below is one of these. The
-unit benches are those of CI's ``make check`` on cddcd1d (exit 0). The
+unit benches are those of CI's ``make check`` on b2c3397 (exit 0), whose
+RTL and testbench are the release's. The
 formal proofs and the models were run again for this table on the same
 RTL, the models on three threads with a longer time limit. Layout figures
-are those of the routed layouts of release 1.3.
-
-Rows marked release 1.4 rest on runs that change in the next release.
+are those of the routed layouts of release 1.4.
 
 First review
 ------------
@@ -51,7 +51,7 @@ First review
        takes no descriptor, and its writes join the forwarding.
      - Engine pipeline model. Load run, relocation while the flows' cells
        keep coming, ending with all 128 pointers free.
-     - load run passing (release 1.3), model passing (``make
+     - load run passing (release 1.4), model passing (``make
        model-engine``, no error in any of its four parts when run again for
        this table), and it caught other ops between the relocation steps
        when they were planted (not run again)
@@ -65,7 +65,7 @@ First review
        and the chosen slot is reserved at compare time.
      - Load run, two new flows for one slot at six offsets. Engine pipeline
        model.
-     - load run passing (release 1.3), model passing (``make
+     - load run passing (release 1.4), model passing (``make
        model-engine``), and it caught forwarding by key only and no
        forwarding when they were planted (not run again)
    * - DR-3
@@ -79,7 +79,7 @@ First review
      - Order run (arrival 2, 0, 1, 3, no flow start, late flow start).
        Throttle run, a flow back after the aging time at 1000. Reassembly
        model.
-     - order and throttle runs passing (release 1.3), model passing
+     - order and throttle runs passing (release 1.4), model passing
        (``make model-reassembly``, no error in 6,079,825 states when run
        again for this table)
    * - DR-4
@@ -94,7 +94,7 @@ First review
      - Order run, one lost cell then 107 more. Errors run, delineation lost
        on plane 1 with 768 flows. Throttle run, egress stalled for twice
        the aging time.
-     - order, errors and throttle runs passing (release 1.3)
+     - order, errors and throttle runs passing (release 1.4)
    * - DR-5
      - Busy came from the one shared free count. Cells held behind a late
        plane, or one that lost cells, made every plane Busy, the fabric
@@ -104,8 +104,8 @@ First review
        Warning and Busy come from its own charge within its share.
      - Throttle run, plane 3 late by 1 us with 768 flows. Cell-buffer unit
        bench, status codes against the charges.
-     - throttle run passing (release 1.3), unit bench passing (``make
-       unit-top``, CI on cddcd1d)
+     - throttle run passing (release 1.4), unit bench passing (``make
+       unit-top``, CI on b2c3397)
    * - DR-6
      - No reaction time backed the Busy room. 128 cells last about 594 ns
        at full rate, while the throttle loop of the CMS super-fragment
@@ -117,7 +117,7 @@ First review
      - Throttle run, the fabric sending for 15 cell times after Busy with
        egress stopped, no cell dropped for room and no plane above its
        share.
-     - throttle run passing (release 1.3)
+     - throttle run passing (release 1.4)
    * - DR-7
      - A duplicate of a held cell overwrote its slot and leaked the first
        copy's pointer. 116 duplicates left the block Busy for good.
@@ -126,7 +126,7 @@ First review
        copy of the expected cell is late and is dropped the same way.
      - Order run, 120 copies of a held and of the expected cell, ending with
        all pointers free. Reassembly model.
-     - order run passing (release 1.3), model passing (``make
+     - order run passing (release 1.4), model passing (``make
        model-reassembly``)
    * - DR-8
      - One side of an elastic buffer reset alone. A core reset moved the
@@ -142,11 +142,13 @@ First review
        handshake, at depths 12, 16 and 24. Top bench, lane and core resets
        stepped across a Gray pointer step.
      - unit bench passing at all three depths (``make unit-plane``, CI on
-       cddcd1d), ``reset_lane``, ``reset_core`` and ``reset_all`` runs
-       passing (release 1.3). Release 1.4: a proof or a test settles
-       whether the core reset's path into the lane receiver's hold is
-       needed, which the plane's and the top's surviving mutants on that
-       path leave open
+       b2c3397), ``reset_lane``, ``reset_core`` and ``reset_all`` runs
+       passing (release 1.4). Open: the proof of the core reset's direct
+       path into the lane hold (``make formal-hold-term``) ended without a
+       verdict at the interface's 16-cycle minimum, and with a two-cycle
+       core reset the plane without the path runs again two core cycles
+       later (Runs, Plane hold term proof). The path stays, and the
+       mutants on it are not caught
    * - DR-9
      - The context and reorder SRAMs kept their contents through a core
        reset while the free list was reset, so old windows released
@@ -157,7 +159,7 @@ First review
        rows of the eight SRAMs, with every plane Busy meanwhile.
      - Sign-off gate simulation from all ones and random starts. Four-state
        reset simulation. Core reset run with held cells.
-     - passing in release 1.3: ``reset_core`` run, every run on the
+     - passing in release 1.4: ``reset_core`` run, every run on the
        synthesized and final netlists of both levels from all ones and
        three random starts (sign-off gate-level check), and the four-state
        reset simulation on the RTL and final netlists of both levels
@@ -176,15 +178,15 @@ First review
      - proof passing at every even depth from 12 to 24 (``make
        formal-gray``), plain code fails at 12 as it should (``make
        formal-gray-plain``), unit bench passing at 12, 16 and 24 (``make
-       unit-plane``, CI on cddcd1d). Top bench ppm and skew runs passing
-       in release 1.3 at depth 12 in the top's bench check, and at 24 in
+       unit-plane``, CI on b2c3397). Top bench ppm and skew runs passing
+       in release 1.4 at depth 12 in the top's bench check, and at 24 in
        the plane's bench check and in the gate-level check on the final
-       netlists, the ppm run also in ``make gate-bench``. The Gray report on the routed planes gives 16 buses within
+       netlists, the ppm run also in ``make gate-bench``. The ppm run puts
+       every pair at -100 and +100 ppm with the skew at the tolerance, with
+       no overflow and a least headroom of 8 words at both depths. The Gray report on the routed planes gives 16 buses within
        bounds, worst spread 123.8 ps and delay 170.2 ps (``make
-       signoff-gray``). Release 1.4: the ppm run with every pair at -100
-       and +100 ppm and the skew at the tolerance, at depths 12 and 24, on
-       the RTL and the final netlists. There is no sign-off build at depth
-       16.
+       signoff-gray``). There is no sign-off build at depth 16, and no
+       netlist at depth 12.
    * - DR-11
      - Lane input hold failed at the top. The mean-arrival reference leaves
        the hardened planes out, so the 50 ps minimum input delay met up to
@@ -197,7 +199,7 @@ First review
      - The plane's sign-off configuration, lane budgets against the pin.
        Hold on the lane inputs in the plane's and the top's timing after the
        tree. Flat timing.
-     - passing in release 1.3: the lane input registers are at least
+     - passing in release 1.4: the lane input registers are at least
        24.5 ps ahead of the rest of their tree, lane insertion is at most
        181.6 ps of 350 and lane skew 35.8 ps of 80 across the hierarchy
        (``make signoff-clocks``). The plane's sign-off hold is +16.6 ps and
@@ -219,7 +221,7 @@ First review
        the global route after placement has no overflow (``make
        LEVEL=cresset report`` on the routed top's placement). After the tree
        and hold repair the global route overflows by 13,751 to 17,483
-       tracks (releases 1.0 to 1.3), mostly M6, in excesses of one to three
+       tracks (releases 1.0 to 1.4), mostly M6, in excesses of one to three
        tracks over some 16,000 gcell edges, and the detailed router closes
        with no violation. Three attempts missed it. Soft blockages over both
        ends of every SRAM channel took the detailed router from 58 to 1,414
@@ -241,7 +243,7 @@ First review
        stages and hold buffers stay in the channels. Each region has an area
        budget, none above 52%.
      - Region densities in the top's report stage after global placement.
-     - closed in release 1.3: every region of the routed top is within
+     - closed in release 1.4: every region of the routed top is within
        52%, the worst the channel between planes 0 and 1 at 49.95% (``make
        signoff-util``). Release 1.0 had four regions over and release 1.1
        six; the feedthrough columns were widened to 7.56 um, the tree's
@@ -263,7 +265,7 @@ First review
        scan netlist plus 8 to 24% growth.
      - Utilization in the floorplan check of the placed plane. The routed
        plane's utilization in the README.
-     - passing routed: 53.97% in release 1.3, against 58% (``make
+     - passing routed: 53.97% in release 1.4, against 58% (``make
        signoff-util`` and the sign-off's figure ``utilisation_pct``)
    * - DR-15
      - The IR split missed the drop along the plane's M5 straps. Fed at all
@@ -277,7 +279,7 @@ First review
      - The plane's sign-off IR run with those sources, within 0.5%.
        ``scripts/plane_ir_sources.py`` writes the sources from the top's DEF
        and checks the configuration against it.
-     - passing in release 1.3: 0.306% on VDD and 0.431% on VSS in the
+     - passing in release 1.4: 0.306% on VDD and 0.431% on VSS in the
        plane's sign-off IR run. The first whole runs gave 0.405% with 96
        VDD and 84 VSS feed points, and 0.82% with the straps every 10.8 um,
        which failed (Runs, Plane: first whole sign-off runs)
@@ -289,8 +291,9 @@ First review
        notes require.
      - Core reset run, a reset during an egress cell. Cell-buffer unit bench,
        ``egress_tvalid`` low through a core reset.
-     - ``reset_core`` run passing (release 1.3), unit bench passing
-       (``make unit-top``, CI on cddcd1d)
+     - ``reset_core`` run passing (release 1.4), which also checks
+       ``egress_tvalid`` low in the first core cycle after the reset, unit
+       bench passing (``make unit-top``, CI on b2c3397)
    * - DR-17
      - The cell figures in the limits (42,000 and 38,000) are twice the
        planned sizes, and the size check allows half as much again, so a
@@ -300,12 +303,12 @@ First review
        half. ``EB_DEPTH`` and our own count at first synthesis hold the
        planned size.
      - Cell count at first synthesis in the run records and the README.
-     - passing in release 1.3, the sign-off size check: the plane 8,367
+     - passing in release 1.4, the sign-off size check: the plane 8,367
        cells against at most 25,200 (16,800 planned), the top's own cells
        58,554 against at most 177,000 (118,000 planned), buffers and ties
        aside. At first synthesis the plane had 5,862, 6,838 and 8,373 cells
        at depths 12, 16 and 24 (Runs, Plane: the top's outline at elastic
-       buffer depth 24), so depth 24 without added logic. Release 1.3's
+       buffer depth 24), so depth 24 without added logic. Release 1.4's
        synthesis gives the top 58,713 cells with 21,665 registers
 
 Second review
@@ -333,7 +336,7 @@ Second review
      - Order run, a CRC error in the number on four flows with the rest of
        each flow behind it, and CRC errors at every position. Reassembly
        model with damaged numbers.
-     - order run passing (release 1.3), model passing (``make
+     - order run passing (release 1.4), model passing (``make
        model-reassembly``)
    * - R2-2
      - Busy stopped the one time base that had to release the held cells
@@ -344,8 +347,8 @@ Second review
      - Throttle run, hold time while every plane is Busy, and egress
        stalled for twice the aging time. Cell-buffer unit bench,
        ``egress_stalled`` against the port.
-     - throttle run passing (release 1.3), unit bench passing (``make
-       unit-top``, CI on cddcd1d)
+     - throttle run passing (release 1.4), unit bench passing (``make
+       unit-top``, CI on b2c3397)
    * - R2-3
      - Disabling the context table lost the pointers of held cells and left
        stale CAM entries and queued descriptors.
@@ -355,7 +358,7 @@ Second review
        cleared. Seeds may change only after that.
      - Errors run, disable with at least 16 held cells, ending with all
        pointers free. Load run, two seed changes. Engine pipeline model.
-     - errors and load runs passing (release 1.3), model's drain part
+     - errors and load runs passing (release 1.4), model's drain part
        passing (``make model-engine``)
    * - R2-4
      - With one plane stopped, a flow ran eight ahead of its cell waiting
@@ -366,7 +369,7 @@ Second review
        one of its cells waits on a stopped or late plane.
      - The bench's fabric keeps at most four cells of a flow in flight.
        Throttle run, plane 3 late by 1 us with 768 flows.
-     - throttle run passing (release 1.3)
+     - throttle run passing (release 1.4)
    * - R2-5
      - Deskew could pair markers of different cells and stay wrongly paired
        for good.
@@ -376,8 +379,8 @@ Second review
        lane only.
      - Plane unit bench, a stray marker that pairs wrongly and overflows
        once. Skew run, lane resets with markers four cells apart.
-     - unit bench passing (``make unit-plane``, CI on cddcd1d), skew run
-       passing (release 1.3)
+     - unit bench passing (``make unit-plane``, CI on b2c3397), skew run
+       passing (release 1.4)
    * - R2-6
      - A registered ``egress_tready`` reaches the port logic a cycle late.
        Either a beat moves on while ready is low, which AXI4-Stream forbids,
@@ -390,8 +393,8 @@ Second review
      - Cell-buffer unit bench, one beat in every cycle at full rate and
        beats held while stalled under random ready. Throttle run, full rate
        over a backlog. Port timing at 457 ps on the routed top.
-     - passing: unit bench (CI on cddcd1d) and throttle run (release 1.3).
-       In release 1.3's sign-off the top's worst setup path at SS is the
+     - passing: unit bench (CI on b2c3397) and throttle run (release 1.4).
+       In release 1.4's sign-off the top's worst setup path at SS is the
        port's own, ``egress_tready`` into ``u_egress.read_select[28]`` at
        +8.9 ps against the 457 ps budget, and the egress outputs meet their
        411 ps with +59.9 ps. At placement the port had missed by 18.9 ps
