@@ -400,7 +400,7 @@ selftest:
 # A level's results that another level reads come from a make of that
 # level, which takes none of this make's command-line settings, so that its
 # content stamps stay the same whichever level asks
-make_level = env -u SYNTH_DEFINES -u THREADS -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory LEVEL=$(1) BUILD_DIR=$(2)
+make_level = env -u SYNTH_DEFINES -u THREADS -u VIEWS_FROM -u VIEWS_ROUTED -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory LEVEL=$(1) BUILD_DIR=$(2)
 LEVELS := plane cresset
 define other_level
 $(foreach pattern,%.odb %.def %.gds %.v views/%,
