@@ -10,7 +10,7 @@ cases of a second review of the revised plan.
 A state is one of planned (the test does not exist yet), written (it exists
 and has not run, or cannot run yet), passing, failing or open, each with the
 make target or run that shows it. The states are those of release 1.4, the
-clean ``make signoff`` of 7956aad with its runs with ``--release`` (Runs,
+clean ``make signoff`` of 7270daf with its runs with ``--release`` (Runs,
 Release 1.4), where both levels end SIGNOFF PASS. Its layouts are byte for
 byte those of release 1.3.
 
