@@ -1421,7 +1421,8 @@ Known weaknesses
   missed its own target by 40 ps (Runs, Top: closure). The tree instead
   builds the column 15 ps ahead of its own target, and each ``fwd_in`` bit
   has a delay cell as its port buffer and often a hold buffer more. In the
-  clean run of ``make signoff`` at cddcd1d the column's flops are clocked
+  clean run of ``make signoff`` at 7270daf (release 1.4, the layouts of
+  release 1.3) the column's flops are clocked
   9.3 to 20.3 ps before the mean arrival at SS and 4.8 to 12.8 ps before it
   at FF, by ``make signoff-clocks``, which reports both columns at both
   corners.
@@ -1464,6 +1465,21 @@ Known weaknesses
   argument of an automatic task did not wake the task, so the bench ends
   its first-cycle marker from each lane's own process. The unused task
   ``wait_lane`` has the same form.
+
+* The flow's stages after the tree read the constraints before the wires,
+  so a port budget counts from a register that was picked on clock
+  arrivals without wire delay. In trial T18 the flow read the
+  ``egress_tready`` paths 20 ps better than the sign-off, which failed them
+  by 1.5 ps (Runs, Top: trials without the core reset's direct path into
+  the lane hold). Release 1.4 keeps release 1.3's layout, where the
+  sign-off passes. A re-drawn layout may need the ECO stage to read the
+  constraints again on its extracted wires, as trial T19 did.
+* A proof did not show the core reset's direct path into the lane hold
+  redundant under the interface's 16-cycle minimum, and found that without
+  it a two-cycle core reset just after a flush delays the plane's restart
+  by two core cycles. The path stays. The mutants on it (the hold's
+  ``core_rst_n`` stuck at 1, the path's second synchronizer stage never
+  reset) are not caught by any test.
 
 What is not built yet
 ---------------------
