@@ -111,8 +111,8 @@ offset of -70 ps in the tree stage), which costs setup into them and hold
 out of them, and the table gives each SRAM's clock arrival against the mean
 of the core registers at SS (407.7 ps). It stops on a missing input, on a
 listed SRAM that the layout lacks and on an SRAM that is not listed. On
-release 1.3's build (the clean run of cddcd1d, script at 6b18c05) it gives,
-in ps:
+release 1.4's build (the clean run of 7270daf, whose layouts are those of
+release 1.3) it gives, in ps, the same table as on release 1.3's:
 
 .. list-table::
    :header-rows: 1

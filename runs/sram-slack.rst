@@ -16,6 +16,9 @@ We ran it on release 1.3's build (the clean run of cddcd1d), three threads,
 
    make sram-slack SRAM_SLACK_BUILD=<release 1.3 build folder>
 
+On release 1.4's build (the clean run of 7270daf, the same layouts) ``make
+sram-slack`` in the clean checkout printed the same table, line for line.
+
 The table of all 16 SRAMs is in the constraints document (Timing
 constraints, SRAM views). The worst of each column, and what it leaves for
 the SRAM's own figures, were::
