@@ -623,8 +623,9 @@ Checks run
 
 The sign-off judges the constraints in its sdc, constrained, exceptions,
 crossings and slack checks, at both levels, in both modes and at three
-corners. In release 1.3's clean run of cddcd1d (``make signoff``, record in
-Runs, Release 1.3) every one of them passed at both levels. The figures
+corners. In release 1.4's clean run of 7270daf (``make signoff``, record in
+Runs, Release 1.4), on the layouts of release 1.3, every one of them passed
+at both levels. The figures
 below are those of each level's report (``build/signoff/LEVEL/report.json``),
 under the check and item or figure named in the first column.
 
@@ -698,7 +699,7 @@ is what the next reading can take away:
        routed with a margin of 4 ps, and 2.8 ps worse in release 1.2's
        layout, so the ECO keeps the larger gap and 2 ps more. Release 1.3,
        routed with 7 ps, reads +7.0 ps at sign-off and +5.63 ps in flat
-       timing
+       timing, and release 1.4 has its layout
    * - plane
      - 12 ps
      - 10 ps
@@ -739,5 +740,14 @@ Open points
   compared with them.
 * Hold into the SRAMs at FF covers a hold time only 40% above the typical
   view's (SRAM views), and the views say nothing of a real SRAM's hold.
-* A query of the planes' ``clk_core`` pins that no longer matches is only
-  a warning, and the sign-off never reads the constraints before the tree.
+* The count check on the planes' ``clk_core`` pins holds the number of
+  planes, not their names. A renamed instance that still matches
+  ``u_plane*`` passes it (Runs, Top constraints: the planes' clock pins on
+  a renamed plane).
+* The port budgets that count from the mean clock arrival name a register
+  when the constraints are read. The flow's stages after the tree read them
+  before the wires, so the flow can count from another register than the
+  sign-off does. In trial T18 that put the ``egress_tready`` paths 20 ps
+  apart (Runs, Top: trials without the core reset's direct path into the
+  lane hold). The release's layout passes at sign-off, and the flow is
+  unchanged.

@@ -279,7 +279,7 @@ First review
      - The plane's sign-off IR run with those sources, within 0.5%.
        ``scripts/plane_ir_sources.py`` writes the sources from the top's DEF
        and checks the configuration against it.
-     - passing in release 1.4: 0.306% on VDD and 0.431% on VSS in the
+     - passing in release 1.4: 0.307% on VDD and 0.431% on VSS in the
        plane's sign-off IR run. The first whole runs gave 0.405% with 96
        VDD and 84 VSS feed points, and 0.82% with the straps every 10.8 um,
        which failed (Runs, Plane: first whole sign-off runs)

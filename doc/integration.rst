@@ -109,7 +109,7 @@ relation between the clocks of one copy, nor between copies.
 The measured ``clk_core`` and lane figures come from ``make
 signoff-clocks``, and the ``clk_cfg`` mean arrival from the sign-off
 command's ``clocks`` check, both in the clean run of ``make signoff`` at
-cddcd1d (release 1.3). The tree builder builds one tree for each clock and
+7270daf (release 1.4, on the layouts of release 1.3). The tree builder builds one tree for each clock and
 balances none against another, so ``clk_cfg`` reaches its registers far
 earlier than ``clk_core`` reaches the core registers (407.8 ps at SS in the
 same check). That is harmless because every path between the two clocks
@@ -141,7 +141,7 @@ different core registers at SS, TT and FF), so a chip flow must read the
 file of the corner that it times. The head of each file lists its reference
 pins with their offset from the mean, at most 0.02 ps. Both figures are from
 ``make handoff`` on the layouts of the clean run of ``make signoff`` at
-cddcd1d. The pins need not be those of sign-off's own resolved constraints,
+7270daf. The pins need not be those of sign-off's own resolved constraints,
 because the hand-off reads the flow's extraction and no drivers, but each
 stands at the mean of its own reading.
 
@@ -273,7 +273,7 @@ and 4.8 ps before it at FF. The table gives both columns against the mean
 arrival that their budgets count from, with each register's arrival taken
 midway between early and late, as the mean is.
 
-.. list-table:: Feedthrough columns against the core mean arrival (``make signoff-clocks`` on the layouts of the clean run of ``make signoff`` at cddcd1d)
+.. list-table:: Feedthrough columns against the core mean arrival (``make signoff-clocks`` on the layouts of the clean run of ``make signoff`` at 7270daf)
    :header-rows: 1
 
    * - column
@@ -289,7 +289,7 @@ midway between early and late, as the mean is.
 Both columns stay inside the 45.7 ps from the mean that sign-off's
 ``clocks`` check allows every port register. The worst port register of
 the top is an egress register, 28.9 ps from the mean at SS, in that check in
-the clean run of ``make signoff`` at cddcd1d. The timing models carry each
+the clean run of ``make signoff`` at 7270daf. The timing models carry each
 port's real clock arrival, so a chip flow that times them needs nothing
 more.
 
@@ -436,7 +436,7 @@ port from the clock of its own domain, applies the exception above and fails
 if any path starts at a reset port. It also reads the same chip without the
 exception, and its report gives what that reading times and the checks
 that the model gives each reset pin, as in the table above. In the hand-off on
-the layouts of the clean run of ``make signoff`` at cddcd1d, no path was
+the layouts of the clean run of ``make signoff`` at 7270daf, no path was
 found with any model and the exception. Without it, each ``func`` model gave
 26 paths, the worst ``rst_core_n`` against ``clk_lane6`` at -266.3 ps at SS,
 and the ``shift`` models none.
@@ -490,7 +490,7 @@ each inside one clock domain, so no lockup latches are needed. Chains 4p to
 feedthrough column and chain 23 through the east column (with one core flop
 at its end), each in column order, and chain 24 through the register port.
 The longest chain holds 3,255 flops (``make signoff-scan`` in the clean run
-of ``make signoff`` at cddcd1d). ``scan_en`` must be 0 in functional mode.
+of ``make signoff`` at 7270daf). ``scan_en`` must be 0 in functional mode.
 
 Power
 -----
@@ -515,15 +515,15 @@ the mirrored positions for a mirrored copy.
    * - the SRAMs' power for the IR drop (2.0 mW for each ``fakeram_256x64``,
        3.5 mW for each ``fakeram_256x128``), which sign-off adds on top
      - 44.0
-   * - the four planes, 4.22 mW each from the plane's own power run
-     - 16.9
+   * - the four planes, 4.72 mW each from the plane's own power run
+     - 18.9
    * - total
-     - 182.7
+     - 184.6
 
-That is about 261 mA on each rail of a copy, and about 1.04 A for the four
+That is about 264 mA on each rail of a copy, and about 1.05 A for the four
 copies. The figures come from the sign-off command's power check in the
-clean run of ``make signoff`` at cddcd1d (release 1.3), with 100% of the
-top's 357,694 pins annotated from the workload run. Note that the plane's 4.22 mW
+clean run of ``make signoff`` at 7270daf (release 1.4), with 100% of the
+top's 357,694 pins annotated from the workload run. Note that the plane's 4.72 mW
 comes from the plane's own run of the bench, whose workload is the ``ppm``
 run seen at ``u_plane0``, and not the sustained run that gives the top's
 activity.
@@ -531,7 +531,7 @@ activity.
 The specification allows 2.5% of static drop on each rail. We give 2.0% to
 the top and 0.5% to each plane, since their drops add.
 
-.. list-table:: IR drop (sign-off ``ir``, clean run of ``make signoff`` at cddcd1d)
+.. list-table:: IR drop (sign-off ``ir``, clean run of ``make signoff`` at 7270daf)
    :header-rows: 1
 
    * - level
@@ -547,7 +547,7 @@ the top and 0.5% to each plane, since their drops add.
      - 0.5%
      - only where the top's via stacks land on its M5 straps: 96 ``VDD``
        and 84 ``VSS`` points, from ``scripts/plane_ir_sources.py``
-     - 0.306%, 0.431%
+     - 0.307%, 0.431%
 
 The top's figure assumes that the chip holds every M9 strap at the supply
 along its length. The chip's own drop up to the block's M9 therefore counts
@@ -617,7 +617,7 @@ pointer into the lane domain, for both lanes of each of the four planes, 16
 buses in all. Each was measured in its own plane copy, in flat timing of
 the routed top with every plane's netlist and parasitics.
 
-.. list-table:: Gray buses, all 16 (``make signoff-gray`` in the clean run of ``make signoff`` at cddcd1d)
+.. list-table:: Gray buses, all 16 (``make signoff-gray`` in the clean run of ``make signoff`` at 7270daf)
    :header-rows: 1
 
    * - figure
