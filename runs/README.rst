@@ -714,6 +714,26 @@ has the engine's committed RTL.
      - 11,336 tracks
      - 0
      - 51,159 with planes and SRAMs
+   * - `release-1.4 <release-1.4.rst>`_ (``make signoff`` from a clean checkout; the layouts of release 1.3)
+     - plane
+     - 7270daf
+     - sign-off, SIGNOFF PASS
+     - +88.4 (sign-off)
+     - 0
+     - +16.6 fast (sign-off)
+     - 0
+     - 0
+     - 2,340
+   * - `release-1.4 <release-1.4.rst>`_ (``make signoff`` from a clean checkout; the layouts of release 1.3)
+     - top
+     - 7270daf
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +8.9 (sign-off)
+     - 0
+     - +7.0 fast (sign-off)
+     - 17,483 tracks
+     - 0
+     - 15,383
 
 Records of testbench runs stand beside the layout records:
 `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the egress
