@@ -80,11 +80,14 @@ Runs with ``--release``
 On the same build::
 
    SIGNOFF PASS plane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-   @@TOPREL@@
+   SIGNOFF PASS cresset: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 (``signoff run --release``, the plane on four threads from 12:01 to 12:20
 UTC, beside the top's sign-off of ``make signoff``, and the top on eight
-from 13:02 to @@TOPEND@@ UTC.) @@TOPRELNOTE@@
+from 13:02 to 13:59 UTC.) The top's ``record`` check passed all 28
+items. Its mutant check, which counts the design's own bench alone, caught
+28 of 30 (93.3%, limit 85) and 19 of 20 in control (95.0%, limit 70), with
+survivors 13 and 28 and, in control, 101, the same as in ``make signoff``.
 
 Testbench figures on the RTL and the netlists
 ---------------------------------------------
@@ -135,7 +138,7 @@ Other runs on this build
 ``make sram-slack`` in the clean checkout printed the same SRAM table as on
 release 1.3's build (Runs, SRAM slack). CI's ``make check`` ran in a fresh
 clone of b2c3397, whose RTL, testbench, constraints and scripts are the
-release's, with an empty ``HOME`` (714 s, exit 0). @@CI@@
+release's, with an empty ``HOME`` (714 s, exit 0). At cb0645a, which holds the make fix of 7270daf and later records, it took 745 s and ended with exit status 0.
 
 What failed on the way
 ----------------------
