@@ -4,7 +4,8 @@
 // takes the old value in half of the cases, as a metastable flop may, and the
 // new one an edge later. Each bit of a bus draws on its own. The unit testbench
 // uses this model in place of the wrapper to run the buffer's crossings through
-// such cycles.
+// such cycles, and turns it off with plane_tb.sync_exact where it needs the
+// exact two-edge resolution.
 `timescale 1ps / 1fs
 
 module cresset_sync #(
@@ -35,7 +36,7 @@ module cresset_sync #(
       stage1 <= RESET_VALUE;
       stage2 <= RESET_VALUE;
     end else begin
-      if ($realtime - changed < WINDOW && $urandom_range(0, 1) == 1) begin
+      if (!plane_tb.sync_exact && $realtime - changed < WINDOW && $urandom_range(0, 1) == 1) begin
         stage1 <= previous;
       end else begin
         stage1 <= d;

@@ -20,6 +20,6 @@ plane-unit-d%:
 	  { cat $(PLANE_UNIT_BUILD)/d$*/build.log; exit 1; }
 	@for seed in $(PLANE_UNIT_SEEDS); do \
 	  $(PLANE_UNIT_BUILD)/d$*/obj/plane_tb +seed=$$seed > $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log 2>&1; \
-	  grep -E 'ERROR|depth|FAIL' $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log | head -5; \
+	  grep -E 'ERROR|depth|restart|FAIL' $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log | head -5; \
 	  grep -q '^BENCH PASS' $(PLANE_UNIT_BUILD)/d$*/seed$$seed.log || exit 1; \
 	done

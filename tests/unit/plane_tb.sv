@@ -384,6 +384,187 @@ module plane_tb;
     steady = aligned_cycles > 40;
   end
 
+  // Restart after a short core reset
+
+  // Set while the restart cases run. The late-resolving synchronizer model
+  // reads it and resolves in exactly two edges meanwhile, because one late
+  // resolution moves the restart by as much as the faults these cases look
+  // for.
+  bit sync_exact = 1'b0;
+
+  bit      restart_recording = 1'b0;
+  realtime core_edges [$];
+  realtime lane_edges [2][$];
+  bit      link_down_after [$];
+  int      restart_count [int];
+
+  always @(posedge clk_core) begin
+    if (restart_recording) begin
+      core_edges.push_back($realtime);
+    end
+  end
+
+  always @(posedge clk_lane0) begin
+    if (restart_recording) begin
+      lane_edges[0].push_back($realtime);
+    end
+  end
+
+  always @(posedge clk_lane1) begin
+    if (restart_recording) begin
+      lane_edges[1].push_back($realtime);
+    end
+  end
+
+  // state_link_down after each recorded core edge
+  always @(negedge clk_core) begin
+    if (restart_recording && link_down_after.size() < core_edges.size()) begin
+      link_down_after.push_back(state_link_down);
+    end
+  end
+
+  function automatic int first_edge_after(input realtime edges [$], input realtime time_ps);
+    foreach (edges[i]) begin
+      if (edges[i] > time_ps) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A flush is started by a lane reset of two lane cycles (trigger 0 or 1,
+  // the lane) or by a first core reset of two core cycles (trigger 2). The
+  // core reset under test lasts two core cycles and falls offset core edges
+  // after the lane reset falls or the first core reset ends. It is always
+  // released last, as the rule requires.
+  task automatic restart_case(input int trigger, input int offset);
+    realtime lane_release;
+    realtime core_release;
+    realtime third_lane_edge;
+    int      release_edge;
+    int      held_edge;
+    int      expected_edge;
+    int      restart_edge;
+    int      lane_edge;
+
+    core_edges.delete();
+    lane_edges[0].delete();
+    lane_edges[1].delete();
+    link_down_after.delete();
+    restart_recording = 1'b1;
+    lane_release = 0.0;
+
+    fork
+      begin
+        if (trigger == 0) begin
+          @(posedge clk_lane0);
+          #(300.0);
+          rst_lane0_n = 1'b0;
+          repeat (2) @(posedge clk_lane0);
+          #(300.0);
+          rst_lane0_n = 1'b1;
+          lane_release = $realtime;
+        end else if (trigger == 1) begin
+          @(posedge clk_lane1);
+          #(300.0);
+          rst_lane1_n = 1'b0;
+          repeat (2) @(posedge clk_lane1);
+          #(300.0);
+          rst_lane1_n = 1'b1;
+          lane_release = $realtime;
+        end
+      end
+      begin
+        if (trigger == 0) begin
+          @(posedge clk_lane0);
+          #(300.0);
+        end else if (trigger == 1) begin
+          @(posedge clk_lane1);
+          #(300.0);
+        end else begin
+          @(posedge clk_core);
+          #(100.0);
+          rst_core_n = 1'b0;
+          repeat (2) @(posedge clk_core);
+          #(100.0);
+          rst_core_n = 1'b1;
+        end
+        repeat (offset) @(posedge clk_core);
+        #(100.0);
+        rst_core_n = 1'b0;
+        repeat (2) @(posedge clk_core);
+        #(100.0);
+        rst_core_n = 1'b1;
+        core_release = $realtime;
+      end
+    join
+
+    // the rule's longest case, then a few cycles to see the plane stay up
+    repeat (24) @(posedge clk_core);
+    @(negedge clk_core);
+    restart_recording = 1'b0;
+
+    // C5 is the fifth core edge after the release. The later lane lets go of
+    // its hold on its third edge after C5, and the plane runs on the third
+    // core edge after the first one that follows.
+    if (lane_release > core_release) begin
+      fail($sformatf("restart trigger %0d offset %0d: lane reset released last", trigger, offset));
+    end
+    release_edge = first_edge_after(core_edges, core_release);
+    third_lane_edge = 0.0;
+    for (int l = 0; l < 2; l++) begin
+      lane_edge = first_edge_after(lane_edges[l], core_edges[release_edge + 4]) + 2;
+      if (lane_edges[l][lane_edge] > third_lane_edge) begin
+        third_lane_edge = lane_edges[l][lane_edge];
+      end
+    end
+    held_edge = first_edge_after(core_edges, third_lane_edge);
+    expected_edge = held_edge + 3;
+
+    restart_edge = -1;
+    for (int i = release_edge; i < link_down_after.size(); i++) begin
+      if (restart_edge < 0 && link_down_after[i] === 1'b0) begin
+        restart_edge = i;
+      end
+      if (restart_edge >= 0 && link_down_after[i] !== 1'b0) begin
+        fail($sformatf("restart trigger %0d offset %0d: link down again on C%0d", trigger, offset, i - release_edge + 1));
+        break;
+      end
+    end
+
+    if (restart_edge < 0) begin
+      fail($sformatf("restart trigger %0d offset %0d: no restart by C%0d, C%0d expected",
+                     trigger, offset, link_down_after.size() - release_edge, expected_edge - release_edge + 1));
+    end else if (restart_edge != expected_edge) begin
+      fail($sformatf("restart trigger %0d offset %0d: runs on C%0d, C%0d expected",
+                     trigger, offset, restart_edge - release_edge + 1, expected_edge - release_edge + 1));
+    end
+    restart_count[expected_edge - release_edge + 1]++;
+  endtask
+
+  task automatic restart_cases();
+    string counts;
+    int cases;
+    sync_exact = 1'b1;
+    cases = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      if (offset >= 2) begin
+        restart_case(offset % 2, offset);
+        restart_case(1 - offset % 2, offset);
+        cases += 2;
+      end
+      restart_case(2, offset);
+      cases++;
+      repeat (3 + offset % 5) @(posedge clk_core);
+    end
+    sync_exact = 1'b0;
+    counts = "";
+    foreach (restart_count[edge_number]) begin
+      counts = {counts, $sformatf(" C%0d %0d", edge_number, restart_count[edge_number])};
+    end
+    $display("restart after a short core reset: %0d cases, restart on%s", cases, counts);
+  endtask
+
   // Stimulus
 
   // Polled on the core clock: a wait on the expression breaks the simulator's
@@ -453,6 +634,15 @@ module plane_tb;
     rst_core_n = 1'b1;
     rst_lane0_n = 1'b1;
     rst_lane1_n = 1'b1;
+    repeat (10) @(posedge clk_core);
+
+    // A wrong restart ends the run at once, to keep the mutant runs short
+    restart_cases();
+    if (errors != 0) begin
+      $error("BENCH FAIL: %0d errors in the restart cases", errors);
+      $finish;
+    end
+
     repeat (10) @(posedge clk_core);
     start_time = $realtime;
     sending = 1'b1;
