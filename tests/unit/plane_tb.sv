@@ -434,10 +434,10 @@ module plane_tb;
 
   // A flush is started by a lane reset of two lane cycles (trigger 0 or 1,
   // the lane) or by a first core reset of two core cycles (trigger 2). The
-  // core reset under test lasts two core cycles and falls offset core edges
-  // after the lane reset falls or the first core reset ends. It is always
+  // core reset under test falls offset core edges after the lane reset falls
+  // or the first core reset ends, and lasts length core cycles. It is always
   // released last, as the rule requires.
-  task automatic restart_case(input int trigger, input int offset);
+  task automatic restart_case(input int trigger, input int offset, input int length = 2);
     realtime lane_release;
     realtime core_release;
     realtime third_lane_edge;
@@ -492,7 +492,7 @@ module plane_tb;
         repeat (offset) @(posedge clk_core);
         #(100.0);
         rst_core_n = 1'b0;
-        repeat (2) @(posedge clk_core);
+        repeat (length) @(posedge clk_core);
         #(100.0);
         rst_core_n = 1'b1;
         core_release = $realtime;
@@ -508,7 +508,7 @@ module plane_tb;
     // its hold on its third edge after C5, and the plane runs on the third
     // core edge after the first one that follows.
     if (lane_release > core_release) begin
-      fail($sformatf("restart trigger %0d offset %0d: lane reset released last", trigger, offset));
+      fail($sformatf("restart trigger %0d offset %0d length %0d: lane reset released last", trigger, offset, length));
     end
     release_edge = first_edge_after(core_edges, core_release);
     third_lane_edge = 0.0;
@@ -527,17 +527,17 @@ module plane_tb;
         restart_edge = i;
       end
       if (restart_edge >= 0 && link_down_after[i] !== 1'b0) begin
-        fail($sformatf("restart trigger %0d offset %0d: link down again on C%0d", trigger, offset, i - release_edge + 1));
+        fail($sformatf("restart trigger %0d offset %0d length %0d: link down again on C%0d", trigger, offset, length, i - release_edge + 1));
         break;
       end
     end
 
     if (restart_edge < 0) begin
-      fail($sformatf("restart trigger %0d offset %0d: no restart by C%0d, C%0d expected",
-                     trigger, offset, link_down_after.size() - release_edge, expected_edge - release_edge + 1));
+      fail($sformatf("restart trigger %0d offset %0d length %0d: no restart by C%0d, C%0d expected",
+                     trigger, offset, length, link_down_after.size() - release_edge, expected_edge - release_edge + 1));
     end else if (restart_edge != expected_edge) begin
-      fail($sformatf("restart trigger %0d offset %0d: runs on C%0d, C%0d expected",
-                     trigger, offset, restart_edge - release_edge + 1, expected_edge - release_edge + 1));
+      fail($sformatf("restart trigger %0d offset %0d length %0d: runs on C%0d, C%0d expected",
+                     trigger, offset, length, restart_edge - release_edge + 1, expected_edge - release_edge + 1));
     end
     restart_count[expected_edge - release_edge + 1]++;
   endtask
@@ -555,6 +555,10 @@ module plane_tb;
       end
       restart_case(2, offset);
       cases++;
+      if (offset % 2 == 0) begin
+        restart_case(offset % 3, offset, 16);
+        cases++;
+      end
       repeat (3 + offset % 5) @(posedge clk_core);
     end
     sync_exact = 1'b0;
