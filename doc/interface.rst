@@ -728,8 +728,78 @@ overflow while running or a core reset returns it to the request.
 Each lane side holds during its own reset, during the core reset and while it
 sees the request. The core reset reaches each lane side through a reset
 synchronizer of its own, so the hold starts at the first lane edge after
-``rst_core_n`` falls, without waiting for the request. While held, it keeps its write pointer at 0, discards lane
-words and clears its overflow flag. The synchronizers of the other side's
-pointer are held clear for as long as the hold lasts. Deskew reads again only after
-it has seen each lane held and released, so no word written before the flush
-is read after it.
+``rst_core_n`` falls, without waiting for the request. The core reset's
+share of the hold ends on the third lane edge after ``rst_core_n`` rises, once
+that synchronizer has released. While held, the lane side keeps its write
+pointer at 0, discards lane words and clears its overflow flag. The
+synchronizers of the other side's pointer are held clear for as long as the
+hold lasts. Deskew reads again only after it has seen each
+lane held and released, so no word written before the flush is read after it.
+
+After a core reset the plane runs again on a fixed ``clk_core`` edge, and
+``state_link_down`` shows it by falling. We number the ``clk_core`` rising
+edges after ``rst_core_n`` rises C1, C2 and so on. The core side leaves reset
+on C2, samples both holds from C3 on and drops the request on C5. Each lane
+takes the drop on its first edge after C5 and lets go of its hold on its third
+edge after C5. The core side takes the fall of the later hold on the first
+``clk_core`` edge after it, ``run`` rises two edges later, and
+``state_link_down`` falls on the next edge. So the rule is:
+
+* ``state_link_down`` falls on the third ``clk_core`` edge after the first
+  ``clk_core`` edge that follows the third edge of each lane clock after C5.
+
+It depends only on how late the later lane's first edge comes after C5. With
+the nominal periods (the 100 ppm of the lane clocks moves the limits by less
+than 1 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - later lane's first edge after C5
+     - both holds low by
+     - ``state_link_down`` falls on
+   * - less than 182.9 ps
+     - C8
+     - C11
+   * - 182.9 ps to 1097.1 ps
+     - C9
+     - C12
+   * - more than 1097.1 ps
+     - C10
+     - C13
+
+For example, with lane 0's first edge 400 ps after C5 and lane 1's 1150 ps
+after it, lane 1 is the later, its hold falls between C9 and C10, and
+``state_link_down`` reads 0 from C13 on. It reads 1 from the second
+``clk_core`` edge after ``rst_core_n`` falls until then.
+
+The rule holds for a core reset of any length from the plane's two cycles up,
+whatever the handshake was doing when ``rst_core_n`` fell: requesting,
+waiting for the holds to drop, running, or just after the request dropped.
+It needs every lane reset to be released no later than ``rst_core_n``. A lane
+reset released after it restarts the handshake from that release, which this
+rule does not cover.
+
+The hold follows the core reset and not only the request because the request
+reaches a lane through two lane flops. A drop of the request just before the
+core reset is still on its way through them during the reset, and would
+otherwise let the lane's hold fall for a few lane cycles. After a short core
+reset the core side could then find a hold low on C3 and wait for it to come
+back. With the
+core reset in the hold, both holds are high from the first lane edge after
+``rst_core_n`` falls until the lanes have seen the request drop after C5.
+The handshake after every core reset therefore starts from both lanes held,
+and C5 and the rule follow. Without the core reset in the hold, the plane's
+unit testbench sees the plane run on C14 where the rule gives C12 or C13
+(Runs, Plane restart after a core reset).
+
+A synchronizer that resolves one edge late (Clocks and resets) only moves the
+restart later. The core reset's own synchronizer moves C2 and everything
+after it by one ``clk_core`` edge, a lane's synchronizer of the request moves
+that lane's release by one lane edge, and the synchronizer of the holds in
+the core side moves the rest by one ``clk_core`` edge. The first samples of
+the holds on C3 move nothing, because the holds are steady high then, and
+neither do the core reset's synchronizers into the lanes, because each hold
+still follows the request for long after they release. With all three late,
+``state_link_down`` falls on C16 at the latest, so by this count C11 to C16
+bounds the restart.
