@@ -781,11 +781,13 @@ reset released after it restarts the handshake from that release, which this
 rule does not cover.
 
 The hold follows the core reset and not only the request because the request
-reaches a lane through two lane flops. A drop of the request just before the
-core reset is still on its way through them during the reset, and would
-otherwise let the lane's hold fall for a few lane cycles. After a short core
-reset the core side could then find a hold low on C3 and wait for it to come
-back. With the
+reaches a lane through two lane flops. In a core reset the request rises on
+the first ``clk_core`` edge after ``rst_core_n`` falls, so a running lane
+would see it two or three lane edges later, and a drop of the request just
+before the reset would still be on its way through the flops and let the
+lane's hold fall for a few lane cycles. After a short core reset the core
+side could then find a hold low on C3, and wait for it to rise and fall
+again. With the
 core reset in the hold, both holds are high from the first lane edge after
 ``rst_core_n`` falls until the lanes have seen the request drop after C5.
 The handshake after every core reset therefore starts from both lanes held,
