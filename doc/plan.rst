@@ -1099,9 +1099,11 @@ but the two on the core reset's direct path into the lane hold either
 changes nothing that the ports can show under the interface's rules, or
 changes behaviour only beyond the skew tolerance, where the interface
 leaves the outcome open. So no test that keeps to the interface can catch
-them, and we give the reason for each instead. The two on the direct path
-are open: a proof did not show the path redundant, and no test catches
-them. The reasons are arguments from the RTL, and only the deskew
+them, and we give the reason for each instead. Of the two on the direct
+path, the hold's ``core_rst_n`` stuck at 1 is now caught by the plane's unit
+bench, which checks the restart edge that the interface gives after a core
+reset, and the second synchronizer stage never reset is not caught. The
+reasons are arguments from the RTL, and only the deskew
 counter's is checked by enumeration. The sign-off's own proof left each
 of them undecided.
 
@@ -1114,13 +1116,21 @@ of them undecided.
    * - top
      - ``u_plane1.g_lane_reset[1].u_core_reset_lane.stage2`` never reset,
        the second stage of the core reset's synchronizer into a lane domain
-     - Open. The lane side's hold then rises one lane edge later in a core
-       reset. At the top a core reset lasts at least 16 cycles, and no
-       difference at the plane's outputs is known there. The proof of the
-       plane's hold with and without the whole direct path (run record
-       plane-hold-term-proof) found none in its first 39 steps, about 19
-       core cycles, but ended without a verdict, so this is not shown
-       equivalent either. No test catches it.
+     - Not caught, and by reasoning equivalent at the plane's ports. The
+       lane side's hold then rises one lane edge later in a core reset, on
+       the second lane edge after ``rst_core_n`` falls. The core side first
+       samples the holds on the third ``clk_core`` edge after the release,
+       which comes later than that for any core reset of 0.8 core cycles or
+       more, so the restart edge is the same. In the one lane cycle without
+       the hold the lane side may write a word, but the read side is
+       cleared from the first ``clk_core`` edge of the reset and the next
+       hold clears the write side. The plane's unit bench passes on a copy
+       of the plane's RTL with this change at depth 24, seeds 1 to 3 (Runs,
+       Plane restart after a core reset). The top's check will still list
+       it, because it is drawn in the top's RTL, where only the top's bench
+       runs, and that bench cannot see the plane's outputs. The hold-term
+       proof found no difference in its first 39 steps and ended without a
+       verdict.
    * - top
      - ``hit1[1]`` stuck at 1 in the second step of a relocation (the victim
        is still in its row at bank 1)
@@ -1174,15 +1184,17 @@ of them undecided.
        bit 3.
    * - plane
      - ``core_rst_n`` stuck at 1 in the lane receiver's hold
-     - Open, not redundant at the plane's own minimum. With a core reset of
-       two ``clk_core`` cycles that comes just after a flush ends, the
-       request drops briefly, and without this term the lanes let their
-       hold fall for a few lane cycles. The core side then sees the holds
-       later, and the plane runs again two core cycles later (the proof's
-       counterexample, run record plane-hold-term-proof). The interface
-       does not fix that cycle, so no test that keeps to it catches the
-       mutant. Under the top's 16-cycle minimum the proof ended without a
-       verdict. The path stays, since its removal is not shown to be safe.
+     - Caught by the plane's unit bench, which the release does not count.
+       With a core reset of two ``clk_core`` cycles just after the request
+       drops or while the plane runs, lane 1's hold without the term is
+       still low when the core side first samples it, and the plane runs on
+       C14 where the interface's restart rule gives C12 or C13 (Interface,
+       Flush handshake). ``signoff run -j 4
+       signoff/plane.toml --only mutants`` on the bench of the commit that
+       adds the restart cases caught it with seed 2, which raised the
+       control draw to 18 of 20 (90%) with the unit bench. By the design's
+       own bench alone it is still a survivor, and the release figures
+       stay at 96.7% and 85% (Runs, Plane restart after a core reset).
 
 Unit testbenches, proofs and models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1199,13 +1211,17 @@ Unit testbenches, proofs and models
        and the core reset in mid-cell, a stray marker that pairs wrongly,
        excess skew, all resets together and 150 random resets over the flush
        handshake, synchronizers that resolve a cycle late, format and CRC
-       errors, latency against 12 core cycles on every word. The plane's
-       sign-off configuration runs it as an extra bench at depth 24, seeds 1
-       to 3, in its coverage and mutant checks, with the RTL's own
-       synchronizer
+       errors, latency against 12 core cycles on every word, and 66 restart
+       cases after core resets of two and 16 core cycles, in every cycle of
+       a flush handshake and after it, each checked against the restart edge
+       of the interface with exact synchronizers. The plane's sign-off
+       configuration runs it as an extra bench at depth 24, seeds 1 to 3, in
+       its coverage and mutant checks, with the RTL's own synchronizer
      - passing, latency 7.62 to 7.67 core cycles; 7.40 under the sign-off.
        Behind five more output stages (``tests/cases/latency_slow``) it fails
-       on every word, 12.16 core cycles and more
+       on every word, 12.16 core cycles and more. Restarts on C11 to C13 in
+       ``make unit-plane``, as the rule gives, and on a copy of the RTL
+       without the core reset in lane 1's hold it fails with all three seeds
    * - cell-buffer unit bench (``make unit-top``)
      - intake, free list, cell buffer, egress, status and registers, with
        the engine modelled by the bench: full rate, random
@@ -1475,11 +1491,14 @@ Known weaknesses
   sign-off passes. A re-drawn layout may need the ECO stage to read the
   constraints again on its extracted wires, as trial T19 did.
 * A proof did not show the core reset's direct path into the lane hold
-  redundant under the interface's 16-cycle minimum, and found that without
-  it a two-cycle core reset just after a flush delays the plane's restart
-  by two core cycles. The path stays. The mutants on it (the hold's
-  ``core_rst_n`` stuck at 1, the path's second synchronizer stage never
-  reset) are not caught by any test.
+  redundant under the interface's 16-cycle minimum. Without it a two-cycle
+  core reset just after the request drops delays the plane's restart by one
+  or two core cycles, and the interface now fixes that edge. The plane's
+  unit bench catches the hold's ``core_rst_n`` stuck at 1, but a release
+  counts the design's own bench alone, which still misses it. The path's second
+  synchronizer stage never reset is caught by no test: at the plane's ports
+  it changes nothing by reasoning, and the top's check, where it is drawn,
+  runs the top's bench alone.
 
 What is not built yet
 ---------------------
