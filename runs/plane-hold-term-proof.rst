@@ -175,3 +175,6 @@ What was not proved
 * Two first stages of different synchronizers that resolve one edge apart
   at the same transition. The model resolves each crossing by the order of
   the edges alone.
+
+The restart after a core reset is now fixed by the interface and checked by
+the plane's unit bench (Runs, Plane restart after a core reset).
