@@ -99,6 +99,18 @@ All on 4 threads or fewer, in ``build/`` of the worktree.
      - seeds 1 to 3 pass on the RTL and on the netlist, with the same restart
        counts as on the RTL
      - 4 s
+   * - the same with the release 1.4 synthesized netlist
+       (``/var/cache/clean-15/build/plane/synth.v``, ``GATE_BENCH_DIR=build/gate-bench-synth``)
+     - seeds 1 to 3 pass on the RTL and on the netlist, same counts
+     - 3 s
+   * - ``signoff run -j 4 signoff/plane.toml --only gatesim --out
+       build/so-plane-gates``, on links in ``build/plane`` to the release 1.4
+       ``synth.v``, ``final.v``, ``final.def`` and ``final.gds``
+     - PASS gatesim (16 of 16): the top's 8 runs on both netlists, from three
+       random starts and from all ones. The check runs the design's own
+       bench only, so the unit bench and its restart cases are not among
+       them
+     - 316 s
 
 The restart line of each seed, the same in every run above::
 
@@ -187,9 +199,10 @@ will still show 13 as a survivor, and no test of the plane can change that.
 What was not run
 ----------------
 
-* The sign-off's gatesim check of the plane, which needs a plane build in
-  the worktree. The bench ran on the release 1.4 final netlist through
-  ``make gate-bench`` only, not on the synthesized netlist.
+* The unit bench in the sign-off's gatesim check, which runs the design's
+  own bench alone. The restart cases ran on the release 1.4 netlists
+  through ``make gate-bench`` only, from the simulator's start state and
+  not from the check's random starts or all ones.
 * The top's mutant check.
 * The bound C11 to C16 under late resolution, which is derived and not
   simulated as a whole. The late-resolving model showed shifts of up to two
