@@ -44,11 +44,12 @@ The test
 The plane's unit bench (``tests/unit/plane_tb.sv``) runs 66 restart cases
 before its traffic, in each seed's run. A flush is started by a lane reset of
 two lane cycles on either lane, or by a first core reset of two core cycles.
-The core reset under test falls 0 to 19 core edges after that (2 to 19 after
-a lane reset, so that the core reset is always released last), which puts
-it in every cycle of the handshake from the request's rise through run and
-into the running plane after it. It lasts two core cycles in 56 cases and 16
-in 10. The bench records every clock edge, derives the restart edge from the
+The core reset under test lasts two core cycles in 56 cases and 16 in 10,
+and falls 0 to 19 core edges after that. A two-cycle reset falls at least 2
+edges after a lane reset, so that it is always released last. The cases
+thus start in every cycle of the handshake, from the request's rise (or its
+second cycle, for two-cycle resets after a lane reset) through run, and in
+the running plane after it. The bench records every clock edge, derives the restart edge from the
 rule and compares it with the edge on which ``state_link_down`` reads 0
 first, and checks that it stays 0 to the end of the case. Any difference is
 an error, and the run then ends at once with BENCH FAIL, which keeps mutant
@@ -62,8 +63,7 @@ check the exact edge, because one late resolution moves the restart as far
 as the fault does. With the model left on, 14 to 18 of the 66 cases per
 seed ran one or two edges late (C12 or C13 where the rule gave C11, C13
 where it gave C12), and the term-free hold runs on C14 where the rule gives
-C12 or C13. Allowing any late resolution would
-let both through. The rest of the run keeps the model on.
+C12 or C13. Allowing any late resolution would let both through. The rest of the run keeps the model on.
 
 The cases add about 2.5 us of simulated time to the 19 us of the traffic
 run. At depth 24 with the RTL's own synchronizer a run took 0.20 s of wall
@@ -112,7 +112,8 @@ All on 4 threads or fewer, in ``build/`` of the worktree.
        them
      - 316 s
 
-The restart line of each seed, the same in every run above::
+The restart line of each seed, the same in every run above that runs the
+unit bench::
 
    restart after a short core reset: 66 cases, restart on C11 1 C12 46 C13 19
    restart after a short core reset: 66 cases, restart on C12 45 C13 21
@@ -130,9 +131,9 @@ Mutants
    :header-rows: 1
 
    * - draw
-     - release 1.4
-     - this bench, with the unit bench
-     - this bench, by the design's own bench alone
+     - main, with the unit bench
+     - restart cases, with the unit bench
+     - restart cases, by the design's own bench alone
    * - all
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
@@ -145,10 +146,16 @@ Mutants
      - 15, 90, 102, 105
      - 15, 90, 102
      - 15, 90, 102, 105
+   * - wall time
+     - 239 s
+     - 239 s
+     -
 
-The release figures are those of the release 1.4 run
-(``/var/cache/clean-15/build/signoff/plane``), which we did not repeat on
-main. Mutant 105 is now caught in the run ``plane_tb.seed=2``::
+The run on main (``signoff run -j 4 signoff/plane.toml --only mutants`` on
+a copy of main outside the repository) gave the same figures and survivors
+as the release 1.4 run, and the same draw as the run with the restart
+cases, where only 105 changes from survived to caught. Mutant 105 is now
+caught in the run ``plane_tb.seed=2``::
 
    899.657 ns ERROR restart trigger 2 offset 8 length 2: runs on C14, C12 expected
    2141.258 ns ERROR restart trigger 0 offset 17 length 2: runs on C14, C12 expected
@@ -209,4 +216,3 @@ What was not run
   edges (C11 to C13).
 * A lane reset released after ``rst_core_n``, which the rule does not cover
   and the bench does not check.
-* The plane's mutant check on main before the change.
