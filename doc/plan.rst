@@ -1189,10 +1189,9 @@ of them undecided.
        drops or while the plane runs, lane 1's hold without the term is
        still low when the core side first samples it, and the plane runs on
        C14 where the interface's restart rule gives C12 or C13 (Interface,
-       Flush handshake). ``signoff run -j 4
-       signoff/plane.toml --only mutants`` on the bench of the commit that
-       adds the restart cases caught it with seed 2, which raised the
-       control draw to 18 of 20 (90%) with the unit bench. By the design's
+       Flush handshake). ``signoff run -j 4 signoff/plane.toml --only
+       mutants`` on the bench of e62651d caught it with seed 2, which raised
+       the control draw to 18 of 20 (90%) with the unit bench. By the design's
        own bench alone it is still a survivor, and the release figures
        stay at 96.7% and 85% (Runs, Plane restart after a core reset).
 
