@@ -980,6 +980,7 @@ module cresset_tb;
   bit [3:0] check_mask = 4'd0;
   bit check_posted = 1'b0;
   int overflows_seen = 0;
+  int phase_errors_from = 0;
 
   task automatic checkpoint(input string label, input bit [3:0] overflow_mask = 4'd0);
     check_label = label;
@@ -993,12 +994,11 @@ module cresset_tb;
     int polls;
     string label;
     bit [3:0] overflow_mask;
-    int errors_before;
+    int phase_errors;
     forever begin
       wait (check_posted);
       label = check_label;
       overflow_mask = check_mask;
-      errors_before = errors + model.errors;
     stop_traffic();
     polls = 0;
     do begin
@@ -1035,10 +1035,14 @@ module cresset_tb;
         fail($sformatf("%s: status%0d is %b with nothing charged, not Ready", label, p, status[p]));
       end
     end
-    if (errors + model.errors == errors_before) begin
-      note($sformatf("checkpoint %s passed the register checks", label));
+    // The phase runs from the end of the last checkpoint, so that errors in
+    // its traffic and resets count as well as those of the checks here
+    phase_errors = errors + model.errors - phase_errors_from;
+    phase_errors_from = errors + model.errors;
+    if (phase_errors == 0) begin
+      note($sformatf("checkpoint %s passed, no errors since the last checkpoint", label));
     end else begin
-      note($sformatf("checkpoint %s added %0d errors", label, errors + model.errors - errors_before));
+      note($sformatf("checkpoint %s failed, %0d errors since the last checkpoint", label, phase_errors));
     end
       check_posted = 1'b0;
     end
