@@ -244,8 +244,15 @@ module cresset_tb;
 
   realtime core_reset_at = 0.0;
   realtime core_release_at = 0.0;
+  longint core_release_cycle = 0;
   realtime walk_until = 0.0;
   realtime lane_release_at [8] = '{default: 0.0};
+  int lane_edges [8] = '{default: 0};
+  int lane_release_edges [8] = '{default: 0};
+
+  // egress_tready of a first-cycle access after a core reset
+  bit first_ready_set = 1'b0;
+  bit first_ready = 1'b1;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -263,6 +270,7 @@ module cresset_tb;
   task automatic assert_core_reset();
     core_reset_at = $realtime;
     rst_core_n = 1'b0;
+    first_ready_set = 1'b0;
     // The lane sides see a core reset through their synchronizers
     for (int p = 0; p < 4; p++) begin
       disturb(p, 3.0 * LanePeriod);
@@ -292,6 +300,7 @@ module cresset_tb;
   task automatic release_core_reset();
     rst_core_n = 1'b1;
     core_release_at = $realtime;
+    core_release_cycle = cyc;
     fork
       first_core_cycles();
     join_none
@@ -311,6 +320,7 @@ module cresset_tb;
   task automatic release_lane_reset(int lane);
     rst_lane_n[lane] = 1'b1;
     lane_release_at[lane] = $realtime;
+    lane_release_edges[lane] = lane_edges[lane];
     stray[lane] = 1'b1;
     if (rst_lane_n[lane ^ 1] === 1'b1 && rst_core_n === 1'b1) begin
       blind_end(lane / 2, $realtime + 2.0 * LanePeriod);
@@ -323,8 +333,12 @@ module cresset_tb;
   // lane of the plane is still in reset or has just left it.
 
   task automatic first_core_cycles();
-    repeat (2) begin
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
       @(posedge clk_core);
+      if (edge_number == 1 && first_ready_set && egress_tready !== first_ready) begin
+        fail($sformatf("egress_tready is %b on the first core edge after a core reset, not the %b of the first-cycle access",
+                       egress_tready, first_ready));
+      end
       if (egress_tvalid !== 1'b0) begin
         fail("egress_tvalid is not low in the first core cycle after a core reset");
       end
@@ -367,6 +381,7 @@ module cresset_tb;
   // request raised that early is served.
   task automatic pulse_cfg_reset_read();
     int waited;
+    int release_edges;
     while (cfg_busy) begin
       @(posedge clk_cfg);
     end
@@ -375,9 +390,13 @@ module cresset_tb;
     cfg_req = 1'b0;
     #(4.0 * CfgPeriod);
     rst_cfg_n = 1'b1;
+    release_edges = cfg_edges;
     cfg_addr = RegId;
     cfg_we = 1'b0;
     cfg_req = 1'b1;
+    if (cfg_edges != release_edges) begin
+      fail($sformatf("cfg_req rose %0d clk_cfg edges after the cfg reset's release, not before the first", cfg_edges - release_edges));
+    end
     for (waited = 0; waited < 2; waited++) begin
       @(posedge clk_cfg);
       if (cfg_ack !== 1'b0) begin
@@ -564,7 +583,12 @@ module cresset_tb;
     bit stray_sampled = 1'b0;
 
     always @(posedge clk_lane[i]) begin
+      lane_edges[i]++;
       stray_sampled = stray[i];
+      if (stray_sampled && lane_edges[i] != lane_release_edges[i] + 1) begin
+        fail($sformatf("the marker word after the release of lane %0d is on lane edge %0d after it, not the first", i,
+                       lane_edges[i] - lane_release_edges[i]));
+      end
     end
 
     always @(negedge clk_lane[i]) begin
@@ -664,11 +688,12 @@ module cresset_tb;
   bit log_beats = 1'b0;
   longint beat_log [$];
 
+  // Blocking, because the first-cycle access after a core reset drives it too
   always @(negedge clk_core) begin
     case (ready_mode)
-      0: egress_tready <= 1'b1;
-      1: egress_tready <= $urandom_range(999, 0) < ready_permille;
-      default: egress_tready <= 1'b0;
+      0: egress_tready = 1'b1;
+      1: egress_tready = $urandom_range(999, 0) < ready_permille;
+      default: egress_tready = 1'b0;
     endcase
   end
 
@@ -798,9 +823,11 @@ module cresset_tb;
   logic ack_before = 1'b0;
   logic [31:0] rdata_before = 32'd0;
   int cfg_low_edges = 0;
+  int cfg_edges = 0;
   bit cfg_protocol_checks = 1'b1;
 
   always @(posedge clk_cfg) begin
+    cfg_edges++;
     if (rst_cfg_n !== 1'b1) begin
       cfg_low_edges <= cfg_low_edges + 1;
       if (cfg_low_edges >= 2 && cfg_ack !== 1'b0) begin

@@ -1630,11 +1630,30 @@
     checkpoint("core reset with held cells");
   endtask
 
-  // A ready change in the first core cycle after a core reset, from the next
-  // falling edge, then a register read
+  // A ready change in the first core cycle after a core reset, then a
+  // register read
   task automatic first_cycle_access(int which);
+    first_cycle_ready(which);
+    first_access_read();
+  endtask
+
+  // egress_tready goes low in even trials and stays high in odd ones. It is
+  // driven at once, not from the next falling edge, because a release in the
+  // second half of the core period would put that edge in the second cycle.
+  // The caller must come straight from the release.
+  task automatic first_cycle_ready(int which);
+    first_ready = which % 2 != 0;
+    first_ready_set = 1'b1;
+    ready_mode = first_ready ? 0 : 2;
+    egress_tready = first_ready;
+    if (rst_core_n !== 1'b1 || cyc != core_release_cycle) begin
+      fail($sformatf("the first-cycle access came %0d core edges after the core reset's release, not before the first",
+                     cyc - core_release_cycle));
+    end
+  endtask
+
+  task automatic first_access_read();
     bit [31:0] data;
-    ready_mode = which % 2 == 0 ? 2 : 0;
     cfg_read(RegId, data);
     if (data !== 32'hC2E5_0001) begin
       fail($sformatf("ID reads 0x%08h in the first access after a reset", data));
@@ -1833,7 +1852,10 @@
       cells(15.0);
       cfg_protocol_checks = 1'b0;
       fork
-        pulse_core_reset(16);
+        begin
+          pulse_core_reset(16);
+          first_cycle_ready(trial);
+        end
         pulse_cfg_reset_read();
         begin
           #($urandom_range(4000, 0) / 1000.0);
@@ -1847,7 +1869,7 @@
         end
       join
       cfg_protocol_checks = 1'b1;
-      first_cycle_access(trial);
+      first_access_read();
       wait_aligned($sformatf("all resets, trial %0d", trial), 6000);
       cells(10.0);
       checkpoint($sformatf("all resets, trial %0d", trial));
