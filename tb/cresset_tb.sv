@@ -576,6 +576,7 @@ module cresset_tb;
 
   bit lanes_on = 1'b0;
   bit lane_junk = 1'b1;
+  longint lane_words = 0;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
     // A valid marker word on the first lane edge after a lane reset, which
@@ -609,6 +610,7 @@ module cresset_tb;
       done = null;
       if (lanes_on && tx[i / 2] != null) begin
         valid = tx[i / 2].take(i % 2, cyc, $realtime, half, marker, done);
+        lane_words += valid;
       end
       if (!valid && lane_junk) begin
         half = {$urandom, $urandom};
@@ -685,8 +687,6 @@ module cresset_tb;
   longint cell_first_cycle = 0;
   longint first_beat_cycle [int];
   int beats_taken = 0;
-  bit log_beats = 1'b0;
-  longint beat_log [$];
 
   // Blocking, because the first-cycle access after a core reset drives it too
   always @(negedge clk_core) begin
@@ -722,9 +722,6 @@ module cresset_tb;
       if (egress_tvalid === 1'b1 && egress_tready === 1'b1) begin
         beats_taken++;
         last_beat_cycle = cyc;
-        if (log_beats) begin
-          beat_log.push_back(cyc);
-        end
         for (int j = 0; j < 4; j++) begin
           beat_word[4 * beat + j] = egress_tdata[128 * j +: 128];
         end
@@ -758,6 +755,18 @@ module cresset_tb;
         held_last = egress_tlast;
         held_user = egress_tuser;
       end
+    end
+  end
+
+  // Lane words sent and egress beats taken so far, at each falling core edge
+  bit log_counts = 1'b0;
+  longint words_log [$];
+  longint beats_log [$];
+
+  always @(negedge clk_core) begin
+    if (log_counts) begin
+      words_log.push_back(lane_words);
+      beats_log.push_back(beats_taken);
     end
   end
 

@@ -241,10 +241,14 @@
   // Run: sustained workload -----------------------------------------------------
 
   // The window is 250 cell times, 5,600 core cycles and 4,000 lane cycles,
-  // so that both of its ends fall at the same phase of every clock
+  // so that both of its ends fall at the same phase of every clock. The
+  // figures are means over the windows that start one core cycle apart in
+  // the first 100 cell times (StartCycles).
   localparam int WindowCells = 250;
   localparam int WindowCycles = 5600;
+  localparam int StartCycles = 2240;
   localparam int EdgeCycles = 112;
+  localparam int BacklogGrowth = 2;
   localparam int OccupancyGrowth = 4;
   localparam int LatencyGrowth = 12;
 
@@ -271,9 +275,11 @@
     realtime window_start;
     realtime window_end;
     longint first_cycle;
-    int beats;
-    longint weighted;
+    longint departed;
+    longint arrived;
     real mean_beats;
+    real mean_arrived;
+    real growth;
     int held [2];
     longint latency [2];
     int entered;
@@ -286,63 +292,62 @@
     traffic_start(64, 2);
     cells(40.0);
 
-    // Beats taken at egress over the window, and over the windows that
-    // start up to EdgeCycles - 1 cycles later
+    // Lane words and egress beats at every falling core edge of all the windows
+    words_log.delete();
+    beats_log.delete();
+    @(posedge clk_core);
+    log_counts = 1'b1;
     @(negedge clk_core);
     first_cycle = cyc;
     window_start = $realtime;
-    beat_log.delete();
-    log_beats = 1'b1;
+    window_end = window_start + WindowCells * CellTime;
     cfg_read(RegFree, data);
     held[0] = 128 - data[7:0];
-    while (cyc < first_cycle + WindowCycles) begin
+    while (words_log.size() <= WindowCycles) begin
       @(negedge clk_core);
     end
-    window_end = $realtime;
     cfg_read(RegFree, data);
     held[1] = 128 - data[7:0];
-    while (cyc < first_cycle + WindowCycles + EdgeCycles) begin
+    while (words_log.size() < WindowCycles + StartCycles) begin
       @(negedge clk_core);
     end
-    log_beats = 1'b0;
+    log_counts = 1'b0;
     $display("FIGURE sustained_from_ns %0.1f", window_start);
     $display("FIGURE sustained_to_ns %0.1f", window_end);
 
     cells(10.0);
     checkpoint("workload");
 
-    // Each beat counts in as many of the EdgeCycles windows as hold it. A
-    // beat is 512 bits, and a window is WindowCells cell times of 20.48 ns.
-    beats = 0;
-    weighted = 0;
-    foreach (beat_log[i]) begin
-      longint offset;
-      longint from;
-      longint to;
-      offset = beat_log[i] - first_cycle;
-      from = offset - WindowCycles + 1 > 0 ? offset - WindowCycles + 1 : 0;
-      to = offset < EdgeCycles - 1 ? offset : EdgeCycles - 1;
-      if (to >= from) begin
-        weighted += to - from + 1;
-      end
-      if (offset < WindowCycles) begin
-        beats++;
-      end
+    // What left at egress, in beats of 512 bits, and what entered at the
+    // pins, eight lane words a beat. Their difference is the growth of the
+    // backlog inside the block.
+    departed = 0;
+    arrived = 0;
+    for (int k = 0; k < StartCycles; k++) begin
+      departed += beats_log[k + WindowCycles] - beats_log[k];
+      arrived += words_log[k + WindowCycles] - words_log[k];
     end
-    mean_beats = real'(weighted) / EdgeCycles;
+    mean_beats = real'(departed) / StartCycles;
+    mean_arrived = real'(arrived) / (8.0 * StartCycles);
+    growth = mean_arrived - mean_beats;
     gbps = 512.0 * mean_beats / (WindowCells * CellTime);
-    // What is inside the block differs by up to half a cell between the two
-    // ends of a window, so the figure is given to 1 Gb/s, ten beats
     $display("FIGURE sustained_gbps %0.0f", gbps);
+    $display("FIGURE sustained_backlog_growth_beats %0.1f", growth);
     if (gbps < 399.5) begin
-      fail($sformatf("egress took %0.2f beats on average in %0d cell times, %0.1f Gb/s, below 400 Gb/s", mean_beats, WindowCells, gbps));
+      fail($sformatf("egress took %0.2f beats on average in %0d cell times, %0.2f Gb/s, below 400 Gb/s", mean_beats, WindowCells, gbps));
     end
 
-    // The backlog must not grow across the window
+    // A block that keeps up ends the window with the backlog it began with,
+    // to within half a beat, so an egress 0.05% short fails here
+    if (growth > BacklogGrowth) begin
+      fail($sformatf("the backlog grew by %0.1f beats across the window: %0.2f beats entered and %0.2f left, %0.2f Gb/s", growth,
+                     mean_arrived, mean_beats, gbps));
+    end
+
     latency[0] = worst_latency(first_cycle);
     latency[1] = worst_latency(first_cycle + WindowCycles - EdgeCycles);
-    note($sformatf("window: %0.2f beats on average, %0d in the first window, %0d cells held at its start and %0d at its end, worst latency %0d and %0d cycles",
-                   mean_beats, beats, held[0], held[1], latency[0], latency[1]));
+    note($sformatf("window: %0.2f beats in and %0.2f out on average, %0.2f Gb/s, %0d out in the first window, %0d cells held at its start and %0d at its end, worst latency %0d and %0d cycles",
+                   mean_arrived, mean_beats, gbps, beats_log[WindowCycles] - beats_log[0], held[0], held[1], latency[0], latency[1]));
     $display("FIGURE sustained_held_growth %0d", held[1] - held[0]);
     $display("FIGURE sustained_latency_growth_cycles %0d", latency[1] - latency[0]);
     if (held[1] > held[0] + OccupancyGrowth) begin
