@@ -785,10 +785,13 @@ lock,design,bench`` on commit 092dcab.
      - measured by
      - measured
    * - sustained 400 Gb/s with all eight lanes full
-     - top bench, workload run (``FIGURE sustained_gbps``)
-     - 400 Gb/s at egress in the sign-off bench (depth 12), and 400 Gb/s
-       on release 1.3's final netlists of both levels in the gate-level
-       simulator (Runs, Top bench: sustained throughput at egress and the
+     - top bench, workload run (``FIGURE sustained_gbps`` and
+       ``sustained_backlog_growth_beats``)
+     - 400 Gb/s at egress with the backlog grown by -0.2 beats in the
+       sign-off bench (depth 12) on the bench of 4b61538, and 400 Gb/s with
+       -0.0 beats on release 1.4's final netlists of both levels in the
+       gate-level simulator (``make gate-bench``, depth 24). A shortfall of
+       0.1% fails (Runs, Top bench: sustained throughput at egress and the
        ppm run at its extremes). The earlier figure counted cells that
        entered the lanes and could not read less while none was lost.
    * - no elastic buffer overflow at +-100 ppm
@@ -857,7 +860,11 @@ plane with its unit testbench (de624aa) and the top module (c68c1db), and
 before the context engine's RTL (8e15d14). Each run
 ends by stopping the traffic and checking that every pointer is free again
 (``FREE`` reads 128 and ``CHARGE`` 0), that the counters agree with the
-model and that every plane is Ready and aligned. The top bench tests the
+model and that every plane is Ready and aligned. Runs also stop for such a
+checkpoint between their cases. A checkpoint's note says whether any error
+came up since the previous checkpoint (or the start of the run), so an error
+in the traffic or resets of a phase is charged to that phase's checkpoint
+(Runs, Top bench: the checkpoint's verdict). The top bench tests the
 plane where it stands, inside the top, and a unit testbench tests it alone.
 
 Testbench runs
@@ -881,15 +888,16 @@ bench items.
    * - ``workload``
      - all eight lanes full with 64 flows, ``FIGURE sustained_gbps`` from the
        beats that egress takes in a window of 250 cell times, with no growth
-       of the backlog across it (``FIGURE sustained_held_growth`` and
+       of the backlog across it, counted exactly in beats (``FIGURE
+       sustained_backlog_growth_beats``) and from ``FREE`` and the latency
+       (``FIGURE sustained_held_growth`` and
        ``sustained_latency_growth_cycles``), ``FIGURE
        lane_to_egress_cycles``, and the activity for power over the same
        window (``FIGURE sustained_from_ns`` and ``sustained_to_ns``)
-     - passing, 400 Gb/s and 30 cycles. On a copy of the RTL whose egress
-       falls behind to 389.6 Gb/s without reaching Busy it reads 390 and
-       fails, where release 1.3's run read 400.000 and passed (Runs, Top
-       bench: sustained throughput at egress and the ppm run at its
-       extremes)
+     - passing, 400 Gb/s, a backlog growth of -0.2 beats and 30 cycles. Copies
+       of the RTL whose egress is paced to 399.6 and 399.0 Gb/s fail, where
+       release 1.4's run passed the first (Runs, Top bench: sustained
+       throughput at egress and the ppm run at its extremes)
    * - ``ppm``
      - after the depth probe, every pair at -100 and +100 ppm with the skew
        at the tolerance, in two phases of 320 cell times with the fast lane
@@ -926,9 +934,11 @@ bench items.
      - passing
    * - ``reset_core``
      - core reset in mid-traffic stepped over a lane and a core period, in an
-       egress cell and with held cells. In the first core cycle after each
-       release ``egress_tready`` changes, ``egress_tvalid`` must be low and
-       every status Busy, and a register read follows
+       egress cell and with held cells. At each release ``egress_tready`` is
+       set for the first core cycle (low in even trials, high in odd ones),
+       and the run fails unless the first ``clk_core`` edge after the
+       release sees it. ``egress_tvalid`` must be low and every status Busy
+       on the first two edges, and a register read follows
      - passing
    * - ``reset_lane``
      - each lane reset alone, mid-cell, released across both periods, and
@@ -944,7 +954,8 @@ bench items.
      - passing
    * - ``reset_all``
      - every reset together at minimum length, from random points of
-       traffic, with the first-cycle access of each domain
+       traffic, with the first-cycle access of each domain, each asserted to
+       come before the first edge of its clock after the release
      - passing
    * - ``long_stall``
      - one beat waiting at egress for 300,000 core cycles with no plane
@@ -965,26 +976,38 @@ ends fall at the same phase of every clock. At 400 Gb/s a cell time carries
 four cells of 2,048 bits, which egress sends as 16 beats of 512 bits, so a
 block that keeps up takes 4,000 beats in the window. The count of a single
 window still moves by a few beats with what is inside the block at its two
-ends (3,996 to 4,002 with seeds 1 to 16 at depth 12). The run therefore
-averages the counts of the 112 windows that start one core cycle apart in
-the first five cell times, which gave 3,997.9 to 4,001.6 beats with the same
-seeds, and prints the figure in whole Gb/s, which is ten beats. A block that
-keeps up reads 400, and the run fails below that, so a shortfall of more
-than about 0.1% shows. The bench's core period of 0.914286 ns is 0.2 ppm
-long, far below that resolution.
+ends (3,996 to 4,002 with seeds 1 to 16 at depth 12), mostly cells that
+wait in the reorder windows. The run therefore takes the mean over the
+2,240 windows that start one core cycle apart in the first 100 cell times,
+so that each end of the window is a mean over 100 cell times. The figure is
+printed in whole Gb/s (ten beats), and a block that keeps up reads 400.
 
-The backlog must not grow across the window either. The run reads ``FREE``
-at both ends, and takes the worst latency, from a cell's last lane word to
-its first egress beat, of the cells whose last word left the pins in the
-first and in the last five cell times. At the end the buffer may hold at
-most four cells more than at the start, one for each plane whose cell
-boundary can fall on either side of the read, and the worst latency may be
-at most 12 core cycles longer, the time that egress needs for one cell of
-each of the other three planes. With seeds 1 to 16 the held cells did not
-grow, and the worst latency grew by 4 cycles at most (runs by hand, Runs,
-Top bench: sustained throughput at egress and the ppm run at its extremes).
-An egress slowed to 389.6 Gb/s held 26 more
-cells at the end, and its worst latency grew by 147 cycles.
+The figure alone would let a small shortfall through, so the run also
+counts the backlog. The bench knows every lane word that it sent and every
+beat that egress took, and eight lane words make a beat, so what entered
+less what left is the growth of the backlog inside the block, exact to an
+eighth of a beat. Over the same 2,240 windows its mean must stay within 2
+beats, which is 0.05% of the window, or 399.8 Gb/s with the lanes full.
+With seeds 1 to 16 at depth 12 it lay between -0.2 and +0.2 beats, and the
+entering count was 4,000.0 beats. A copy of the RTL whose egress is paced to
+399.6 Gb/s (0.1% short) grows the backlog by 4.0 beats and fails, and one
+at 399.0 Gb/s by 10.0 beats (Runs, Top bench: sustained throughput at egress
+and the ppm run at its extremes). Release 1.4's run passed the first and
+failed the second by 0.5 Gb/s. The smallest shortfall shown to fail is now
+0.1%, and one of 0.05% (399.8 Gb/s) sits on the bound. The bench's core period of 0.914286 ns is 0.2 ppm long, far below
+that resolution.
+
+The run also reads ``FREE`` at both ends of the first window, and takes the
+worst latency, from a cell's last lane word to its first egress beat, of
+the cells whose last word left the pins in the first and in the last five
+cell times. At the end the buffer may hold at most four cells more than at
+the start, one for each plane whose cell boundary can fall on either side
+of the read, and the worst latency may be at most 12 core cycles longer, the
+time that egress needs for one cell of each of the other three planes. With
+seeds 1 to 16 the held cells grew by at most 0, and the worst latency by 2
+cycles at most. These bounds are coarser than the beat count and catch only
+larger shortfalls. An egress slowed to 389.6 Gb/s held 26 more cells at the
+end, and its worst latency grew by 147 cycles.
 
 The reference model lets two cells of one flow on different planes be
 taken in either order when their last words reach the pins fewer than 21
@@ -1077,6 +1100,16 @@ release 1.3 gave 34.0 and 34.5 s with ``--only bench`` and 33.3 s with
 move by several seconds with the machine's load, so the margin under 40 s
 is small. The plane's bench check gave 18.8 s for its eight runs. No run was
 shortened to make room.
+
+The workload run's backlog count (commit 4b61538) costs about 0.2 s, for the
+100 cell times of later windows. A window of 1,000 cell times, which we
+tried first, cost 1.25 s in that run (``--only bench`` then gave 34.0 s),
+so the resolution comes from averaging each end of the window over 100 cell
+times instead. On the same machine on the same day, ``signoff run
+signoff/cresset.toml --only bench`` gave 31.8 s with release 1.4's bench and
+31.4 s with the bench of 4b61538 (the workload run 0.92 s), and ``--only
+design,bench,coverage`` gave 32.8 s. The plane's ``--only
+design,bench,coverage`` gave 18.9 s.
 
 The sign-off's mutant check (``--only mutants``) passes at both levels.
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
@@ -1459,9 +1492,12 @@ Known weaknesses
   tolerance, as before the probe. The reset_lane run caught the full pointer's Gray bit
   mutant with one of three seeds tried, the skew run with all three.
 
-* The sustained figure is given in whole Gb/s, so an egress up to about
-  0.1% short of 400 Gb/s still reads 400, and over the 250 cell times of
-  the window it stays within the backlog bounds as well.
+* The workload run's backlog count fails an egress 0.1% short of 400 Gb/s
+  (399.6 Gb/s), but a shortfall under 0.05% grows the backlog by less than
+  its bound of 2 beats and passes (399.9 Gb/s did, Runs, Top bench:
+  sustained throughput at egress and the ppm run at its extremes). The
+  count covers the 350 cell times of the run's windows with 64 flows, so a
+  shortfall that shows only under other traffic is not seen.
 
 * The ppm run's headroom figure is counted at the pins and cannot see the
   pointer round trip inside the buffer. At the tolerance the buffers still
@@ -1480,6 +1516,16 @@ Known weaknesses
   argument of an automatic task did not wake the task, so the bench ends
   its first-cycle marker from each lane's own process. The unused task
   ``wait_lane`` has the same form.
+* The first-cycle accesses are made in the same time step as the release of
+  their reset. Where a release falls exactly on an edge of its clock, the
+  simulator's order of events decides whether that edge or the next one is
+  the first after the release. The edge-count checks follow the same order,
+  so they cannot fail there, but the access is then judged against either
+  edge.
+* In the reset_all run (seed 11) the six core releases fall within 0.12 ns
+  of one another in the core period, all in its first half, so its
+  first-cycle access covers a narrow range of release phases. The
+  reset_core run steps its releases across the whole period.
 
 * The flow's stages after the tree read the constraints before the wires,
   so a port budget counts from a register that was picked on clock
