@@ -139,16 +139,22 @@ First review
        or overflow flushes both lanes of the plane and restarts deskew.
      - Plane unit bench, each lane reset and the core reset alone in
        mid-cell, all together, and 150 random resets over the flush
-       handshake, at depths 12, 16 and 24. Top bench, lane and core resets
-       stepped across a Gray pointer step.
+       handshake, at depths 12, 16 and 24. Restart cases in the plane unit
+       bench: core resets of two and 16 core cycles falling in each cycle of
+       the flush handshake and after it, each restart held to the
+       interface's rule (Interface, Flush handshake). Top bench, lane and
+       core resets stepped across a Gray pointer step.
      - unit bench passing at all three depths (``make unit-plane``, CI on
        b2c3397), ``reset_lane``, ``reset_core`` and ``reset_all`` runs
-       passing (release 1.4). Open: the proof of the core reset's direct
-       path into the lane hold (``make formal-hold-term``) ended without a
-       verdict at the interface's 16-cycle minimum, and with a two-cycle
-       core reset the plane without the path runs again two core cycles
-       later (Runs, Plane hold term proof). The path stays, and the
-       mutants on it are not caught
+       passing (release 1.4). The restart cases pass on the RTL and on the
+       release 1.4 plane netlist, and catch the plane without the core
+       reset's direct path into the lane hold, which runs again on C14
+       where the rule gives C12 or C13 (mutant 105 caught, Runs, Plane
+       restart after a core reset). Open: the top's mutant 13, the same
+       path's synchronizer without its reset, moves the hold's start by one
+       lane edge and no restart, so no test at the minimum reset length
+       catches it. The proof of the path (``make formal-hold-term``) ended
+       without a verdict at the interface's 16-cycle minimum
    * - DR-9
      - The context and reorder SRAMs kept their contents through a core
        reset while the free list was reset, so old windows released

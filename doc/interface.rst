@@ -77,8 +77,10 @@ are discarded, ``cfg_req`` is not acknowledged, and ``egress_tvalid`` stays
 low.
 
 The first cycle after a reset ends still belongs to it, because the logic
-leaves reset only when its synchronizer releases. An access in that cycle
-sees the following, and so does one in the second cycle.
+leaves reset only when its synchronizer releases. An access in the first
+cycle is one whose inputs are set after the reset pin rises and sampled on
+the first rising edge of the domain's clock after it. Such an access sees the
+following, and so does one in the second cycle.
 
 .. list-table::
    :header-rows: 1

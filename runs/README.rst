@@ -738,15 +738,18 @@ has the engine's committed RTL.
 Records of testbench runs stand beside the layout records:
 `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the egress
 queues, and `cresset-bench-egress <cresset-bench-egress.rst>`_ shows the
-sustained figure, now measured at egress, failing on a slower egress, and
-the ppm run at its extremes. `own-checks-missing-views
+sustained figure, now measured at egress, failing on an egress 0.1% slow
+(399.6 Gb/s), and the ppm run at its extremes. `own-checks-missing-views
 <own-checks-missing-views.rst>`_ shows each own check failing when a final
 view is missing. `constraints-plane-clock-pins
 <constraints-plane-clock-pins.rst>`_ shows the top's constraints stopping
 the sign-off's early run when the planes' clock pins are not found, and
 `plane-hold-term-proof <plane-hold-term-proof.rst>`_ records the proof that
 compared the plane's lane hold with and without the core reset's direct
-path.
+path. `plane-core-reset-restart <plane-core-reset-restart.rst>`_ gives the
+plane's restart cases after a core reset, which catch the plane without that
+path, and `cresset-bench-checkpoint <cresset-bench-checkpoint.rst>`_ shows a
+checkpoint's verdict covering the errors of its whole phase.
 
 How to repeat a run: ``make LEVEL=plane report`` builds the plane through
 placement into ``build/plane`` and writes ``reports/6_summary.txt`` (the

@@ -23,7 +23,7 @@ cresset,period_ns,0.914286
 cresset,power_mw,184.64
 cresset,setup_slack_ns,0.008947
 cresset,synth_cells,58713
-cresset,timed_endpoints,95654
+cresset,timed_endpoints,95228
 cresset,wire_length_um,2.01421e+06
 plane,bench_cycles,19236
 plane,bench_lane_skew_plane0_ns,20.481
