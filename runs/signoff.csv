@@ -1,5 +1,5 @@
 name,figure,value
-cresset,bench_cycles,11270
+cresset,bench_cycles,13392
 cresset,bench_lane_skew_plane0_ns,5.121
 cresset,bench_lane_skew_plane1_ns,5.12
 cresset,bench_lane_skew_plane2_ns,5.12
@@ -7,6 +7,7 @@ cresset,bench_lane_skew_plane3_ns,5.12
 cresset,bench_lane_to_egress_cycles,30
 cresset,bench_ppm_least_headroom_words,8
 cresset,bench_ppm_overflows,0
+cresset,bench_sustained_backlog_growth_beats,-0.2
 cresset,bench_sustained_from_ns,2154.6
 cresset,bench_sustained_gbps,400
 cresset,bench_sustained_held_growth,0
