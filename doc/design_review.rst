@@ -145,9 +145,9 @@ First review
        interface's rule (Interface, Flush handshake). Top bench, lane and
        core resets stepped across a Gray pointer step.
      - unit bench passing at all three depths (``make unit-plane``, CI on
-       b2c3397), ``reset_lane``, ``reset_core`` and ``reset_all`` runs
-       passing (release 1.4). The restart cases pass on the RTL and on the
-       release 1.4 plane netlist, and catch the plane without the core
+       9edec42), ``reset_lane``, ``reset_core`` and ``reset_all`` runs
+       passing (release 1.5). The restart cases pass on the RTL and on the
+       release's plane netlist, and catch the plane without the core
        reset's direct path into the lane hold, which runs again on C14
        where the rule gives C12 or C13 (mutant 105 caught, Runs, Plane
        restart after a core reset). Open: the top's mutant 13, the same

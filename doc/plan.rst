@@ -1115,7 +1115,10 @@ The sign-off's mutant check (``--only mutants``) passes at both levels.
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
 bench of this commit caught 28 of 30 drawn mutants (93.3%) and 19 of 20 in
 control logic (95%) at the top, and 29 of 30 (96.7%) and 17 of 20 (85%) at
-the plane, whose count includes the unit bench. A release counts the
+the plane, whose count includes the unit bench. Release 1.5's ``make
+signoff`` (9edec42), with the unit bench's restart cases, gave the plane 29
+of 30 (96.7%) and 18 of 20 (90%), and 85% in control by the design's own
+bench, and the top the same figures as before. A release counts the
 design's own bench alone. At the top, ``signoff run signoff/cresset.toml
 --only lock,design,bench,coverage,mutants`` on the bench of this commit
 caught 28 of 30 (93.3%) and 19 of 20 (95%) by the design's own bench, where

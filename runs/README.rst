@@ -734,6 +734,26 @@ has the engine's committed RTL.
      - 17,483 tracks
      - 0
      - 15,383
+   * - `release-1.5 <release-1.5.rst>`_ (``make signoff`` from a clean checkout; the layouts of release 1.3, the frozen testbench)
+     - plane
+     - 9edec42
+     - sign-off, SIGNOFF PASS
+     - +88.4 (sign-off)
+     - 0
+     - +16.6 fast (sign-off)
+     - 0
+     - 0
+     - 2,340
+   * - `release-1.5 <release-1.5.rst>`_ (``make signoff`` from a clean checkout; the layouts of release 1.3, the frozen testbench)
+     - top
+     - 9edec42
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +8.9 (sign-off)
+     - 0
+     - +7.0 fast (sign-off)
+     - 17,483 tracks
+     - 0
+     - 15,383
 
 Records of testbench runs stand beside the layout records:
 `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the egress
