@@ -167,3 +167,10 @@ What was not run or is open
 - The ppm run one word past the tolerance does not overflow (release 1.4).
 - DR-12 (pending row ``groute``) and the hold-buffer aims, as in release
   1.4, with the same layouts.
+
+CI
+--
+
+``make check`` in a fresh clone with an empty ``HOME`` passed at 9edec42
+(618 s) and at 811f6e3, the commit that adds the release (642 s). Later
+commits change records only.
