@@ -146,7 +146,7 @@ def write_table(folder):
             reason = "under margin at the stage's start"
         elif later_scenes:
             reason = "under margin after the earlier repairs"
-            cause, start_clock, end_clock = later[6], later[4], later[5]
+            end, start, start_clock, end_clock, cause = later[1], later[3], later[4], later[5], later[6]
         else:
             reason = "under margin in neither reading"
         buffers[name] = {
@@ -268,14 +268,14 @@ def write_table(folder):
         f"reached through other logic: {sum(1 for b in buffers.values() if b['logic'])}")
     out("")
 
-    out("Ends with the most buffers")
-    out(f"{'end':52} {'groute':>6} {'eco':>4} {'class':28} {'slack_ps':>8} {'scene':10} start")
+    out("Ends with the most buffers, worst slack at the stage's start and after the earlier repairs")
+    out(f"{'end':52} {'groute':>6} {'eco':>4} {'class':28} {'start_ps':>8} {'then_ps':>8} {'scene':10} start")
     ranked = sorted(per_end, key=lambda e: -sum(per_end[e].values()))[:15]
     for end in ranked:
         b = next(b for b in buffers.values() if b["end"] == end)
+        then = "-" if b["later_slack"] is None else f"{b['later_slack']:.1f}"
         out(f"{end:52} {per_end[end]['global route']:6d} {per_end[end]['ECO']:4d} "
-            f"{b['class']:28} {b['slack']:8.1f} {b['scene']:10} {b['start']}")
-
+            f"{b['class']:28} {b['slack']:8.1f} {then:>8} {b['scene']:10} {b['start']}")
     out("")
     out("Replayed repairs: buffers that the hold repair added in this session, by")
     out("whether any of their ends was under the margin as it started")
