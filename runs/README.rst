@@ -754,6 +754,26 @@ has the engine's committed RTL.
      - 17,483 tracks
      - 0
      - 15,383
+   * - `hold-buffer-causes <hold-buffer-causes.rst>`_ (release 1.5's 7,092 hold buffers by stage, end, scene and class; both repairs replayed)
+     - top
+     - 09900f9 on the build of 9edec42
+     - hold buffers of the routed top, traced and timed
+     -
+     -
+     - -56.6 slow before the global route's repair (``scan_in``)
+     -
+     -
+     -
+   * - `hold-buffer-causes <hold-buffer-causes.rst>`_ (release 1.5's 1,396 hold buffers, 1,082 of them behind the lane inputs)
+     - plane
+     - 09900f9 on the build of 9edec42
+     - hold buffers of the routed plane, traced and timed
+     -
+     -
+     - -139.0 slow before the global route's repair (``lane0_data``)
+     -
+     -
+     -
 
 Records of testbench runs stand beside the layout records:
 `cresset-bench-throttle <cresset-bench-throttle.rst>`_ sized the egress

@@ -125,7 +125,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The replay of the global route stage routes the tree's database afresh, as
 # the stage did: read back from its saved database, the routes gave the
 # repairs ahead of hold repair another start (927 slew buffers against the
-# stage's 1,162, and 25 ends short of setup against 490; runs, Hold buffer
+# stage's 1,162, and 25 ends short of setup against 490; Runs, Hold buffer
 # causes)
 if {[setting HOLD_CAUSES_GLOBAL_ROUTE 0]} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GROUTE_ADJUSTMENT)
