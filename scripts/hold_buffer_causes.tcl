@@ -166,6 +166,23 @@ if {$ends_file eq ""} {
   exit
 }
 
+# The timer gives the SRAMs' cells no is_macro property, so the tree stage's
+# classifier counts their paths among the register paths: here the cell
+# name decides
+proc path_class {path} {
+  set cause [hold_cause $path]
+  if {$cause in {crossing port plane_boundary}} {
+    return $cause
+  }
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set inst [pin_instance $pin]
+    if {$inst ne "" && [string match fakeram_* [get_property [get_cells $inst] ref_name]]} {
+      return sram
+    }
+  }
+  return $cause
+}
+
 # Hold slack of the listed ends in every scene
 proc time_ends {ends file} {
   set slacks [open $file w]
@@ -191,7 +208,7 @@ proc time_ends {ends file} {
       set end_clock [get_property $path endpoint_clock]
       puts $slacks [join [list $name $scene [format %.2f [get_property $path slack]] \
         [get_full_name $start] [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
-        [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}] [hold_cause $path]] "\t"]
+        [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}] [path_class $path]] "\t"]
     }
   }
   close $slacks
