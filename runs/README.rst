@@ -756,7 +756,7 @@ has the engine's committed RTL.
      - 15,383
    * - `hold-buffer-causes <hold-buffer-causes.rst>`_ (release 1.5's 7,092 hold buffers by stage, end, scene and class; both repairs replayed)
      - top
-     - 09900f9 on the build of 9edec42
+     - 7400e2e on the build of 9edec42
      - hold buffers of the routed top, traced and timed
      -
      -
@@ -766,7 +766,7 @@ has the engine's committed RTL.
      -
    * - `hold-buffer-causes <hold-buffer-causes.rst>`_ (release 1.5's 1,396 hold buffers, 1,082 of them behind the lane inputs)
      - plane
-     - 09900f9 on the build of 9edec42
+     - 7400e2e on the build of 9edec42
      - hold buffers of the routed plane, traced and timed
      -
      -

@@ -13,7 +13,7 @@ How it was run
 --------------
 
 ``make hold-buffer-causes`` (``scripts/hold_buffer_causes.*``, commit
-09900f9) reads the release database (``9_final.odb``), finds every cell
+7400e2e) reads the release database (``9_final.odb``), finds every cell
 that the repairs name ``hold<n>`` and follows its output through the chain
 of hold buffers, and through any other logic, to the ends it serves: a
 register's D or SI pin, an SRAM or plane pin, or an output port. The stage
@@ -29,7 +29,10 @@ placed its buffers timed it:
 
 A scene counts when the end's hold slack there is under the stage's margin
 (6 and 7 ps at the top, 12 and 10 ps in the plane). The class of the path
-is that of the existing table, from the worst path into the end.
+is that of the existing table, from the worst path into the end, except
+that paths into or out of an SRAM form a class of their own. The timer
+gives the SRAM cells no ``is_macro`` property, so the existing classifier
+counts those paths among the register paths.
 
 The first readings left most buffers on ends that met their margin, so the
 script also replays each stage's repairs: the global route from
@@ -53,8 +56,9 @@ On release 1.5's build (the clean run of 9edec42), four threads in all::
    make LEVEL=cresset hold-buffer-causes HOLD_CAUSES_BUILD=<release 1.5 build folder>
    make LEVEL=plane hold-buffer-causes HOLD_CAUSES_BUILD=<release 1.5 build folder>
 
-The top took 4 min 55 s, with another layout run sharing the machine (4 min
-28 s in an earlier run of the same sessions), and the plane 11 s. The
+The top took 4 min 50 s, with another layout run sharing the machine (4 min
+28 s in an earlier run before the SRAM class was added), and the plane
+10 s. The
 tables go to ``build/own/hold_buffer_causes/LEVEL/table.txt``.
 
 Top
@@ -92,13 +96,17 @@ Top
      - after slew and setup repair
      - neither
    * - register to register (core)
-     - 743
-     - 1,682
-     - 1,270
+     - 134
+     - 1,575
+     - 721
    * - port
      - 716
      - 59
      - 972
+   * - SRAM
+     - 609
+     - 107
+     - 549
    * - scan between leaves
      - 177
      - 190
@@ -121,15 +129,18 @@ Top
    * - plane boundary
      - 114
      - 176
-   * - register to register (core)
+   * - SRAM
      - 70
-     - 286
+     - 236
    * - scan between leaves
      - 23
      - 54
    * - port
      - 1
      - 190
+   * - register to register (core)
+     -
+     - 50
 
 Buffers by the scenes under the margin at the global route (the union over
 a buffer's ends, at the start and after the earlier repairs)::
@@ -212,17 +223,18 @@ Answers
    6,178 buffers split three ways. 1,718 sit on 1,027 ends that table
    already lists, 1.7 an end, up to 12 on one (``u_regs.acc_addr[9]`` SI
    from ``scan_in[18]``). Of these, 1,555 were asked for at FF alone, 80 at
-   SS alone and 83 at both corners. 1,934 more sit on 800 ends that met the
+   SS alone and 83 at both corners, and most are port (716) and SRAM (609)
+   paths. 1,934 more sit on 800 ends that met the
    margin at the stage's start and fell under it after the slew and setup
    repair of the same stage, which left 1,898 ends under the margin as the
    hold repair started. They are mostly register to register paths in the
-   core domain (1,682), and 1,737 of them were asked for at FF alone. The last 2,526 sit
+   core domain (1,575), and 1,737 of them were asked for at FF alone. The last 2,526 sit
    on 2,016 ends that were under the margin in neither reading. The
    router's hold repair pads ends that already meet its margin (Tools,
    Layout), and the replay shows it doing so with 2,440 of its
-   6,042 buffers. By class these are register to register 1,270, port 972
-   (mostly ``fwd_in`` and ``fwd_out`` into and out of the feedthrough
-   columns), scan 187 and plane boundary 95. No buffer was asked for by the
+   6,042 buffers. By class these are port 972 (mostly ``fwd_in`` and
+   ``fwd_out`` into and out of the feedthrough columns), register to
+   register 721, SRAM 549, scan 187 and plane boundary 95. No buffer was asked for by the
    shift mode alone: wherever a shift scene is under the margin, the
    functional scene of the same corner is too. Note that 136 of the 6,178
    come from the hold step inside the setup repair (135 and 1 in the
@@ -307,3 +319,6 @@ What was not checked
   for cell.
 * The buffers of placement and the tree were not timed, and nothing was
   timed with sign-off's extraction.
+* The tree and global route stages' own table of hold ends by cause still
+  counts the SRAM paths among the register paths. It was left unchanged
+  here.
