@@ -201,8 +201,8 @@ Plane
      - 6 on 6 ends
 
 The replayed reading puts the same ends under the margin as the first, so
-the plane has no buffers of the middle kind. The port paths by port, with the worst slack at
-the global route's start::
+the plane has no buffers of the middle kind. The port paths by port, with
+the worst slack at the global route's start::
 
    port          buffers   ends  func_slow  func_fast shift_slow shift_fast
    lane1_data        574     64     -124.6      -47.0      -29.7      -17.5
@@ -218,28 +218,27 @@ the global route's start::
 Answers
 -------
 
-1. The existing table reads the global route's ends once, before the
-   stage's own slew and setup repair, and counts ends, not buffers. The
-   6,178 buffers split three ways. 1,718 sit on 1,027 ends that table
-   already lists, 1.7 an end, up to 12 on one (``u_regs.acc_addr[9]`` SI
-   from ``scan_in[18]``). Of these, 1,555 were asked for at FF alone, 80 at
-   SS alone and 83 at both corners, and most are port (716) and SRAM (609)
-   paths. 1,934 more sit on 800 ends that met the
-   margin at the stage's start and fell under it after the slew and setup
-   repair of the same stage, which left 1,898 ends under the margin as the
-   hold repair started. They are mostly register to register paths in the
-   core domain (1,575), and 1,737 of them were asked for at FF alone. The last 2,526 sit
-   on 2,016 ends that were under the margin in neither reading. The
-   router's hold repair pads ends that already meet its margin (Tools,
-   Layout), and the replay shows it doing so with 2,440 of its
-   6,042 buffers. By class these are port 972 (mostly ``fwd_in`` and
-   ``fwd_out`` into and out of the feedthrough columns), register to
-   register 721, SRAM 549, scan 187 and plane boundary 95. No buffer was asked for by the
-   shift mode alone: wherever a shift scene is under the margin, the
-   functional scene of the same corner is too. Note that 136 of the 6,178
-   come from the hold step inside the setup repair (135 and 1 in the
-   stage's log), not from the hold repair itself. They are counted above
-   by their ends.
+1. The existing table reads the global route's ends once, before the stage's
+   own slew and setup repair, and counts ends, not buffers. The 6,178
+   buffers split three ways. 1,718 sit on 1,027 ends that table already
+   lists, 1.7 an end, up to 12 on one (``u_regs.acc_addr[9]`` SI from
+   ``scan_in[18]``). Of these, 1,555 were asked for at FF alone, 80 at SS
+   alone and 83 at both corners, and most are port (716) and SRAM (609)
+   paths. 1,934 more sit on 800 ends that met the margin at the stage's
+   start and fell under it after the slew and setup repair of the same
+   stage, which left 1,898 ends under the margin as the hold repair started.
+   They are mostly register to register paths in the core domain (1,575),
+   and 1,737 of them were asked for at FF alone. The last 2,526 sit on 2,016
+   ends that were under the margin in neither reading. The router's hold
+   repair pads ends that already meet its margin (Tools, Layout), and the
+   replay shows it doing so with 2,440 of its 6,042 buffers. By class these
+   are port 972 (mostly ``fwd_in`` and ``fwd_out`` into and out of the
+   feedthrough columns), register to register 721, SRAM 549, scan 187 and
+   plane boundary 95. No buffer was asked for by the shift mode alone:
+   wherever a shift scene is under the margin, the functional scene of the
+   same corner is too. Note that 136 of the 6,178 come from the hold step
+   inside the setup repair (135 and 1 in the stage's log), not from the hold
+   repair itself. They are counted above by their ends.
 
 2. The four buffers on the worst setup path (``hold31663``, ``hold31664``,
    ``hold35076`` and ``hold35077``, a chain of four in front of
@@ -248,11 +247,11 @@ Answers
    there, in the fast scenes (``func_fast`` and ``shift_fast``). At the
    stage's start that check read +61.6 ps at FF (+103.9 ps at SS). The
    stage's slew and setup repair then sped up this same path, the top's
-   worst at SS, and left the hold check at +0.96 ps at FF (+39.6 ps at SS), under
-   the 6 ps margin, so the hold repair added the four buffers back onto
-   it. The same setup path reads +10.7 ps at SS on the release database
-   with the ECO's extraction, against +8.9 ps at sign-off. The register's
-   SI pin has five hold buffers of its own, for a scan path from
+   worst at SS, and left the hold check at +0.96 ps at FF (+39.6 ps at SS),
+   under the 6 ps margin, so the hold repair added the four buffers
+   onto it. The same setup path reads +10.7 ps at SS on the release database
+   with the ECO's extraction, against +8.9 ps at sign-off. The register's SI
+   pin has five hold buffers of its own, for a scan path from
    ``g_intake[2]`` that read -35.5 ps at FF after the earlier repairs, and
    they are not on the setup path.
 
