@@ -140,7 +140,7 @@ class ClockNetwork:
                     self.trace(net)
 
         # Tree buffers that drive no clock pin are still clock cells, and the power report counts them so
-        loads = defaultdict(list)
+        self.loads = loads = defaultdict(list)
         for name, (cell, pins) in netlist.items():
             for pin, net in pins.items():
                 if pin not in OUTPUT_PINS:
@@ -220,6 +220,30 @@ def liberty_clock_energy_pj(path):
         values = [float(value) for value in table.group(1).split(",")]
         energy += sum(values) / len(values)
     return energy * unit_pj
+
+
+def destination(name, netlist, loads, group_of, clock, depth=16):
+    """Group that a buffer's fanout reaches first, by count of loads, through unnamed logic and other buffers."""
+    votes = defaultdict(int)
+    front = [name]
+    for _ in range(depth):
+        following = []
+        for source in front:
+            output = netlist[source][1].get("Y")
+            if output is None:
+                continue
+            if not loads.get(output):
+                votes["port " + re.sub(r"\[\d+\]$", "", output)] += 1
+            for load, _ in loads.get(output, []):
+                label = group_of(load, netlist[load][0], clock)
+                if label.startswith("rest") or label == "hold buffers":
+                    following.append(load)
+                else:
+                    votes[label] += 1
+        if votes:
+            return max(votes, key=votes.get)
+        front = following
+    return "not reached"
 
 
 def register_name(instance):
@@ -393,6 +417,21 @@ def breakdown(top, figures, instances, activity, netlist, clock, args):
     lines.append(f"{'clock_power_mw of the report':<38}{'':>37}{figures['clock_power_mw']:>10.3f}")
     if abs(clock_mw - figures["clock_power_mw"]) > TOLERANCE_MW:
         faults.append(f"the traced clock network draws {clock_mw:.3f} mW, the report's clock figure is {figures['clock_power_mw']:.3f} mW")
+
+    # Buffers by what they drive
+    by_destination = defaultdict(lambda: [0, 0.0])
+    for label in ("hold buffers", "rest: setup repair cells", "rest: slew and wire repair buffers", "rest: port buffers"):
+        for name, cell, *_, total in members.get(label, []):
+            row = by_destination[(label.removeprefix("rest: "), destination(name, netlist, clock.loads, group_of, clock))]
+            row[0] += 1
+            row[1] += total
+    if by_destination:
+        lines.append("")
+        lines.append("Hold, repair and port buffers by the group that their fanout reaches (0.05 mW or more)")
+        lines.append(f"{'buffers':<32}{'reach':<38}{'count':>8}{'total mW':>10}")
+        for (label, reach), (count, total) in sorted(by_destination.items(), key=lambda item: -item[1][1]):
+            if total >= 0.05:
+                lines.append(f"{label:<32}{reach:<38}{count:>8}{total:>10.3f}")
 
     icg = [total for label in groups for name, cell, *_, total in members[label] if cell.startswith("ICG")]
     icg_mw = sum(icg) / len(icg) if icg else 0.0
