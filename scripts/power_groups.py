@@ -360,10 +360,10 @@ def breakdown(top, figures, instances, activity, netlist, clock, args):
     listed = {entry[0] for entry in instances}
     missing = sorted(name for name in listed if name not in netlist and not name.startswith(("FILLER_", "PHY_EDGE_ROW_", "TAP_TAPCELL_ROW_")))
     if missing:
-        raise InputError(f"{len(missing)} instances of the power list are not in the netlist, first {missing[0]}")
+        raise InputError(f"the netlist lacks {len(missing)} of the power list's instances, first {missing[0]}")
     unlisted = sorted(name for name in netlist if name not in listed)
     if unlisted:
-        faults.append(f"{len(unlisted)} instances of the netlist are not in the power list, first {unlisted[0]}")
+        faults.append(f"the power list lacks {len(unlisted)} of the netlist's instances, first {unlisted[0]}")
     for name, cell, internal, switching, leakage, total in instances:
         label = group_of(name, cell, clock)
         row = groups[label]
