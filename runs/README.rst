@@ -789,7 +789,11 @@ compared the plane's lane hold with and without the core reset's direct
 path. `plane-core-reset-restart <plane-core-reset-restart.rst>`_ gives the
 plane's restart cases after a core reset, which catch the plane without that
 path, and `cresset-bench-checkpoint <cresset-bench-checkpoint.rst>`_ shows a
-checkpoint's verdict covering the errors of its whole phase.
+checkpoint's verdict covering the errors of its whole phase. `power-breakdown
+<power-breakdown.rst>`_ splits release 1.5's sign-off power of the top and
+the plane by group, lists the ungated registers that rarely change and
+estimates what clock gates on the SRAMs and on those registers, and fewer
+hold buffers, would save.
 
 How to repeat a run: ``make LEVEL=plane report`` builds the plane through
 placement into ``build/plane`` and writes ``reports/6_summary.txt`` (the
