@@ -374,7 +374,7 @@ def breakdown(top, figures, instances, activity, netlist, clock, args):
         row[4] += total
         members[label].append((name, cell, internal, switching, leakage, total))
 
-        sram_total = sum(groups[label][4] for label, _ in SRAM_GROUPS if label in groups)
+    sram_total = sum(groups[label][4] for label, _ in SRAM_GROUPS if label in groups)
     if top == "cresset":
         planes = groups["planes"]
         if planes[0] != 4 or planes[4] != 0.0:
