@@ -13,7 +13,7 @@ How it was run
 --------------
 
 ``make hold-buffer-causes`` (``scripts/hold_buffer_causes.*``, commit
-7400e2e) reads the release database (``9_final.odb``), finds every cell
+5f4a4cc) reads the release database (``9_final.odb``), finds every cell
 that the repairs name ``hold<n>`` and follows its output through the chain
 of hold buffers, and through any other logic, to the ends it serves: a
 register's D or SI pin, an SRAM or plane pin, or an output port. The stage

@@ -4,7 +4,7 @@ Power by group, top and plane (release 1.5)
 The sign-off gives one power figure a level: 184.64 mW at TT for the top
 over its workload window (``test=workload``, seed 1, all eight lanes at
 400 Gb/s, 5,120 ns), and 4.72 mW for a plane over its own workload
-(``test=ppm``, seed 2, 17,595 ns). ``make power-groups`` (commit 3fc2a9f)
+(``test=ppm``, seed 2, 17,595 ns). ``make power-groups`` (commit 478c182)
 splits that figure by group. It reads a level's sign-off report folder as
 data: the figures of ``report.json``, the power of every leaf instance in
 ``power/instances.tsv``, the pin activity of ``activity/activity.tcl`` and
