@@ -171,6 +171,9 @@ Memories
 All sixteen SRAMs sit behind the wrappers ``cresset_sram_256x64`` and
 ``cresset_sram_256x128``. Their address, data and enables come straight from
 flops, and their read data is registered on return before any logic uses it.
+Each wrapper clocks its macro through a clock gate enabled by ``ce``, because
+the macro's Liberty charges every clock edge, in use or not (Runs, SRAM clock
+gates).
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +283,10 @@ DR-11). The paths from those registers into the buffer entries are repaired
 inside the domain.
 
 Clock gates come only from the wrapper ``cresset_clock_gate``, whose test
-enable is ``scan_en``. In scan shift one clock, ``scan``, drives every clock
-port, and the 25 chains each stay in one clock domain, so no lockup latch is
-needed.
+enable is ``scan_en``. The gates in front of the SRAMs hold it low instead,
+because the SRAMs have no scan flops. In scan shift one clock, ``scan``,
+drives every clock port, and the 25 chains each stay in one clock domain, so
+no lockup latch is needed.
 
 Resets
 ------

@@ -59,7 +59,9 @@ Module list
      - synchronizer, reset synchronizer and clock gate wrappers
    * - ``cresset_sram_256x64``, ``cresset_sram_256x128``
      - ``rtl/top/``
-     - SRAM wrappers around ``fakeram_256x64`` and ``fakeram_256x128``
+     - SRAM wrappers around ``fakeram_256x64`` and ``fakeram_256x128``.
+       Each macro is clocked through its own clock gate (``u_gate``) only in
+       cycles with ``ce`` high, and its read data holds in between as before.
 
 Intake to context engine
 ------------------------

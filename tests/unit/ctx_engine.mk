@@ -9,6 +9,8 @@ endif
 
 SOURCES = \
 	tb/models/fakeram_256x64.sv \
+	tb/models/ICGx1_ASAP7_75t_R.sv \
+	rtl/common/cresset_clock_gate.sv \
 	rtl/top/cresset_sram_256x64.sv \
 	rtl/top/cresset_ctx_queue.sv \
 	rtl/top/cresset_ctx_window.sv \
