@@ -87,6 +87,14 @@ inc = ["tb"]
 plusargs = ["+test=ppm +seed=2", "+test=skew +seed=3"]
 defines = { CRESSET_EB_DEPTH = 24 }
 
+# The SRAM wrappers' unit bench, which counts the edges at each macro's clock
+# pin against the cycles with ce and compares the read data with an ungated
+# model. The top's bench cannot see the SRAM clocks.
+[[extra_bench]]
+top = "sram_gate_tb"
+files = ["tests/unit/sram_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Power over the workload run's sustained window, all eight lanes full at
 # 400 Gb/s, whose ends the run prints
 [power]
