@@ -106,9 +106,23 @@ module sram_gate_tb;
   // Checks, half a period after each edge. The read data is compared once
   // every row of both SRAMs has been written and read back once, so that
   // the models' start contents cannot part the pairs.
-  logic        armed = 1'b0;
-  int unsigned errors;
-  string       phase = "fill";
+  //
+  // The kit's SRAM model drives its read data unknown on an edge with ce
+  // low, where the bench's model holds it. A gated macro sees no such edge,
+  // so the gated read data is compared with the reference's read data as of
+  // its last edge with ce high, which both models define.
+  logic         armed = 1'b0;
+  int unsigned  errors;
+  string        phase = "fill";
+  logic         wide_read;
+  logic         narrow_read;
+  logic [127:0] wide_held;
+  logic [63:0]  narrow_held;
+
+  always @(posedge clk) begin
+    wide_read <= wide_ce;
+    narrow_read <= narrow_ce;
+  end
 
   task automatic report(string what);
     errors++;
@@ -116,17 +130,19 @@ module sram_gate_tb;
   endtask
 
   always @(negedge clk) begin
+    if (wide_read) wide_held = wide_expected;
+    if (narrow_read) narrow_held = narrow_expected;
     if (wide_edges != wide_enabled) begin
       report($sformatf("128-bit SRAM clocked %0d times in %0d cycles with ce", wide_edges, wide_enabled));
     end
     if (narrow_edges != narrow_enabled) begin
       report($sformatf("64-bit SRAM clocked %0d times in %0d cycles with ce", narrow_edges, narrow_enabled));
     end
-    if (armed && wide_rdata !== wide_expected) begin
-      report($sformatf("128-bit read data %h, reference %h", wide_rdata, wide_expected));
+    if (armed && wide_rdata !== wide_held) begin
+      report($sformatf("128-bit read data %h, reference %h", wide_rdata, wide_held));
     end
-    if (armed && narrow_rdata !== narrow_expected) begin
-      report($sformatf("64-bit read data %h, reference %h", narrow_rdata, narrow_expected));
+    if (armed && narrow_rdata !== narrow_held) begin
+      report($sformatf("64-bit read data %h, reference %h", narrow_rdata, narrow_held));
     end
   end
 
