@@ -1273,6 +1273,19 @@ Unit testbenches, proofs and models
        rules, in the phases that the context engine document lists
      - passing with seeds 1 to 6, and with seed 1 in the four-state
        simulator (Context engine, section Unit testbench)
+   * - SRAM gate unit bench (``make unit-sram_gate``)
+     - both SRAM wrappers against ungated SRAM models on the free clock,
+       once with the bench's models and once with the kit's: back-to-back
+       accesses, ``ce`` toggling every cycle, long idle stretches, writes
+       then reads of one row and random traffic. From the read-back of the
+       filled SRAMs on, the read data must equal the reference's after its
+       last access in every cycle, and each macro's clock edges must equal
+       the cycles with ``ce`` high. The top's sign-off configuration runs it
+       as an extra bench, seeds 1 to 3, in its coverage and mutant checks
+     - passing with seeds 1 to 3 and both models, and with seed 1 in the
+       four-state simulator. A copy with the gates held open fails on the
+       edge count, and one with them held shut on the edge count and the
+       read data (Runs, SRAM clock gates)
    * - Gray code proof (``make formal-gray``)
      - the offset Gray pointer against a binary count by k-induction, one bit
        per step and the wrap, at every even depth from 12 to 24

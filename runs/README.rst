@@ -794,6 +794,9 @@ checkpoint's verdict covering the errors of its whole phase. `power-breakdown
 the plane by group, lists the ungated registers that rarely change and
 estimates what clock gates on the SRAMs and on those registers, and fewer
 hold buffers, would save.
+`sram-clock-gate <sram-clock-gate.rst>`_ puts a clock gate on ``ce`` in
+front of every SRAM and gives the SRAM gate unit bench, which fails on a
+gate held open and on one held shut.
 
 How to repeat a run: ``make LEVEL=plane report`` builds the plane through
 placement into ``build/plane`` and writes ``reports/6_summary.txt`` (the
