@@ -90,8 +90,10 @@ edge, and from the read-back on that the wrapper's read data equals the
 reference's after its last access.
 
 Our first version (20befe3) compared the read data with the reference's as
-it stood. It passed with the bench's models and failed seed 1 in the
-sign-off's coverage check, which simulates the kit's model::
+it stood. It passed with the bench's models and failed in the sign-off's
+coverage check, which simulates the kit's model. Built again outside the
+repository with the check's models and options, it fails with seeds 1 to 3
+at the same cycle. Seed 1 printed::
 
    ERROR cycle 514 (read back): 128-bit read data 026a06a6156218d9b36f8b67995b6f45, reference 0dbe7f421a704e7bb2cfc9cf0396a880
    ERROR cycle 514 (read back): 64-bit read data 95ccf477a58ff6f7, reference a5576c87985a00f2
