@@ -89,7 +89,7 @@ each macro's clock pin has risen exactly as often as ``ce`` was high at an
 edge, and from the read-back on that the wrapper's read data equals the
 reference's after its last access.
 
-Our first version (20befe3) compared the read data with the reference's as
+Our first version (460eef4) compared the read data with the reference's as
 it stood. It passed with the bench's models and failed in the sign-off's
 coverage check, which simulates the kit's model. Built again outside the
 repository with the check's models and options, it fails with seeds 1 to 3
