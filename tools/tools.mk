@@ -9,6 +9,10 @@ SYNTH_RUN = gatesyn --run-record $(SYNTH_REPORTS)/synth.run.json tools/synth.tcl
 # Layout: OpenROAD's command line and Tcl
 PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
 
+# Options of the layout tool's own, which the repair stages read
+LAYOUT_TOOL_TCL := tools/layout.tcl
+export LAYOUT_TOOL_TCL
+
 # The open OpenROAD, for pictures and for checks that must not depend on the layout tool
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 
