@@ -42,13 +42,15 @@ set_load 5 [all_outputs]
 # The budgets count from the clk_lane pin, not from the mean arrival at the
 # input registers, because the top times the same ports from the ideal edge
 # into this block's timing model. Hold is repaired here, behind the pins.
+# The minimum is 0 ps, not the specification's 50, because the top's shift
+# mode times these ports from 0 ps into the same functional views.
 set lane0_inputs [get_ports {lane0_data* lane0_valid lane0_am}]
 set_input_delay -clock lane0 -max 512 $lane0_inputs
-set_input_delay -clock lane0 -min 50 $lane0_inputs
+set_input_delay -clock lane0 -min 0 $lane0_inputs
 
 set lane1_inputs [get_ports {lane1_data* lane1_valid lane1_am}]
 set_input_delay -clock lane1 -max 512 $lane1_inputs
-set_input_delay -clock lane1 -min 50 $lane1_inputs
+set_input_delay -clock lane1 -min 0 $lane1_inputs
 
 # Core ports, north edge
 source /opt/signoff/sdc.tcl

@@ -7,7 +7,9 @@ MACRO_LEFS :=
 MACRO_LIBS :=
 # Settings that only the top gives, named here so that a top's make does not
 # hand its own values down through the environment
-ECO_FAST_MACRO_LIBS :=
+FAST_MACRO_LIBS :=
+GROUTE_BLOCK_EARLY_DERATE :=
+ECO_BLOCK_EARLY_DERATE :=
 ECO_SCAN_ENABLE_SLEW := 0
 ECO_ROUNDS := 1
 ECO_LATE_SLEW_MARGIN := 0
@@ -103,9 +105,11 @@ CHECK_DENSITY_LIMIT := 0.80
 CHECK_SCAN_ENABLE_FANOUT := 40
 
 # Clock tree
-# Clock wires are estimated with the values of M5, because the platform's
-# mean clock wire is nearly three times as resistive and makes the tree late.
-CTS_WIRE_LAYER := M5
+# Clock wires are estimated with the layer mix of release 1.5's routed
+# trees, weighted by length: M2 7%, M3 32%, M4 36% and M5 24% of 12.4 mm.
+# That is 41% more resistive than M5 alone, and half the platform's mean
+# clock wire (doc/floorplan.rst, Clock tree).
+CTS_WIRE_RC := 0.0272 0.1735
 # Repair from the tree on also holds the scan shift mode
 CTS_SHIFT_SDC := constraints/plane_shift.sdc
 CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
@@ -115,16 +119,21 @@ CTS_BRANCH_BUFFER := BUFx16f_ASAP7_75t_R
 CTS_EARLY_BRANCH := 60
 CTS_LANE_SPREAD := 70
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
-CTS_BUFFERED_PORTS := scan_out* rst_*
+# Each lane input gets a held delay cell at its pin for the hold that the
+# lane tree's insertion asks, since setup has 512 of 1,280 ps there
+# (doc/floorplan.rst, Plane, Lane inputs)
+CTS_BUFFERED_PORTS := scan_out* rst_* lane0_* lane1_*
+CTS_PORT_DELAY_PORTS := lane0_* lane1_*
+CTS_PORT_DELAY_BUFFER := HB4xp67_ASAP7_75t_R
 CTS_SETUP_MARGIN := 10
 
 # Global route
-GROUTE_ADJUSTMENT := 0.3
+GROUTE_ADJUSTMENT := M2:0.3 M3:0.3 M4:0.3 M5:0.3
 GROUTE_SETUP_MARGIN := 5
-# Hold repair keeps to the cells that every other repair may use. With the
-# kit's delay cells it needed fewer cells, but the router then left 40 to 100
-# violations at the SRAM channels' ends, most on the repair's nets.
-GROUTE_HOLD_CELLS :=
+# Hold repair may use the kit's delay cells, which the top keeps from its
+# SRAM channels' ends; the plane has no SRAMs (doc/constraints.rst, Hold
+# margins)
+GROUTE_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 # Hold is repaired on the global route's wires and again in the ECO stage on
 # extracted wires. The plane keeps 10 ps at sign-off, since hold inside a
 # block reads up to 6 ps worse in flat timing (doc/constraints.rst, Hold
