@@ -162,7 +162,7 @@ $(foreach s,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(s))))
 ROUTE_STAGES := 6_cts 7_groute 8_route 8_eco 9_final
 FAST_LIB_FILES = $(call corner_libs,FF)
 export FAST_LIB_FILES
-export $(call own_vars,$(filter CTS_% GROUTE_% ROUTE_% ECO_%,$(.VARIABLES)))
+export $(call own_vars,$(filter CTS_% GROUTE_% ROUTE_% ECO_% FAST_MACRO_%,$(.VARIABLES)))
 input_6_cts := $(B)/5_place.odb
 input_7_groute := $(B)/6_cts.odb
 input_8_route := $(B)/7_groute.odb
@@ -175,7 +175,7 @@ prefix_8_eco := ROUTE ECO FAST
 prefix_9_final :=
 define route_stage
 $(B)/stamps/$(1).sha: $(input_$(1)) FORCE
-	$$(call stamp,$(input_$(1)) $$(call stage_sources,$(1)) $$(SDC_DEPS) $$(CTS_SHIFT_SDC) $$(MACRO_LEFS) $$(MACRO_LIBS) $$(ECO_FAST_MACRO_LIBS),$$(call stage_vars,$(prefix_$(1))))
+	$$(call stamp,$(input_$(1)) $$(call stage_sources,$(1)) $$(LAYOUT_TOOL_TCL) $$(SDC_DEPS) $$(CTS_SHIFT_SDC) $$(MACRO_LEFS) $$(MACRO_LIBS) $$(FAST_MACRO_LIBS),$$(call stage_vars,$(prefix_$(1))))
 
 $(B)/$(1).odb: $(B)/stamps/$(1).sha
 	$$(call run_stage,$(1))

@@ -678,8 +678,10 @@ Hold margins
 
 Hold is repaired twice: on the global route's wires and again on the
 extracted route, in the ECO stage. The tree stage repairs setup only, and
-sorts its hold ends by cause for the run records. The margin of each repair
-is what the next reading can take away:
+sorts its hold ends by cause for the run records. Each margin is the gap
+that the next reading was measured to take away, so the global route's is
+the larger, and an end that its repair meets is not repaired again in the
+ECO:
 
 .. list-table::
    :header-rows: 1
@@ -687,34 +689,43 @@ is what the next reading can take away:
    * - level
      - global route
      - ECO (extracted)
-     - reason
+     - plane outputs, both stages
    * - top
-     - 6 ps
-     - 7 ps
-     - sign-off read a hold end 1.7 ps worse than the layout tool did (-1.5
-       against +0.2 ps); global route to extraction moved hold by under
-       2 ps. Flat timing read the worst end from a plane into a staging
-       slot 5.1 ps worse than the ECO stage had left it (-0.65 against
-       +4.4 ps, sign-off +1.3 ps) in trial T14 of the fourth closure pass,
-       routed with a margin of 4 ps, and 2.8 ps worse in release 1.2's
-       layout, so the ECO keeps the larger gap and 2 ps more. Release 1.3,
-       routed with 7 ps, reads +7.0 ps at sign-off and +5.63 ps in flat
-       timing, and release 1.4 has its layout
+     - 5 ps
+     - 3 ps
+     - 5% more early derate on the plane's arcs, about 5.6 ps at FF
    * - plane
      - 12 ps
      - 10 ps
-     - the same, and hold inside a block reads 4 to 6 ps worse in flat timing
-       than in the block's own run, so the plane keeps that much on top
+     - (no blocks)
 
-The ECO stage times the fast corner with the plane's fast model, and the
-stages before it with the plane's slow model at both corners. With the slow
-model at FF the plane's outputs come about 110 ps late (clock to
-``cell_crc_ok`` 221.9 ps against 112.0 ps), which hid the release run's two
-hold misses behind ``u_plane1/cell_crc_ok`` from the layout tool; with the
-fast model in every stage, the placement and tree changed so much that the
-top no longer met setup after routing (Runs, Top: second closure pass). The
-ECO stage's hold repair therefore is the one that reads the plane's real
-fast delays, and the global route's repair still reads its slow hold checks.
+At the top, sign-off read a hold end 1.7 ps worse than the layout tool did
+(-1.5 against +0.2 ps), so the ECO keeps 3 ps. From the global route's
+wires to the extraction, hold moved by under 2 ps, so the global route
+keeps 2 ps more. Flat timing read the worst end from a plane into a staging
+slot 5.1 ps worse than the ECO stage had left it (-0.65 against +4.4 ps) in
+trial T14 of the fourth closure pass, and 2.8 ps worse in release 1.2's
+layout. That gap is in the plane's timing model, so only the ends behind
+the planes get it. Both repairs read the planes' arcs with an early derate
+of 0.90 in place of the constraints' 0.95, which takes about 5.6 ps from
+the 112 ps clock to ``cell_crc_ok`` at FF. Until release 1.5 the ECO kept
+7 ps at every end and the global route 6 ps, so every end between the two
+was repaired twice. In the plane, hold inside a block reads 4 to 6 ps worse
+in flat timing than in the block's own run, so the plane keeps that much on
+top of the sign-off gap.
+
+Both repairs time the fast corner with the plane's fast model. With the
+slow model at FF, the plane's outputs come about 110 ps late (clock to
+``cell_crc_ok`` 221.9 ps against 112.0 ps), which hid the plane-to-staging
+ends from the global route's repair until release 1.5. Placement and the
+tree still read the slow model at both corners. With the fast model in
+every stage, the placement and tree changed so much that the top no longer
+met setup after routing (Runs, Top: second closure pass).
+
+The layout tool's hold repair also pads ends that meet the margin, against
+coupling and variation. The flow turns that off (``tools/layout.tcl``),
+because the margins above are measured against sign-off. In the plane's
+ECO stage the padding had put in 105 buffers with no end under the margin.
 
 Since both modes hold ``scan_en`` at a constant, the layout tool gives its
 tree no slew and no repair sees it, while sign-off's slew check measures it
@@ -722,12 +733,20 @@ against Liberty's 320 ps (611 ps in the release run). The ECO stage
 therefore repairs slew and load with the functional mode's case analysis on
 ``scan_en`` lifted, and puts it back before any timing repair.
 
-Hold repair keeps to the cells that every other repair may use. With the
-kit's delay cells (``HB3xp67``, ``HB4xp67``) it needed fewer cells, but the
-router then left 40 to 100 violations at the SRAM channels' ends, most on
-the repair's own nets (Runs, Top: closure). At the top, ``HB4xp67`` serves
-only as the port buffer of ``fwd_in``, whose 0 ps hold budget it covers
-without an added cell.
+At the top, hold repair keeps to the cells that every other repair may use.
+With the kit's delay cells (``HB3xp67``, ``HB4xp67``) it needed fewer cells,
+but the router then left 40 to 100 violations at the SRAM channels' ends,
+most on the repair's own nets (Runs, Top: closure). At the top,
+``HB4xp67`` serves only as the port buffer of ``fwd_in``, whose 0 ps hold
+budget it covers without an added cell. The plane has no SRAMs, and its
+hold repair uses ``HB1xp67`` to ``HB4xp67``.
+
+The repair stages read both modes' constraints again after each new
+reading of the wires (global route, extraction). The port budgets count
+from the register nearest the mean clock arrival, which the constraints
+pick when they are read. Read before the wires, the flow counted the
+``egress_tready`` paths 20 ps better than sign-off did (Runs, Top: fifth
+closure pass, trial T18).
 
 Open points
 -----------

@@ -615,6 +615,31 @@ estimate of wire delay; that register did not drive the SRAM, the estimate
 missed by up to 65 ps, and five of the cell-buffer SRAMs took up to six
 hold buffers an input.
 
+The layout tool estimates clock wires, before they are routed, with one
+resistance and capacitance a micron (``CTS_WIRE_RC``). The router lays the
+clock nets on M2 to M7 at the top and M2 to M5 in the plane, with no
+non-default rule, so each level takes the values of its layers weighted by
+the length that release 1.5's routed trees put on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock wire by layer
+     - ohm/um
+     - fF/um
+   * - top
+     - M2 6%, M3 17%, M4 13%, M5 11%, M6 30%, M7 24% of 79.3 mm
+     - 20.0
+     - 0.167
+   * - plane
+     - M2 7%, M3 32%, M4 36%, M5 24% of 12.4 mm
+     - 27.2
+     - 0.174
+
+Until release 1.5 both levels took M5's values (19.3 ohm/um, 0.172 fF/um),
+which is within 4% at the top, but 41% short of the plane's resistance.
+
 Power
 -----
 

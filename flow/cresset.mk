@@ -170,11 +170,13 @@ $(B)/picture.png: $(B)/5_place.def flow/common/picture.tcl
 	@magick $(B)/picture_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@
 
 # Clock tree
-# Clock wires are estimated with the values of M5, as in the plane. The tree
-# is built of LVT buffers: with RVT it reached 500 ps, and the 5% derates on
+# Clock wires are estimated with the layer mix of release 1.5's routed
+# trees, weighted by length: M2 6%, M3 17%, M4 13%, M5 11%, M6 30% and M7
+# 24% of 79.3 mm, within 4% of M5's values (doc/floorplan.rst, Clock
+# tree). The tree is built of LVT buffers: with RVT it reached 500 ps, and the 5% derates on
 # that much tree, where launch and capture part early, cost hold margin at
 # every register pair (runs/cresset-first-tree.rst).
-CTS_WIRE_LAYER := M5
+CTS_WIRE_RC := 0.0200 0.1671
 CTS_SHIFT_SDC := constraints/cresset_shift.sdc
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -209,7 +211,11 @@ CTS_UNBUFFERED_PORTS := clk_* scan_en
 CTS_SETUP_MARGIN := 10
 
 # Global route
-GROUTE_ADJUSTMENT := 0.25
+# M6 keeps 95% of its tracks. The router filled up to every M6 track of a
+# gcell in release 1.5 (99th percentile 92%), over the SRAM columns and the
+# planes, where M6 has no pins or vias down, while 75% left 15,482 tracks of
+# overflow on M6 alone (doc/floorplan.rst, Middle cut)
+GROUTE_ADJUSTMENT := M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.05 M7:0.25
 GROUTE_SETUP_MARGIN := 5
 # Hold repair keeps to the cells that every other repair may use. With the
 # kit's delay cells it needed fewer cells, but the router then left 40 to 100
@@ -217,8 +223,12 @@ GROUTE_SETUP_MARGIN := 5
 GROUTE_HOLD_CELLS :=
 # Hold is repaired twice: here on the global route's wires, and in the ECO
 # stage on extracted wires, each with the margin that the next reading may
-# take away (doc/constraints.rst, Hold margins)
-GROUTE_HOLD_MARGIN := 6
+# take away, and the planes' outputs read 5% earlier on top of the
+# constraints' derate (doc/constraints.rst, Hold margins). The fast corner
+# reads the plane's fast model here as in the ECO.
+GROUTE_HOLD_MARGIN := 5
+GROUTE_BLOCK_EARLY_DERATE := 0.90
+FAST_MACRO_LIBS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PLANE_FAST_LIB)
 
 # ECO on the routed database
 # Flat timing read the egress outputs up to 5.4 ps worse than the layout's
@@ -241,17 +251,11 @@ ECO_ROUNDS := 6
 ECO_SLEW_CHECK_MARGIN := 2
 ECO_SLEW_CHECK_COUNT := 1000
 ECO_LATE_SLEW_MARGIN := 2
-ECO_UPSIZE_LADDER := BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f
+ECO_UPSIZE_LADDER := BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
 # The scan_en tree gets its slew repaired here (see the stage script)
 ECO_SCAN_ENABLE_SLEW := 1
-# The ECO times the fast corner with the plane's fast model. With the slow
-# model there, the plane's outputs came about 110 ps late (clock to
-# cell_crc_ok 222 ps against 112 ps), and a hold miss into the top's
-# registers read as met. The SRAMs have a typical model only.
-ECO_FAST_MACRO_LIBS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PLANE_FAST_LIB)
-# Flat timing read a plane-to-staging-slot hold end 5.1 ps worse than this
-# stage left it (doc/constraints.rst, Hold margins)
-ECO_HOLD_MARGIN := 7
+ECO_HOLD_MARGIN := 3
+ECO_BLOCK_EARLY_DERATE := $(GROUTE_BLOCK_EARLY_DERATE)
 ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 

@@ -8,7 +8,7 @@ source $::env(FLOW_COMMON)/scan_restitch.tcl
 load_stage 5_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_clock_wire_rc
 set block [ord::get_db_block]
 
 # The tree as the tree stage builds it, with the sink offsets of the level

@@ -4,7 +4,7 @@ source $::env(FLOW_COMMON)/corners.tcl
 load_stage 5_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_clock_wire_rc
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW)

@@ -1,13 +1,15 @@
 # Global route, repair on its wires in every scene, and the route again
 
 source $::env(FLOW_COMMON)/corners.tcl
-load_routed_stage 6_cts
+load_routed_stage 6_cts [setting FAST_MACRO_LIBS]
+derate_block_outputs [setting GROUTE_BLOCK_EARLY_DERATE]
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GROUTE_ADJUSTMENT)
+set_groute_adjustments
 global_route -congestion_report_file [build_file reports/7_congestion.rpt] -verbose
 save_stage 7_1_groute
 
 estimate_parasitics -global_routing
+read_constraints_again
 source $::env(FLOW_COMMON)/hold_causes.tcl
 report_hold_causes 7_groute $::env(GROUTE_HOLD_MARGIN)
 global_route -start_incremental
@@ -20,7 +22,7 @@ set hold_cells [setting GROUTE_HOLD_CELLS]
 if {$hold_cells ne ""} {
   unset_dont_use [get_lib_cells $hold_cells]
 }
-repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) {*}[hold_repair_options]
 if {$hold_cells ne ""} {
   set_dont_use [get_lib_cells $hold_cells]
 }
@@ -29,6 +31,7 @@ global_route -end_incremental -congestion_report_file [build_file reports/7_cong
 check_placement -verbose
 
 estimate_parasitics -global_routing
+read_constraints_again
 report_clock_latency -scenes func_slow
 report_clock_latency -scenes func_fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators

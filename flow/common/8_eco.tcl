@@ -9,17 +9,18 @@
 # where no driver could.
 
 source $::env(FLOW_COMMON)/corners.tcl
-load_routed_stage 8_route [setting ECO_FAST_MACRO_LIBS]
+load_routed_stage 8_route [setting FAST_MACRO_LIBS]
+derate_block_outputs [setting ECO_BLOCK_EARLY_DERATE]
 time_extracted_wires 8_eco_before
 write_summary 8_eco_before
 
 # Hold repair leaves the ends whose nets it may not change, such as a scan
-# input on a held feedthrough wire. Each such end gets a buffer of its own
-# in front, on a net that the next repair may grow.
+# input on a held feedthrough wire. Each such end under the margin gets a
+# buffer of its own in front, on a net that the next repair may grow.
 proc split_held_hold_ends {} {
   set split 0
   foreach scene {func_slow func_fast shift_slow shift_fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       if {[get_property $pin direction] ne "input" || [llength [get_cells -quiet -of_objects $pin]] == 0} {
         continue
@@ -48,6 +49,7 @@ proc count_slew_violations {} {
   report_check_types -max_slew -max_count [setting ECO_SLEW_CHECK_COUNT 1000] > $all
   set margin [setting ECO_SLEW_CHECK_MARGIN 0]
   set count 0
+  set ::slew_over 0
   set kept {}
   set channel [open $all]
   foreach line [split [read $channel] "\n"] {
@@ -57,6 +59,9 @@ proc count_slew_violations {} {
     if {$slack < $limit * $margin / 100.0} {
       lappend kept $line
       incr count
+    }
+    if {$slack < 0} {
+      incr ::slew_over
     }
   }
   close $channel
@@ -70,8 +75,25 @@ proc count_slew_violations {} {
 # limit. Repair cannot mend two kinds: a repeater of a held net, and a
 # buffer that drives a long wire over an SRAM, where no cell can stand in
 # between. Such a driver, if a buffer, takes the next stronger size of its
-# family (ECO_UPSIZE_LADDER, weakest first; the threshold voltage stays),
-# and a fixed one is let move while the round legalizes it.
+# family (ECO_UPSIZE_LADDER, weakest first; the threshold voltage stays).
+# A fixed one, such as a feedthrough repeater on its bit's line, keeps its
+# place and stays fixed, and is upsized only where the larger cell overlaps
+# no other fixed cell.
+proc overlaps_fixed_cell {inst} {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || ![$other isFixed]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc upsize_slew_drivers {} {
   set ladder [setting ECO_UPSIZE_LADDER]
   if {$ladder eq ""} {
@@ -102,24 +124,26 @@ proc upsize_slew_drivers {} {
       continue
     }
     set step [lsearch -exact $ladder $base]
-    if {$step < 0 || $step == [llength $ladder] - 1} {
+    set next [lindex $ladder [expr {$step + 1}]]
+    if {$step < 0 || $next eq "" || [regsub {x.*} $next ""] ne [regsub {x.*} $base ""]} {
       continue
     }
-    set stronger [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]$flavour]
+    set stronger [[ord::get_db] findMaster $next$flavour]
     if {$stronger eq "NULL"} {
       continue
     }
-    puts "upsized [$inst getName]: [[$inst getMaster] getName] to [$stronger getName]"
+    set weaker [$inst getMaster]
     $inst swapMaster $stronger
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-      lappend ::eco_refix $inst
+    if {[$inst isFixed] && [overlaps_fixed_cell $inst]} {
+      $inst swapMaster $weaker
+      puts "not upsized [$inst getName]: a larger [$weaker getName] would overlap a fixed cell"
+      continue
     }
+    puts "upsized [$inst getName]: [$weaker getName] to [$stronger getName]"
     lappend done $inst
   }
   return [llength $done]
 }
-set ::eco_refix {}
 
 # Nets that a hardened block drives, with a pin over its limit. Neither a
 # stronger driver nor a buffer mends them: in one trial each round's repair
@@ -210,9 +234,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$hold_cells ne ""} {
     unset_dont_use [get_lib_cells $hold_cells]
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
   if {[split_held_hold_ends] > 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
   }
   if {$hold_cells ne ""} {
     set_dont_use [get_lib_cells $hold_cells]
@@ -221,10 +245,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $net setDoNotTouch 0
   }
   detailed_placement
-  foreach inst $::eco_refix {
-    $inst setPlacementStatus FIRM
-  }
-  set ::eco_refix {}
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
@@ -251,4 +271,10 @@ write_summary 8_eco
 save_stage 8_eco
 if {$violations > 0} {
   fail "$violations routing violations left, listed in $drc_report"
+}
+# A pin that the rounds left within ECO_SLEW_CHECK_MARGIN of its limit fails
+# the stage, since sign-off's extraction may read it over: in one trial the
+# stage read 226.3 ps at a pin where sign-off read 231 ps against 228
+if {$slew_violations > 0} {
+  fail "$slew_violations pins over or within [setting ECO_SLEW_CHECK_MARGIN 0]% of their slew limit ($::slew_over over it), listed in [build_file reports/8_eco_slew.rpt]"
 }

@@ -78,3 +78,12 @@ proc cell_area {inst} {
   set master [$inst getMaster]
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+
+# Global-route capacity by layer (GROUTE_ADJUSTMENT, layer:share items), the
+# same model at placement and after the tree
+proc set_groute_adjustments {} {
+  foreach item $::env(GROUTE_ADJUSTMENT) {
+    lassign [split $item :] layer share
+    set_global_routing_layer_adjustment $layer $share
+  }
+}

@@ -6,7 +6,7 @@ source $::env(FLOW_COMMON)/corners.tcl
 load_stage 5_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_clock_wire_rc
 set block [ord::get_db_block]
 
 # Sink insertion delays: the SRAMs' and the feedthrough columns' offsets

@@ -34,9 +34,11 @@ lassign [worst_macro_cut $g] worst_x worst_nets worst_tracks
 puts [format "nets across the middle cut: %d, across x = %.1f: %d for %.0f usable tracks" \
   $crossing $worst_x $worst_nets $worst_tracks]
 
-# A global route over the plane abstracts. It stops with an error where it
-# cannot remove the overflow, and the congestion report then shows where.
+# A global route over the plane abstracts, with the capacity that the
+# global route after the tree takes. It stops with an error where it cannot
+# remove the overflow, and the congestion report then shows where.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_groute_adjustments
 if {[catch {global_route -congestion_report_file $reports/6_congestion.rpt} message]} {
   puts $message
   set routed "overflow"
