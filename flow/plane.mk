@@ -141,7 +141,11 @@ GROUTE_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 GROUTE_HOLD_MARGIN := 12
 
 # ECO on the routed database
-ECO_SETUP_MARGIN := 0
+# The plane's worst setup ends are its cell_word outputs, which the stage
+# reads 11.5 ps worse than sign-off does; 80 ps here keeps sign-off at or
+# above the 88.4 ps of release 1.5, which the tree's new wire estimate had
+# taken to 86.1 ps (one output register upsized)
+ECO_SETUP_MARGIN := 80
 ECO_HOLD_MARGIN := 10
 ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
