@@ -691,18 +691,20 @@ ECO:
      - ECO (extracted)
      - plane outputs, both stages
    * - top
-     - 5 ps
-     - 3 ps
+     - 6 ps
+     - 4 ps
      - 5% more early derate on the plane's arcs, about 5.6 ps at FF
    * - plane
      - 12 ps
      - 10 ps
      - (no blocks)
 
-At the top, sign-off read a hold end 1.7 ps worse than the layout tool did
-(-1.5 against +0.2 ps), so the ECO keeps 3 ps. From the global route's
-wires to the extraction, hold moved by under 2 ps, so the global route
-keeps 2 ps more. Flat timing read the worst end from a plane into a staging
+At the top, sign-off read hold ends up to 2.7 ps worse than the ECO stage
+left them in the first layout with these margins (``u_egress.g_entry[2]
+.value[101]`` into ``g_entry[5]``, +3.6 ps in the stage and +0.9 ps at
+sign-off), and 1.7 ps worse in release 1.2 (-1.5 against +0.2 ps), so the
+ECO keeps 4 ps. From the global route's wires to the extraction, hold
+moved by under 2 ps, so the global route keeps 2 ps more. Flat timing read the worst end from a plane into a staging
 slot 5.1 ps worse than the ECO stage had left it (-0.65 against +4.4 ps) in
 trial T14 of the fourth closure pass, and 2.8 ps worse in release 1.2's
 layout. That gap is in the plane's timing model, so only the ends behind

@@ -226,7 +226,7 @@ GROUTE_HOLD_CELLS :=
 # take away, and the planes' outputs read 5% earlier on top of the
 # constraints' derate (doc/constraints.rst, Hold margins). The fast corner
 # reads the plane's fast model here as in the ECO.
-GROUTE_HOLD_MARGIN := 5
+GROUTE_HOLD_MARGIN := 6
 GROUTE_BLOCK_EARLY_DERATE := 0.90
 FAST_MACRO_LIBS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PLANE_FAST_LIB)
 
@@ -254,7 +254,7 @@ ECO_LATE_SLEW_MARGIN := 2
 ECO_UPSIZE_LADDER := BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
 # The scan_en tree gets its slew repaired here (see the stage script)
 ECO_SCAN_ENABLE_SLEW := 1
-ECO_HOLD_MARGIN := 3
+ECO_HOLD_MARGIN := 4
 ECO_BLOCK_EARLY_DERATE := $(GROUTE_BLOCK_EARLY_DERATE)
 ECO_HOLD_CELLS := $(GROUTE_HOLD_CELLS)
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
