@@ -5,7 +5,9 @@ CLOCK_DIR ?= build/own/clocks
 CLOCK_PLANE_VIEWS ?= build/plane/views
 CLOCK_LEVELS ?= plane top flat
 CLOCK_CORNERS ?= SS FF
-CLOCK_JUDGED_CORNER ?= SS
+# Judged at both corners: the planes' trees are RVT and the top's LVT, so
+# the skew across the planes' clock pins moves between SS and FF
+CLOCK_JUDGED_CORNER ?= SS FF
 CLOCK_TIMEOUT ?= 900
 # The specification's targets (plan, Clocking)
 CLOCK_LANE_INSERTION ?= 350
@@ -46,7 +48,7 @@ clock_inputs = $(clock_netlists_$(1)) $(call flat_files,$(call clock_spefs_$(1),
 define clock_session
 FLAT_LIBS="$(call clock_libs_$(1),$(2))" FLAT_NETLISTS="$(clock_netlists_$(1))" FLAT_DESIGN=$(clock_design_$(1)) \
   FLAT_SPEFS="$(call clock_spefs_$(1),$(2))" FLAT_SDC=$(clock_sdc_$(1)) \
-  CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_JUDGED_CORNER=$(CLOCK_JUDGED_CORNER) CLOCK_OUT=$(CLOCK_DIR)/$(1)_$(2).txt \
+  CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_JUDGED_CORNER="$(CLOCK_JUDGED_CORNER)" CLOCK_OUT=$(CLOCK_DIR)/$(1)_$(2).txt \
   CLOCK_LANE_INSERTION=$(CLOCK_LANE_INSERTION) CLOCK_LANE_SKEW=$(CLOCK_LANE_SKEW) \
   CLOCK_CORE_INSERTION=$(CLOCK_CORE_INSERTION) CLOCK_CORE_SKEW=$(CLOCK_CORE_SKEW) \
   timeout $(CLOCK_TIMEOUT) $(PNR_RUN) scripts/clocks.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] flat_session.tcl]
 
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
-set judged [expr {$corner eq $::env(CLOCK_JUDGED_CORNER)}]
+set judged [expr {$corner in $::env(CLOCK_JUDGED_CORNER)}]
 set out [open $::env(CLOCK_OUT) w]
 puts $out "Clock tree of $::env(FLAT_DESIGN) ($level), corner $corner[expr {$judged ? ", judged" : ", figures only"}]"
 puts $out "netlists: $::env(FLAT_NETLISTS)"
@@ -16,7 +16,7 @@ proc fault {text} {
   puts $::out "FAULT $::level $::corner: $text"
 }
 
-# A target is judged at one corner only
+# A target is judged at the corners that CLOCK_JUDGED_CORNER names
 proc judge {name value limit} {
   if {!$::judged} {
     return
