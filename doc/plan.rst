@@ -1475,8 +1475,9 @@ Known weaknesses
 * The middle cut holds with a margin of 6% at placement (3,147 nets for
   3,361 tracks), and the count moves by 5 to 10% between placements of
   nearly the same netlist. After the tree and hold repair the global route
-  overflows on M6 at the SRAM columns' ends, and only the detailed router's
-  own detours close it.
+  still overflows by a few hundred tracks at the ends of the cell-buffer
+  SRAM columns, at most one track over any gcell edge, and only the
+  detailed router's own detours close it (DR-12).
 * The top bench does not check the plane's latency bound, because the
   plane's outputs are inside the top and the sign-off's design check refuses
   a bench that reaches inside the design. The plane's unit bench asserts it
@@ -1547,14 +1548,13 @@ Known weaknesses
   first-cycle access covers a narrow range of release phases. The
   reset_core run steps its releases across the whole period.
 
-* The flow's stages after the tree read the constraints before the wires,
-  so a port budget counts from a register that was picked on clock
-  arrivals without wire delay. In trial T18 the flow read the
-  ``egress_tready`` paths 20 ps better than the sign-off, which failed them
-  by 1.5 ps (Runs, Top: trials without the core reset's direct path into
-  the lane hold). Release 1.4 keeps release 1.3's layout, where the
-  sign-off passes. A re-drawn layout may need the ECO stage to read the
-  constraints again on its extracted wires, as trial T19 did.
+* The flow's repair stages read both modes' constraints again after each
+  new reading of the wires, so that a port budget counts from the register
+  that sign-off picks (Runs, Top: trials without the core reset's direct
+  path into the lane hold, trial T19). The flow still picks that register
+  over SS and FF together, and sign-off at each corner alone, which moved a
+  port path by up to 4.5 ps in that trial. The port skew in the flow's
+  stage summaries is the flow's own reading at SS, not the sign-off's.
 * A proof did not show the core reset's direct path into the lane hold
   redundant under the interface's 16-cycle minimum. Without it a two-cycle
   core reset just after the request drops delays the plane's restart by one
