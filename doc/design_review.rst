@@ -240,7 +240,14 @@ First review
        the tree's sink offsets, which took the hold buffers from 8,736 to
        4,799, left it at 15,379 (Runs, Top: third closure pass). The
        outline's height is set by this cut within the die-area goal, and
-       over the planes and SRAMs M6 is the only horizontal layer.
+       over the planes and SRAMs M6 is the only horizontal layer. From
+       release 1.6 the global route keeps 95% of M6 at placement and after
+       the tree, since the detailed router of release 1.5 filled up to every
+       M6 track of a gcell (99th percentile 92%) where 75% had been assumed.
+       That leaves 797 tracks after the tree, at the ends of the cell-buffer
+       SRAM columns and at most two over any gcell edge. A model from the
+       router's use of every layer left 245 tracks and a flat 0.15 left
+       3,761 (Floorplan, Middle cut; Runs, Release 1.6).
    * - DR-13
      - The SRAM channels (12 x 84 um) were given the staging, egress and CAM
        registers, 62% to 89% of their area before any logic, against 52%.

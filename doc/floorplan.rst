@@ -496,6 +496,56 @@ nearly the same netlist, so 208.44 um, the lowest height whose line held in
 every placement, is the die's height, and the track count, not the route,
 sets it.
 
+The global route after the tree used to reduce every layer's capacity by a
+quarter, while the placement report reduced none, so the two stages
+judged the same wires by two models. The detailed router of release 1.5
+filled M6 much further than that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - median
+     - 90th percentile
+     - 99th percentile
+     - 99.9th percentile
+   * - M3
+     - 23%
+     - 48%
+     - 68%
+     - 80%
+   * - M4
+     - 31%
+     - 69%
+     - 84%
+     - 91%
+   * - M5
+     - 20%
+     - 58%
+     - 80%
+     - 91%
+   * - M6
+     - 50%
+     - 77%
+     - 92%
+     - 98%
+   * - M7
+     - 18%
+     - 47%
+     - 74%
+     - 89%
+
+The figures are the share of a layer's tracks that routed wires take
+across lines 2.5 um apart, in bins of 2.16 um, from release 1.5's final
+DEF. M6 carries the feedthrough and every wire over the planes and SRAMs,
+where it has no pins and no vias down, and the router used up to all of
+its tracks. Both stages now keep 95% of M6 and 75% of the other layers.
+In a trial of release 1.6's flow with a quarter off M6 as well, the
+global route after the tree overflowed by 21,009 tracks, 15,482 of them on
+M6. With 5% off M6, release 1.6 overflows by 797, at the ends of the
+cell-buffer SRAM columns, and the detailed router closes them. Capacities taken from the 99.9th percentile of every
+layer left 245 tracks.
+
 The via stacks are the power grid's M5 to M8 connections. Each blocks M6 where
 it stands, for its height in rows of cuts, and they stand in rows under every
 M8 strap, so each M8 strap costs the tracks under its stacks along the whole
