@@ -656,7 +656,13 @@ pin 70 ps early, the west feedthrough column 15 ps early and the east one
 hold (55 with their check derate) and 8 ps of uncertainty against about
 50 ps from clock to output of the registers that drive them, so their clock
 must lead those registers by about 20 ps at FF, and the tree's spread puts
-some registers 27 ps ahead of its target. The columns' ports count their 0
+some registers 27 ps ahead of its target. With 55 + 8 - 50 ps, a lead of
+13 ps at FF meets hold with no repair, and the tree stage fails when any
+SRAM's clock leads the registers that drive its write data by less
+(``CTS_SRAM_LEAD_MIN``, late arrivals on both sides, on the placement's
+wire estimate; ``reports/6_sram_leads.txt``). Release 1.6's tree gives
+17.2 ps at ``u_rob_ram2`` and 22.7 ps or more at the others, and a bound of
+20 ps failed the stage on ``u_rob_ram2`` as it should. The columns' ports count their 0
 ps of hold from the mean arrival, into the west flops and out of the east
 flops; 15 ps keeps them well inside the port registers' 45.7 ps from the
 mean. Until release 1.1 the SRAMs were taken off the tree and hung on a

@@ -197,6 +197,11 @@ CTS_IDEAL_LATENCY := 135
 # early and the east 15 ps late, inside the port registers' 45.7 ps.
 CTS_SINK_OFFSETS := u_cell_ram*.u_macro/clk:-70 u_ctx_ram*.u_macro/clk:-70 \
   u_rob_ram*.u_macro/clk:-70 u_feedthrough.west*/CLK:-15 u_feedthrough.east_n*/CLK:15
+# The stage fails where an SRAM's clock leads the registers that drive its
+# write data by less than this at FF: 55 ps of hold with the derate and 8 ps
+# of uncertainty against about 50 ps of clock to output (doc/floorplan.rst,
+# Clock)
+CTS_SRAM_LEAD_MIN := 13
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # fwd_in has a hold budget of 0 against the core tree's mean arrival. The
 # west column's flops are aimed 15 ps ahead of it (above), and the clocks

@@ -80,4 +80,44 @@ report_clock_latency -scenes func_slow
 report_clock_latency -scenes func_fast
 write_summary 6_cts
 
+# Each SRAM's clock lead over the registers that drive its write data, at
+# FF with late arrivals on both sides. The tree is asked for the SRAMs'
+# offset but not held to it, so a lead under CTS_SRAM_LEAD_MIN fails here.
+proc late_rise {pin scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return $late
+    }
+  }
+  fail "no rising clock arrival at [get_full_name $pin]"
+}
+
+set lead_report [open [build_file reports/6_sram_leads.txt] w]
+set short {}
+foreach sram [get_cells -hierarchical *u_macro] {
+  set name [get_full_name $sram]
+  set sram_arrival [late_rise [get_pins $name/clk] func_fast]
+  set leads {}
+  foreach start [get_fanin -to [get_pins $name/wd_in*] -startpoints_only] {
+    set clock_pin [lindex [get_pins -quiet -of_objects [get_cells -quiet -of_objects $start] -filter "is_register_clock == 1"] 0]
+    if {$clock_pin ne ""} {
+      lappend leads [expr {[late_rise $clock_pin func_fast] - $sram_arrival}]
+    }
+  }
+  if {[llength $leads] == 0} {
+    fail "no register drives the write data of $name"
+  }
+  set lead [tcl::mathfunc::min {*}$leads]
+  puts $lead_report [format "%-22s clock %6.1f ps, %3d registers, lead %5.1f to %5.1f ps" $name $sram_arrival \
+    [llength $leads] $lead [tcl::mathfunc::max {*}$leads]]
+  if {$lead < $::env(CTS_SRAM_LEAD_MIN)} {
+    lappend short [format "%s %.1f ps" $name $lead]
+  }
+}
+close $lead_report
+if {[llength $short]} {
+  fail "SRAM clock leads under $::env(CTS_SRAM_LEAD_MIN) ps at FF: [join $short {, }]"
+}
+
 save_stage 6_cts
