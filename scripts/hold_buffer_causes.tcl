@@ -1,4 +1,4 @@
-# Hold buffers of a layout database, the ends they serve and their hold slack
+# Hold cells of a layout database, the ends they serve and their hold slack
 
 source $::env(FLOW_COMMON)/corners.tcl
 source $::env(FLOW_COMMON)/hold_causes.tcl
@@ -20,6 +20,12 @@ proc is_hold_buffer {inst} {
   return [regexp {^(eco_)?hold(_?\d+)?$} [$inst getName]]
 }
 
+# Port delay cells (port_buffer<n> of a delay cell) stand in front of ports
+# with a short hold budget, placed by the tree stage rather than a repair
+proc is_port_delay_cell {inst} {
+  return [expr {[string match port_buffer* [$inst getName]] && [string match HB* [[$inst getMaster] getName]]}]
+}
+
 proc output_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -34,13 +40,13 @@ proc output_nets {inst} {
 set names [open $::env(HOLD_CAUSES_NAMES) w]
 set buffers {}
 foreach inst [$block getInsts] {
-  if {[is_hold_buffer $inst]} {
+  if {[is_hold_buffer $inst] || [is_port_delay_cell $inst]} {
     puts $names "[$inst getName]\t[[$inst getMaster] getName]"
     lappend buffers $inst
   }
 }
 close $names
-puts "hold buffers in $::database: [llength $buffers]"
+puts "hold cells in $::database: [llength $buffers]"
 
 # Ends of every buffer, found through its chain of hold buffers. Other
 # combinational cells are passed through as well, and the end is then
@@ -105,7 +111,8 @@ if {[setting HOLD_CAUSES_TRACE] ne ""} {
 }
 
 # Scenes and parasitics as the repairing stage had them: its fast scene's
-# libraries, and its global route or extraction
+# libraries, its early derate of the planes, and its global route or
+# extraction, with both modes' constraints read again on those wires
 set ends_file [setting HOLD_CAUSES_ENDS]
 set path_from [setting HOLD_CAUSES_PATH_FROM]
 set path_to [setting HOLD_CAUSES_PATH_TO]
@@ -117,10 +124,11 @@ if {$ends_file ne "" && ![file exists $ends_file]} {
 }
 define_scenes [setting HOLD_CAUSES_FAST_MACROS]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_clock_wire_rc
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+derate_block_outputs [setting HOLD_CAUSES_DERATE]
 
 # The replay of the global route stage routes the tree's database afresh, as
 # the stage did: read back from its saved database, the routes gave the
@@ -128,7 +136,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # stage's 1,162, and 25 ends short of setup against 490; Runs, Hold buffer
 # causes)
 if {[setting HOLD_CAUSES_GLOBAL_ROUTE 0]} {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GROUTE_ADJUSTMENT)
+  set_groute_adjustments
   global_route
 }
 if {$spef eq ""} {
@@ -136,6 +144,7 @@ if {$spef eq ""} {
 } else {
   read_spef $spef
 }
+read_constraints_again
 
 # Hold buffers on the worst setup path at SS between two named pins
 if {$path_from ne "" && $path_to ne ""} {
@@ -156,7 +165,7 @@ if {$path_from ne "" && $path_to ne ""} {
   puts $on_path "slack\t[format %.2f [get_property $path slack]]"
   foreach point [get_property $path points] {
     set name [get_full_name [get_property $point pin]]
-    if {[regexp {^((eco_)?hold(_?\d+)?)/A$} $name -> buffer]} {
+    if {[regexp {^((eco_)?hold(_?\d+)?|port_buffer\d*)/A$} $name -> buffer]} {
       puts $on_path "buffer\t$buffer"
     }
   }
@@ -228,13 +237,26 @@ set replay [setting HOLD_CAUSES_REPLAY]
 if {$replay eq ""} {
   exit
 }
+
+proc hold_cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_hold_buffer $inst]} {
+      dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $names
+}
+set before_repairs [hold_cell_names]
 if {$replay eq "groute"} {
   set margin $::env(GROUTE_HOLD_MARGIN)
+  set hold_cells [setting GROUTE_HOLD_CELLS]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -skip_last_gasp
 } elseif {$replay eq "eco"} {
   set margin $::env(ECO_HOLD_MARGIN)
+  set hold_cells [setting ECO_HOLD_CELLS]
   remove_fillers
   global_route -start_incremental
   repair_design_with_scan_enable -slew_margin 0
@@ -243,6 +265,17 @@ if {$replay eq "groute"} {
   fail "unknown replay $replay"
 }
 time_ends $ends $::env(HOLD_CAUSES_REPLAYED)
+
+# Setup repair mends hold itself where the clock tree has skew on purpose,
+# so its cells are listed apart from the hold repair's
+set present [hold_cell_names]
+set from_setup [open $::env(HOLD_CAUSES_REPLAY_SETUP) w]
+dict for {name master} $present {
+  if {![dict exists $before_repairs $name]} {
+    puts $from_setup "$name\t$master"
+  }
+}
+close $from_setup
 
 # Every end under the margin in any scene, as the hold repair starts
 set under [open $::env(HOLD_CAUSES_REPLAY_UNDER) w]
@@ -255,18 +288,48 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 }
 close $under
 
-set present [dict create]
-foreach inst [$block getInsts] {
-  if {[is_hold_buffer $inst]} {
-    dict set present [$inst getName] 1
+# The ECO's split of held ends under the margin, as in its stage script,
+# which cannot be sourced without running the stage
+proc split_held_hold_ends {margin} {
+  set split 0
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input" || [llength [get_cells -quiet -of_objects $pin]] == 0} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+        $net setDoNotTouch 1
+        incr split
+      }
+    }
   }
+  puts "ends split off held nets: $split"
+  return $split
 }
-repair_timing -hold -hold_margin $margin
+
+if {$hold_cells ne ""} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
+repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+if {$replay eq "eco" && [split_held_hold_ends $margin] > 0} {
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+}
+if {$hold_cells ne ""} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 set added {}
+set delay_cells 0
 foreach inst [$block getInsts] {
   if {[is_hold_buffer $inst] && ![dict exists $present [$inst getName]]} {
     lappend added $inst
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      incr delay_cells
+    }
   }
 }
-puts "hold buffers added by the replayed repair: [llength $added]"
+puts "hold cells added by the replayed repair: [llength $added], of which delay cells $delay_cells"
 trace_buffers $added $::env(HOLD_CAUSES_REPLAY_TRACE)
