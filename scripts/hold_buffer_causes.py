@@ -1,4 +1,4 @@
-"""Tables of hold buffers by stage, end, class and scene, from the sessions
+"""Tables of hold cells by stage, end, class and scene, from the sessions
 of scripts/hold_buffer_causes.tcl.
 
 python3 scripts/hold_buffer_causes.py ends FOLDER
@@ -95,12 +95,17 @@ def port_group(start):
     return re.sub(r"\[\d+\]$", "", start)
 
 
+def cell_kind(master):
+    return "delay cell" if master.startswith("HB") else "buffer"
+
+
 def write_table(folder):
     margins = {
         "global route": float(os.environ["HOLD_CAUSES_GROUTE_MARGIN"]),
         "ECO": float(os.environ["HOLD_CAUSES_ECO_MARGIN"]),
     }
-    release = [name for name, _ in read_rows(folder, "names_release.txt", 2)]
+    masters = dict(read_rows(folder, "names_release.txt", 2))
+    release = list(masters)
     if not release:
         fail("no hold buffer found in the release database")
     before_groute = {name for name, _ in read_rows(folder, "names_groute_before.txt", 2)}
@@ -111,10 +116,12 @@ def write_table(folder):
         "ECO": read_slacks(folder, "slacks_eco.txt"),
     }
     timing["placement or tree"] = timing["global route"]
+    timing["port delay cells"] = timing["global route"]
     replayed = {
         "global route": read_slacks(folder, "slacks_groute_replayed.txt"),
         "ECO": read_slacks(folder, "slacks_eco_replayed.txt"),
         "placement or tree": read_slacks(folder, None),
+        "port delay cells": read_slacks(folder, None),
     }
 
     ends_of = collections.defaultdict(list)
@@ -123,7 +130,9 @@ def write_table(folder):
 
     buffers = {}
     for name in release:
-        if name not in before_eco:
+        if name.startswith("port_buffer"):
+            stage = "port delay cells"
+        elif name not in before_eco:
             stage = "ECO"
         elif name in before_groute:
             stage = "placement or tree"
@@ -151,6 +160,7 @@ def write_table(folder):
             reason = "under margin in neither reading"
         buffers[name] = {
             "stage": stage,
+            "kind": cell_kind(masters[name]),
             "class": path_class(cause, start_clock, end_clock),
             "scenes": "+".join(s for s in SCENES if s in scenes) or "none",
             "later_scenes": "+".join(s for s in SCENES if s in later_scenes) or "none",
@@ -161,19 +171,21 @@ def write_table(folder):
             "logic": any(route == "logic" for _, _, _, route in ends_of[name]),
         }
 
-    stages = ["placement or tree", "global route", "ECO"]
+    stages = ["port delay cells", "placement or tree", "global route", "ECO"]
     lines = []
     out = lines.append
-    out(f"hold buffers in the release database: {len(buffers)}")
+    out(f"hold cells in the release database: {len(buffers)}")
     for stage in stages:
-        count = sum(1 for b in buffers.values() if b["stage"] == stage)
+        kinds = collections.Counter(b["kind"] for b in buffers.values() if b["stage"] == stage)
         margin = margins.get(stage)
         note = f" (margin {margin:g} ps)" if margin is not None else ""
-        out(f"  {stage}{note}: {count}")
+        out(f"  {stage}{note}: {sum(kinds.values())} "
+            f"({kinds['buffer']} buffers, {kinds['delay cell']} delay cells)")
     out("")
 
-    out("By class (each buffer counted once, at the end with its worst slack)")
-    out(f"{'stage':18} {'class':34} {'buffers':>8} {'ends':>6} {'max/end':>8} {'worst_ps':>9}")
+    out("By class (each cell counted once, at the end with its worst slack)")
+    out(f"{'stage':18} {'class':34} {'cells':>8} {'buffers':>8} {'delay':>6} {'ends':>6} "
+        f"{'max/end':>8} {'worst_ps':>9}")
     for stage in stages:
         groups = collections.defaultdict(list)
         for b in buffers.values():
@@ -182,8 +194,9 @@ def write_table(folder):
         for cls in sorted(groups, key=lambda c: -len(groups[c])):
             members = groups[cls]
             per_end = collections.Counter(b["end"] for b in members)
-            out(f"{stage:18} {cls:34} {len(members):8d} {len(per_end):6d} "
-                f"{max(per_end.values()):8d} {min(b['slack'] for b in members):9.1f}")
+            delay = sum(1 for b in members if b["kind"] == "delay cell")
+            out(f"{stage:18} {cls:34} {len(members):8d} {len(members) - delay:8d} {delay:6d} "
+                f"{len(per_end):6d} {max(per_end.values()):8d} {min(b['slack'] for b in members):9.1f}")
     out("")
 
     out("By reading: under the stage's margin at its start, or only after the")
@@ -198,7 +211,7 @@ def write_table(folder):
 
     out("By reading and class")
     out(f"{'stage':18} {'reason':40} {'class':34} {'buffers':>8}")
-    for stage in stages[1:]:
+    for stage in stages[2:]:
         counts = collections.Counter((b["reason"], b["class"]) for b in buffers.values()
                                      if b["stage"] == stage)
         for (reason, cls), count in sorted(counts.items()):
@@ -207,7 +220,7 @@ def write_table(folder):
 
     out("By scenes under the stage's margin (union over a buffer's ends)")
     out(f"{'stage':18} {'at the stage start':44} {'after earlier repairs':44} {'buffers':>8}")
-    for stage in stages[1:]:
+    for stage in stages[2:]:
         counts = collections.Counter((b["scenes"], b["later_scenes"]) for b in buffers.values()
                                      if b["stage"] == stage)
         for (scenes, later), count in counts.most_common():
@@ -216,14 +229,14 @@ def write_table(folder):
 
     out("Slack at the stage's start of the buffers' worst ends, in 5 ps bins")
     out(f"{'stage':18} " + " ".join(f"{label:>7}" for label in BIN_LABELS))
-    for stage in stages[1:]:
+    for stage in stages[2:]:
         bins = collections.Counter(slack_bin(b["slack"]) for b in buffers.values() if b["stage"] == stage)
         out(f"{stage:18} " + " ".join(f"{bins[label]:7d}" for label in BIN_LABELS))
     out("")
 
     out("By class and scene of the worst slack (the scene that asked most)")
     out(f"{'stage':18} {'class':34} {'scene':11} {'buffers':>8}")
-    for stage in stages[1:]:
+    for stage in stages[2:]:
         counts = collections.Counter((b["class"], b["scene"]) for b in buffers.values()
                                      if b["stage"] == stage)
         for (cls, scene), count in sorted(counts.items(), key=lambda item: -item[1]):
@@ -232,7 +245,7 @@ def write_table(folder):
 
     out("Port paths by port (start or end), worst slack at the stage's start per scene")
     out(f"{'stage':18} {'port':20} {'buffers':>8} {'ends':>6} " + " ".join(f"{s:>10}" for s in SCENES))
-    for stage in stages[1:]:
+    for stage in stages[2:]:
         groups = collections.defaultdict(list)
         for b in buffers.values():
             if b["stage"] == stage and b["class"] == "port":
@@ -277,9 +290,9 @@ def write_table(folder):
         out(f"{end:52} {per_end[end]['global route']:6d} {per_end[end]['ECO']:4d} "
             f"{b['class']:28} {b['slack']:8.1f} {then:>8} {b['scene']:10} {b['start']}")
     out("")
-    out("Replayed repairs: buffers that the hold repair added in this session, by")
+    out("Replayed repairs: cells that the hold repair added in this session, by")
     out("whether any of their ends was under the margin as it started")
-    out(f"{'stage':18} {'ends under margin':>17} {'buffers':>8} {'on such ends':>13} {'on others':>10}")
+    out(f"{'stage':18} {'ends under margin':>17} {'cells':>8} {'on such ends':>13} {'on others':>10}")
     for stage, name in (("global route", "groute"), ("ECO", "eco")):
         under = {end.replace("\\", "") for end, _, _ in read_rows(folder, f"replay_under_{name}.txt", 3)}
         served = collections.defaultdict(set)
@@ -287,6 +300,18 @@ def write_table(folder):
             served[buffer].add(end.replace("\\", ""))
         hit = sum(1 for ends in served.values() if ends & under)
         out(f"{stage:18} {len(under):17d} {len(served):8d} {hit:13d} {len(served) - hit:10d}")
+    out("")
+
+    out("Replayed repairs against the stage: cells in the release database by stage,")
+    out("and those of the replay's setup repair (its own hold step) and hold repair")
+    out(f"{'stage':18} {'release':>8} {'replay':>8} {'setup':>6} {'hold':>6} {'same names':>11}")
+    for stage, name in (("global route", "groute"), ("ECO", "eco")):
+        placed = {n for n, b in buffers.items() if b["stage"] == stage}
+        by_setup = {n for n, _ in read_rows(folder, f"replay_setup_{name}.txt", 2)}
+        by_hold = {row[0] for row in read_rows(folder, f"replay_trace_{name}.txt", 6)}
+        replay = by_setup | by_hold
+        out(f"{stage:18} {len(placed):8d} {len(replay):8d} {len(by_setup):6d} {len(by_hold):6d} "
+            f"{len(placed & replay):11d}")
 
     path_file = os.path.join(folder, "path.txt")
     if os.path.exists(path_file):
