@@ -283,7 +283,8 @@ def write_table(folder):
 
     out("Ends with the most buffers, worst slack at the stage's start and after the earlier repairs")
     out(f"{'end':52} {'groute':>6} {'eco':>4} {'class':28} {'start_ps':>8} {'then_ps':>8} {'scene':10} start")
-    ranked = sorted(per_end, key=lambda e: -sum(per_end[e].values()))[:15]
+    repaired = [e for e in per_end if per_end[e]["global route"] + per_end[e]["ECO"] > 0]
+    ranked = sorted(repaired, key=lambda e: -(per_end[e]["global route"] + per_end[e]["ECO"]))[:15]
     for end in ranked:
         b = next(b for b in buffers.values() if b["end"] == end)
         then = "-" if b["later_slack"] is None else f"{b['later_slack']:.1f}"
@@ -319,9 +320,12 @@ def write_table(folder):
         on_path = [value for key, value in path if key == "buffer"]
         slack = next(value for key, value in path if key == "slack")
         out("")
-        out(f"Hold buffers on the named setup path (func_slow, release database, "
+        out(f"Hold and port buffers on the named setup path (func_slow, release database, "
             f"slack {slack} ps): {len(on_path)}")
         for name in on_path:
+            if name not in buffers:
+                out(f"  {name:12} port buffer of the tree stage, not a hold cell")
+                continue
             b = buffers[name]
             later = "-" if b["later_slack"] is None else f"{b['later_slack']:.1f}"
             out(f"  {name:12} {b['stage']:13} end {b['end']} from {b['start']}: {b['slack']:.1f} ps "
