@@ -321,3 +321,284 @@ What was not checked
 * The tree and global route stages' own table of hold ends by cause still
   counts the SRAM paths among the register paths. It was left unchanged
   here.
+
+Release 1.6 candidate
+---------------------
+
+Since release 1.5 the global route and the ECO time FF with the plane's
+fast model, read the planes' arcs with an early derate of 0.90, read both
+modes' constraints again on their wires and repair hold with
+``-hold_missed_only``. The plane's hold repair may use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), and a held ``HB4xp67`` port buffer stands at
+each lane input. The script was brought to the same flow, so that every
+timing session and both replays load, derate, estimate and repair as the
+stages do. The replayed ECO also splits held ends under the margin, as its
+stage does. Delay cells placed by a repair (``hold<n>`` of an ``HB`` cell)
+are counted apart from the buffers. The port delay cells (``port_buffer<n>``
+of an ``HB`` cell) get a line of their own, since the tree stage placed them
+and no hold repair did. The cells that the setup repair places in its own
+hold step are listed apart from the hold repair's.
+
+The sessions ran with the Tcl and make files of commit 658654f and the
+tables were made at 674d231, three threads, one session after another::
+
+   make LEVEL=cresset hold-buffer-causes HOLD_CAUSES_BUILD=<release 1.6 candidate build folder>
+   make LEVEL=plane hold-buffer-causes HOLD_CAUSES_BUILD=<release 1.6 candidate build folder>
+
+The candidate's stage stamps give the same scripts, settings and
+constraints as main at 7c9c33b, except that the top's views stamp names an
+older ``flow/common/init.tcl``. The top took 4 min 28 s (sessions 268 s)
+with two layout runs sharing the machine, and the plane 34 s.
+
+Self-checks
+~~~~~~~~~~~
+
+The global route replayed from ``6_cts.odb`` gives the same hold slack as
+the saved ``7_1_groute.odb``, within 0.00 ps, on all 6,740 end and scene
+pairs of the top and all 1,056 of the plane. The replays reproduce the
+stages' own logs:
+
+.. list-table:: Replayed repairs against the stages' logs
+   :header-rows: 1
+
+   * - level and stage
+     - stage log
+     - replay
+     - same cell names in the release
+   * - top, global route
+     - 636 slew buffers, 11 ends short of setup, 25 hold buffers in setup
+       repair, 206 ends and 273 buffers in hold repair
+     - the same
+     - 298 of 298
+   * - top, ECO first round
+     - 48 slew buffers, 50 ends and 51 hold buffers, hold WNS -1.378 ps
+     - the same, -1.378 ps
+     - 51 of 52
+   * - plane, global route
+     - 422 delay cells
+     - the same
+     - 422 of 422
+   * - plane, ECO
+     - 9 hold buffers in setup repair, none in hold repair
+     - the same
+     - 9 of 9
+
+The one top cell that the replay does not place is ``hold30318``, put in by
+the ECO's second round after a route and a new extraction, which is not
+replayed.
+
+Top
+~~~
+
+.. list-table:: Top, hold cells by stage and reading
+   :header-rows: 1
+
+   * - stage (margin)
+     - under the margin at the stage's start
+     - only after the stage's slew and setup repair
+     - in neither reading
+     - total
+   * - port delay cells (``HB4xp67``)
+     - not timed
+     -
+     -
+     - 1,088
+   * - placement and tree
+     - not timed
+     -
+     -
+     - 461
+   * - global route (6 ps)
+     - 274 on 175 ends
+     - 8 on 6 ends
+     - 16 on 13 ends
+     - 298
+   * - ECO (4 ps)
+     - 50 on 50 ends
+     - none
+     - 2 on 2 ends
+     - 52
+
+Every repair cell at the top is a buffer (``BUFx2`` and ``BUFx4``), because
+the top's repairs may not use the delay cells. The port delay cells serve
+1,088 port ends, the worst at +7.1 ps at the global route's start. Of the
+global route's 298 buffers, 25 come from the setup repair's hold step. The
+ECO's buffers are mostly SRAM paths (43), then scan between leaves (6) and
+plane boundary (3). No end has buffers of both stages.
+
+Plane
+~~~~~
+
+.. list-table:: Plane, hold cells by stage and class
+   :header-rows: 1
+
+   * - stage (margin)
+     - class
+     - cells
+     - ends
+     - reading
+   * - port delay cells (``HB4xp67``)
+     - port
+     - 132
+     - 132
+     - not timed
+   * - global route (12 ps)
+     - port
+     - 334 delay cells
+     - 168
+     - under the margin at the start
+   * - global route (12 ps)
+     - scan between leaves
+     - 88 delay cells
+     - 88
+     - under the margin at the start
+   * - ECO (10 ps)
+     - scan between leaves
+     - 8 buffers
+     - 8
+     - in neither reading
+   * - ECO (10 ps)
+     - port
+     - 1 buffer
+     - 1
+     - in neither reading
+
+The global route's 422 cells are all delay cells (122 ``HB1xp67``, 138
+``HB3xp67``, 162 ``HB4xp67``). The ECO's 9 buffers come from the setup
+repair's own hold step, which the router runs because the tree has skew on
+purpose. It counted 9 ends short at 10.77 ps, above the stage's 10 ps
+margin, so that step keeps a margin of its own, which we did not look up.
+The lane inputs now fall under the margin in the functional scenes alone
+(``lane0_data`` -91.3 ps at SS and -62.0 ps at FF, against +59.5 and
++20.1 ps in shift mode).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Hold cells placed by the repairs, by class, release 1.5 against the candidate
+   :header-rows: 1
+
+   * - level and class
+     - global route, 1.5
+     - global route, 1.6 candidate
+     - ECO, 1.5
+     - ECO, 1.6 candidate
+   * - top, register to register (core)
+     - 2,430
+     - 108
+     - 50
+     - 0
+   * - top, port
+     - 1,747
+     - 3
+     - 191
+     - 0
+   * - top, SRAM
+     - 1,265
+     - 27
+     - 306
+     - 43
+   * - top, scan between leaves
+     - 554
+     - 100
+     - 77
+     - 6
+   * - top, plane boundary
+     - 178
+     - 60
+     - 290
+     - 3
+   * - top, feedthrough
+     - 4
+     - 0
+     - 0
+     - 0
+   * - top, total
+     - 6,178
+     - 298
+     - 914
+     - 52
+   * - plane, port
+     - 1,192
+     - 334
+     - 6
+     - 1
+   * - plane, scan between leaves
+     - 107
+     - 88
+     - 91
+     - 8
+   * - plane, total
+     - 1,299
+     - 422
+     - 97
+     - 9
+
+Release 1.5's figures are the sums over the readings in the sections
+above. The release 1.5 run did not list port delay cells. The table prints
+the scenes under the stage's margin, at the start and after the earlier
+repairs, as follows at the top::
+
+   global route  func_fast+shift_fast                       func_fast+shift_fast                       221
+   global route  func_fast+shift_fast                       none                                        22
+   global route  func_fast                                  func_fast                                   21
+   global route  none                                       none                                        16
+   global route  none                                       func_fast+shift_fast                         7
+   global route  func_fast                                  none                                         3
+   global route  func_fast+shift_fast                       func_fast                                    3
+   global route  func_slow+func_fast+shift_slow+shift_fast  func_slow+func_fast+shift_slow+shift_fast    2
+   global route  func_slow+func_fast+shift_fast             func_slow+func_fast+shift_fast               2
+   global route  none                                       func_fast                                    1
+   ECO           func_fast+shift_fast                       func_fast+shift_fast                        47
+   ECO           func_fast                                  func_fast                                    3
+   ECO           none                                       none                                         2
+
+and in the plane::
+
+   global route  func_slow+func_fast                        func_slow+func_fast                        297
+   global route  func_fast+shift_fast                       func_fast+shift_fast                        88
+   global route  func_slow+func_fast+shift_slow+shift_fast  func_slow+func_fast+shift_slow+shift_fast   37
+   ECO           none                                       none                                         9
+
+At the top, FF asks for every repair cell (``func_fast`` is the scene of the
+worst slack for all 350), and SS for only 4. The release 1.5 setup path
+from ``egress_tready`` to ``u_egress.read_select[28]`` D reads +81.5 ps at
+SS on the candidate and carries no hold cell, only the tree stage's
+``port_buffer23200`` (a plain buffer).
+
+Checks of the script after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input (plane candidate, or a folder of links to it)
+     - printed
+   * - ``8_eco_before.spef`` missing
+     - ``FAIL hold-buffer-causes: no .../plane/8_eco_before.spef`` (exit 2)
+   * - ``7_1_groute.odb`` in place of ``7_groute.odb``
+     - ``FAIL hold-buffer-causes: hold873 first appears in the detailed
+       route, which repairs no hold`` (exit 2)
+   * - a port delay cell's lines taken out of the trace (table step alone)
+     - ``FAIL hold-buffer-causes: port_buffer715 has no end in the trace``
+       (exit 1)
+   * - the ECO replay's list of setup repair cells missing (table step
+       alone)
+     - ``FAIL hold-buffer-causes: no .../replay_setup_eco.txt`` (exit 1)
+
+What was not reproduced or checked
+----------------------------------
+
+* The ECO's later rounds were not replayed. At the top that leaves
+  ``hold30318`` (second round) outside the replay. The plane ran one round.
+* 16 of the top's 273 replayed hold repair buffers serve ends that were not
+  under the margin as the repair started, although the repair runs with
+  ``-hold_missed_only``. We did not find out whether they reach their
+  missed end through other logic or another pin of the same cell.
+* The top has 461 hold buffers from placement and the tree, against 132 in
+  release 1.5. They were not timed, and we did not check which of the two
+  stages placed them.
+* The margin of the setup repair's own hold step was not looked up.
+* The port delay cells were not timed against a margin, since no repair
+  placed them. Their slack is that of the global route's reading.
+* As before, nothing was timed with sign-off's extraction.
