@@ -375,7 +375,7 @@ stages' own logs:
      - the same, -1.378 ps
      - 51 of 52
    * - plane, global route
-     - 422 delay cells
+     - 256 ends and 422 delay cells in hold repair
      - the same
      - 422 of 422
    * - plane, ECO
@@ -587,17 +587,18 @@ Checks of the script after the change
      - ``FAIL hold-buffer-causes: no .../replay_setup_eco.txt`` (exit 1)
 
 What was not reproduced or checked
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The ECO's later rounds were not replayed. At the top that leaves
   ``hold30318`` (second round) outside the replay. The plane ran one round.
 * 16 of the top's 273 replayed hold repair buffers serve ends that were not
   under the margin as the repair started, although the repair runs with
-  ``-hold_missed_only``. We did not find out whether they reach their
-  missed end through other logic or another pin of the same cell.
+  ``-hold_missed_only``. The four we looked at met it by less than 0.4 ps
+  at FF (6.04 to 6.35 ps), so the repair's own cells nearby probably pushed
+  them under. That was not confirmed.
 * The top has 461 hold buffers from placement and the tree, against 132 in
-  release 1.5. They were not timed, and we did not check which of the two
-  stages placed them.
+  release 1.5. The logs name 12 from placement and 145 and 309 from the
+  tree (466 in all). They were not timed.
 * The margin of the setup repair's own hold step was not looked up.
 * The port delay cells were not timed against a margin, since no repair
   placed them. Their slack is that of the global route's reading.
