@@ -339,8 +339,8 @@ of an ``HB`` cell) get a line of their own, since the tree stage placed them
 and no hold repair did. The cells that the setup repair places in its own
 hold step are listed apart from the hold repair's.
 
-The sessions ran with the Tcl and make files of commit 658654f and the
-tables were made at 674d231, three threads, one session after another::
+The sessions ran with the Tcl and make files of commit 3e6bb7d and the
+tables were made at a8dc68e, three threads, one session after another::
 
    make LEVEL=cresset hold-buffer-causes HOLD_CAUSES_BUILD=<release 1.6 candidate build folder>
    make LEVEL=plane hold-buffer-causes HOLD_CAUSES_BUILD=<release 1.6 candidate build folder>
