@@ -265,7 +265,7 @@ def top_group(name, cell, clock):
             return "clock trees, clk_cfg and lanes"
         return "clock tree, clk_core, after gates" if kind == "gated" else "clock tree, clk_core"
     for label, pattern in SRAM_GROUPS:
-        if pattern.match(name):
+        if pattern.match(name) and cell.startswith("fakeram"):
             return label
     if re.match(r"^u_plane\d+$", name):
         return "planes"
