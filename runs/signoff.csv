@@ -21,7 +21,7 @@ cresset,exceptions,15
 cresset,hold_slack_ns,0.000847
 cresset,max_delays_ns,1.95429
 cresset,period_ns,0.914286
-cresset,power_mw,145.131
+cresset,power_mw,162.953
 cresset,setup_slack_ns,0.026921
 cresset,synth_cells,58665
 cresset,timed_endpoints,95260
