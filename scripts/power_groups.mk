@@ -9,11 +9,13 @@ POWER_GROUPS_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
 # the register counts as rarely changing
 POWER_GROUPS_QUIET ?= 0.02
 POWER_GROUPS_CANDIDATES ?= 15
+# The SRAMs' power for the drop, which the sign-off adds to the macro power
+POWER_GROUPS_LIMITS ?= signoff/cresset.limits.toml
 
 .PHONY: power-groups
 
 power-groups:
 	@mkdir -p $(POWER_GROUPS_OUT)
 	@python3 scripts/power_groups.py $(POWER_GROUPS_DIR) --lib-dir $(POWER_GROUPS_LIB_DIR) \
-	  --quiet $(POWER_GROUPS_QUIET) --candidates $(POWER_GROUPS_CANDIDATES) \
+	  --quiet $(POWER_GROUPS_QUIET) --candidates $(POWER_GROUPS_CANDIDATES) --limits $(POWER_GROUPS_LIMITS) \
 	  | tee $(POWER_GROUPS_OUT)/$(notdir $(POWER_GROUPS_DIR)).txt; exit $${PIPESTATUS[0]}

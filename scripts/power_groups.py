@@ -4,6 +4,7 @@
 import argparse
 import json
 import re
+import tomllib
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -314,7 +315,8 @@ def common_group(name):
 
 ORDER = {
     "cresset": ["clock tree, clk_core", "clock tree, clk_core, after gates", "clock gates",
-                "clock trees, clk_cfg and lanes", "SRAMs, cell buffer", "SRAMs, context and reorder", "planes",
+                "clock trees, clk_cfg and lanes", "SRAMs, cell buffer", "SRAMs, context and reorder",
+                "SRAMs, power for the drop", "planes",
                 "feedthrough flops", "feedthrough repeaters", "crossbar, cell buffer", "crossbar, intakes",
                 "context engine", "egress", "free list", "registers", "hold buffers"],
     "cresset_plane": ["lane clock trees", "core clock tree", "lane input registers", "elastic buffers",
@@ -329,6 +331,8 @@ def main():
     parser.add_argument("--quiet", type=float, default=0.02,
                         help="D toggles per clock cycle below which a register counts as rarely changing")
     parser.add_argument("--candidates", type=int, default=15)
+    parser.add_argument("--limits", type=Path,
+                        help="limits file whose [power] macro_mw gives each SRAM's power for the drop")
     args = parser.parse_args()
 
     try:
@@ -376,11 +380,30 @@ def breakdown(top, figures, instances, activity, netlist, clock, args):
 
     sram_total = sum(groups[label][4] for label, _ in SRAM_GROUPS if label in groups)
     if top == "cresset":
+        # The sign-off's macro power holds the SRAMs' Liberty power, the
+        # SRAMs' power for the drop from the limits, and the planes' own
+        # sign-off power
+        if args.limits is None:
+            raise InputError("the top needs --limits for the SRAMs' power for the drop")
+        try:
+            macro_mw = tomllib.loads(args.limits.read_text())["power"]["macro_mw"]
+        except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+            raise InputError(f"cannot read [power] macro_mw from {args.limits} ({error})")
+        drop = groups["SRAMs, power for the drop"]
+        for label, _ in SRAM_GROUPS:
+            for name, cell, *_ in members.get(label, []):
+                if cell not in macro_mw:
+                    raise InputError(f"{args.limits} gives no power for the drop of {cell}")
+                drop[0] += 1
+                drop[4] += float(macro_mw[cell])
+        drop[1] = drop[2] = drop[3] = None
         planes = groups["planes"]
         if planes[0] != 4 or planes[4] != 0.0:
             raise InputError(f"expected four planes without power of their own in the list, found {planes[0]}")
-        planes[4] = figures["macro_power_mw"] - sram_total
+        planes[4] = figures["macro_power_mw"] - sram_total - drop[4]
         planes[1] = planes[2] = planes[3] = None
+        if planes[4] < 0.0:
+            raise InputError(f"macro power {figures['macro_power_mw']:.3f} mW is below the SRAMs' own and drop power")
 
     # Table
     order = ORDER[top] + sorted(label for label in groups if label.startswith("rest"))
