@@ -35,9 +35,15 @@ the top has none. Setup repair cells are ``rebuffer*`` and ``remap*``,
 slew and wire repair buffers ``load_slew*`` and ``wire*``, and port buffers
 ``port_buffer*`` and ``port_split_*``.
 
-At the top the four planes are in the list without power of their own, so
-their row is ``macro_power_mw`` less the 16 SRAMs and has no split into
-internal, switching and leakage power. The script fails when the groups do
+At the top the four planes are in the list without power of their own.
+The sign-off's ``macro_power_mw`` holds the SRAMs' Liberty power, the
+SRAMs' power for the drop from the limits (2.0 mW for each
+``fakeram_256x64`` and 3.5 mW for each ``fakeram_256x128``, 44.0 mW), and
+each plane's power from its own sign-off. The script reads the limits and
+gives the drop power and the planes a row each, without a split into
+internal, switching and leakage power. Before commit 705613d it gave the
+planes the whole remainder, 62.87 mW, which this record first read as the
+planes' power at the top's workload. The script fails when the groups do
 not add up to ``power_mw`` within 0.1 mW, when the list's internal,
 switching or leakage sum differs from the report's by more than that, when
 an instance of the netlist is missing from the list, when the traced clock
@@ -101,13 +107,20 @@ Top
      - 1.031
      - 25.494
      - 13.8
+   * - SRAMs, power for the drop
+     - 16
+     - -
+     - -
+     - -
+     - 44.000
+     - 23.8
    * - planes
      - 4
      - -
      - -
      - -
-     - 62.865
-     - 34.0
+     - 18.865
+     - 10.2
    * - feedthrough flops
      - 2,176
      - 5.615
@@ -221,8 +234,9 @@ Top
      - 4.160
      - 2.3
 
-The planes draw a third of the top, 15.72 mW each at the top's workload
-against 4.72 mW in their own. The SRAMs draw 50.55 mW, and 47.07 mW of that
+The planes count 18.87 mW, four times the 4.716 mW of the plane's own
+sign-off at its own workload, and the SRAMs' power for the drop 44.0 mW
+more. The SRAMs draw 50.55 mW, and 47.07 mW of that
 (93%) is the energy that their Liberty charges on every ``clk`` edge
 whatever ``ce_in`` is. The feedthrough comes next with 23.64 mW, two thirds
 of it in the repeaters and most of that switching. Its ``fwd_in`` data in
@@ -406,9 +420,8 @@ Plane
 The elastic buffers take a quarter of the plane, and the two lane trees and
 the core tree a fifth. Of the 1,396 hold buffers, 1,082 (0.326 mW) lead into
 the lane input registers, which the lane ports feed. The plane's list gives
-its shares at its own workload only. The top's list has nothing inside the
-planes, so how their 62.87 mW divides at the top's workload is not known
-from these reports.
+its shares at its own workload only, and the top counts the planes at that
+figure.
 
 SRAM clock edges
 ----------------
@@ -624,9 +637,9 @@ SRAM moves its 3.22 mW into the planes, and the groups still added up to
 Not checked
 -----------
 
-- How the sign-off derives the planes' power at the top was not read, and
-  the split of that 62.87 mW is unknown. The plane's table holds at its own
-  workload only.
+- The planes' power at the top's own workload, where all eight lanes run
+  at 400 Gb/s, is not measured: the top counts each plane at its own
+  sign-off's figure.
 - Units' rows hold their registers only. The synthesized logic (4.16 mW at
   the top) is not split by unit, and the reach of the repair buffers rests
   on a vote among the first named loads.
