@@ -509,24 +509,25 @@ the mirrored positions for a mirrored copy.
    * - part
      - power (mW)
    * - the top's own cells
-     - 71.2
+     - 68.8
    * - the sixteen SRAMs, from their Liberty views
-     - 50.6
+     - 32.3
    * - the SRAMs' power for the IR drop (2.0 mW for each ``fakeram_256x64``,
        3.5 mW for each ``fakeram_256x128``), which sign-off adds on top
      - 44.0
-   * - the four planes, 4.72 mW each from the plane's own power run
-     - 18.9
+   * - the four planes, 4.46 mW each from the plane's own power run
+     - 17.8
    * - total
-     - 184.6
+     - 163.0
 
-That is about 264 mA on each rail of a copy, and about 1.05 A for the four
-copies. The figures come from the sign-off command's power check in the
-clean run of ``make signoff`` at 7270daf (release 1.4), with 100% of the
-top's 357,694 pins annotated from the workload run. Note that the plane's 4.72 mW
-comes from the plane's own run of the bench, whose workload is the ``ppm``
-run seen at ``u_plane0``, and not the sustained run that gives the top's
-activity.
+That is about 233 mA on each rail of a copy, and about 0.93 A for the four
+copies. The figures come from the sign-off command's power check on
+release 1.6's layouts (``runs/release-1.6.rst``), with every pin of the top
+annotated from the workload run. Each SRAM is clocked through a clock gate
+on ``ce`` from release 1.6, which took 18.2 mW off the SRAMs' Liberty power
+(50.6 mW in release 1.5). Note that the plane's 4.46 mW comes from the
+plane's own run of the bench, whose workload is the ``ppm`` run seen at
+``u_plane0``, and not the sustained run that gives the top's activity.
 
 The specification allows 2.5% of static drop on each rail. We give 2.0% to
 the top and 0.5% to each plane, since their drops add.
