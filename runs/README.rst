@@ -754,9 +754,29 @@ has the engine's committed RTL.
      - 17,483 tracks
      - 0
      - 15,383
+   * - `release-1.6 <release-1.6.rst>`_ (``make signoff`` from a clean checkout; hold repair at its causes, SRAM clock gates)
+     - plane
+     - 05c2f3d
+     - sign-off, SIGNOFF PASS
+     - +92.4 (sign-off)
+     - 0
+     - +11.2 fast (sign-off)
+     - 0
+     - 0
+     - 2,276
+   * - `release-1.6 <release-1.6.rst>`_ (``make signoff`` from a clean checkout; hold repair at its causes, SRAM clock gates)
+     - top
+     - 05c2f3d
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +26.9 (sign-off)
+     - 0
+     - +0.8 fast (sign-off)
+     - 797 tracks
+     - 0
+     - 14,777
    * - `hold-buffer-causes <hold-buffer-causes.rst>`_ (release 1.5's 7,092 hold buffers by stage, end, scene and class; both repairs replayed)
      - top
-     - 7400e2e on the build of 9edec42
+     - 5f4a4cc on the build of 9edec42
      - hold buffers of the routed top, traced and timed
      -
      -
@@ -766,7 +786,7 @@ has the engine's committed RTL.
      -
    * - `hold-buffer-causes <hold-buffer-causes.rst>`_ (release 1.5's 1,396 hold buffers, 1,082 of them behind the lane inputs)
      - plane
-     - 7400e2e on the build of 9edec42
+     - 5f4a4cc on the build of 9edec42
      - hold buffers of the routed plane, traced and timed
      -
      -
