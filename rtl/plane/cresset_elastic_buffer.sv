@@ -22,6 +22,7 @@ module cresset_elastic_buffer #(
   input  logic        pop,
   output logic        head_valid,
   output logic [64:0] head_entry,
+  output logic [$clog2(DEPTH+2)-1:0] level,
   output logic        overflow_seen,
 
   input  logic        scan_en
@@ -145,15 +146,34 @@ module cresset_elastic_buffer #(
   assign available = core_run && (read_gray != write_gray_core);
   assign load = available && (!head_valid || pop);
 
+  logic [WIDTH-1:0] read_index;
+
   cresset_gray_pointer #(
     .PERIOD (PERIOD)
   ) u_read_pointer (
     .clk   (clk_core),
     .clear (!core_run),
     .step  (load),
-    .index (),
+    .index (read_index),
     .gray  (read_gray)
   );
+
+  // words held on the core side, the head included
+  logic [WIDTH-1:0] write_biased;
+  logic [WIDTH:0]   stored;
+
+  always_comb begin
+    write_biased[WIDTH-1] = write_gray_core[WIDTH-1];
+    for (int b = WIDTH - 2; b >= 0; b--) begin
+      write_biased[b] = write_biased[b+1] ^ write_gray_core[b];
+    end
+    stored = {1'b0, write_biased} - {1'b0, BIAS} - {1'b0, read_index};
+    if (stored[WIDTH]) begin
+      stored = stored + (WIDTH+1)'(PERIOD);
+    end
+  end
+
+  assign level = $bits(level)'(stored) + $bits(level)'(head_valid);
 
   always_ff @(posedge clk_core) begin
     if (!core_run) begin

@@ -123,6 +123,7 @@ module cresset_plane #(
   logic [1:0]  lane_am;
   logic [1:0]  head_valid;
   logic [64:0] head_entry [2];
+  logic [$clog2(EB_DEPTH+2)-1:0] level [2];
   logic [1:0]  pop;
 
   assign lane_data[0] = lane0_data;
@@ -159,6 +160,7 @@ module cresset_plane #(
       .pop           (pop[l]),
       .head_valid    (head_valid[l]),
       .head_entry    (head_entry[l]),
+      .level         (level[l]),
       .overflow_seen (overflow_seen[l]),
       .scan_en       (scan_en)
     );
@@ -174,16 +176,21 @@ module cresset_plane #(
   logic         deskew_restart;
 
   // Legal skew is at most EB_DEPTH - 8 words, and a marker paired wrongly is
-  // 64 words or more away. Giving up two words above the legal skew stops a
-  // wrong pairing before the waiting lane's buffer overflows.
+  // 64 words or more away. Deskew gives up on a marker two words above the
+  // legal skew, or when its own buffer holds EB_DEPTH - 4 words, since the
+  // lane side sees the pops that follow a give-up a few words late.
   cresset_deskew #(
-    .SKEW_LIMIT (EB_DEPTH - 6)
+    .SKEW_LIMIT  (EB_DEPTH - 6),
+    .FULL_LEVEL  (EB_DEPTH - 4),
+    .LEVEL_WIDTH ($clog2(EB_DEPTH + 2))
   ) u_deskew (
     .clk_core    (clk_core),
     .run         (run),
     .head_valid  (head_valid),
     .head_entry0 (head_entry[0]),
     .head_entry1 (head_entry[1]),
+    .level0      (level[0]),
+    .level1      (level[1]),
     .pop         (pop),
     .emit        (head_pop),
     .word_valid  (word_valid),
