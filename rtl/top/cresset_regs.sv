@@ -122,9 +122,12 @@ module cresset_regs (
   logic [31:0] read_value;
   logic        write;
 
+  // The request and the acknowledge run through a core reset, so that an
+  // access that the core side has acknowledged is never performed again and
+  // its acknowledge still reaches the cfg side.
   cresset_sync u_req_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (req_out),
     .q     (req_in)
   );
@@ -140,15 +143,19 @@ module cresset_regs (
     if (!rst_core_n) begin
       decode <= 1'b0;
       access <= 1'b0;
-      ack_core <= 1'b0;
     end else begin
       decode <= start;
       access <= decode;
-      if (access) begin
-        ack_core <= 1'b1;
-      end else if (!req_in) begin
-        ack_core <= 1'b0;
-      end
+    end
+  end
+
+  // An access in the cycle that the reset begins is undone by it, so it is
+  // not acknowledged and runs again after the release
+  always_ff @(posedge clk_core) begin
+    if (access && rst_core_n) begin
+      ack_core <= 1'b1;
+    end else if (!req_in) begin
+      ack_core <= 1'b0;
     end
   end
 
