@@ -88,9 +88,12 @@ module cresset_ctx_engine (
   localparam logic [2:0] M_SETTLE = 3'd4;
   localparam logic [2:0] M_OFF = 3'd5;
 
-  // After this many lookups in a row the next slot goes to the aging walk,
-  // so that the walk visits every row within a bounded time at full load.
+  // After this many slots of lookups and relocation the next maintenance
+  // slot goes to the aging walk, so that the walk visits every row within a
+  // bounded time at full load. A relocation burst counts three slots, its
+  // two steps and the wait for the first one's choice.
   localparam logic [2:0] LOOKUPS_PER_STEP = 3'd4;
+  localparam logic [2:0] BURST_SLOTS = 3'd3;
 
   // Field helpers
 
@@ -358,8 +361,12 @@ module cresset_ctx_engine (
 
   logic maint_expire;
 
+  logic maint_walk;
+
   assign maint_expire = take_maint & expire_ready;
-  assign maint_move = take_maint & !expire_ready & move_turn & cam_any & (order_count == 5'd0);
+  assign maint_move = take_maint & !expire_ready & move_turn & cam_any & (order_count == 5'd0)
+                      & (lookups_in_row <= LOOKUPS_PER_STEP - BURST_SLOTS);
+  assign maint_walk = take_maint & !maint_expire & !maint_move;
   assign issue = take_second | take_lookup | take_maint | take_flush;
   assign order_pop = take_lookup;
 
@@ -857,6 +864,7 @@ module cresset_ctx_engine (
   logic [11:0]     new_expected;
   logic [7:0]      new_slot_valid;
   logic            arr_held;
+  logic            lowered;
   logic [11:0]     lost;
   logic [7:0][6:0] job_slot_ptr;
   logic [7:0][1:0] job_slot_act;
@@ -890,6 +898,7 @@ module cresset_ctx_engine (
     .new_expected   (new_expected),
     .new_slot_valid (new_slot_valid),
     .arr_held       (arr_held),
+    .lowered        (lowered),
     .lost           (lost),
     .job_slot_ptr   (job_slot_ptr),
     .job_slot_act   (job_slot_act),
@@ -916,12 +925,13 @@ module cresset_ctx_engine (
 
   // The stamp is the age stamp while the window is empty and the hold stamp
   // while it holds a cell; aging counts only the first, the hold time only
-  // the second.
+  // the second. A lower cell that joins a waiting context moves E down, which
+  // is no advance, so the hold stamp stays.
   always_comb begin
     upd_stamp = u_ctx[7:0];
     if (new_empty) begin
       upd_stamp = age_now;
-    end else if (old_empty | (new_expected != ctx_exp(u_ctx))) begin
+    end else if (old_empty | ((new_expected != ctx_exp(u_ctx)) & !lowered)) begin
       upd_stamp = hold_now;
     end
   end
@@ -1388,25 +1398,28 @@ module cresset_ctx_engine (
       end
 
       // walk: rows 0 to 255, then CAM entries 0 to 15
-      if (take_lookup) begin
-        if (lookups_in_row != LOOKUPS_PER_STEP) begin
-          lookups_in_row <= lookups_in_row + 3'd1;
-        end
+      if ((take_lookup | take_second) & (lookups_in_row != LOOKUPS_PER_STEP)) begin
+        lookups_in_row <= lookups_in_row + 3'd1;
       end
       if (take_maint) begin
-        lookups_in_row <= 3'd0;
         move_turn <= !move_turn;
-        if (maint_move) begin
-          burst <= 1'b1;
-          move_ptr <= move_index + 4'd1;
-        end else begin
-          walk <= (walk == 9'd271) ? 9'd0 : walk + 9'd1;
-        end
+      end
+      if (maint_move) begin
+        burst <= 1'b1;
+        move_ptr <= move_index + 4'd1;
+        lookups_in_row <= lookups_in_row + BURST_SLOTS - 3'd1;
+      end
+      if (maint_walk) begin
+        lookups_in_row <= 3'd0;
+        walk <= (walk == 9'd271) ? 9'd0 : walk + 9'd1;
       end
 
-      // more than one window of a row expired: visit the row again
+      // an expired window that could not be named: visit it again
       if (u_valid & (u_head.kind == K_AGE_ROW) & u_again) begin
         walk <= {1'b0, u_head.row0};
+      end
+      if (u_valid & (u_head.kind == K_AGE_CAM) & u_expire & expire_pending) begin
+        walk <= {5'b10000, u_head.cam};
       end
 
       // relocation burst: the second step issues once the first has chosen

@@ -31,6 +31,7 @@ module cresset_ctx_window (
   output logic [11:0]      new_expected,
   output logic [7:0]       new_slot_valid,
   output logic             arr_held,
+  output logic             lowered,
   output logic [11:0]      lost,
 
   // job, slots in number order from the old E
@@ -142,6 +143,7 @@ module cresset_ctx_window (
   assign damaged_out = !good & !run_zero & !damaged_hold;
   assign behind_fits = (back[11:3] == 9'd0) & ({1'b0, back[2:0]} + {1'b0, highest} < 4'd8);
   assign wait_behind = found & good & !in_seq & !arr_start & d_behind & behind_fits;
+  assign lowered = wait_behind;
   assign late = found & good & (in_seq | !arr_start) & d_behind & !wait_behind;
   assign start_near = found & good & !in_seq & arr_start & (d_zero | d_near);
   assign start_ahead = found & good & !in_seq & arr_start & d_slide;
