@@ -296,6 +296,7 @@ module cresset (
       .cell_h0       (cell_h0[p]),
       .cell_h1       (cell_h1[p]),
       .cell_crc_ok   (cell_crc_ok[p]),
+      .aligned       (state_aligned[p]),
       .alloc_valid   (alloc_valid[p]),
       .alloc_ptr     (alloc_ptr[p]),
       .alloc_take    (alloc_take[p]),

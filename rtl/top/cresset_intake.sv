@@ -5,7 +5,9 @@
 // descriptor is offered to the engine only once every word of the cell has
 // been granted. A descriptor that the engine refuses, or that finds it not
 // ready, frees the pointer again. The word count, not cell_eop, ends a cell,
-// so a malformed cell can never leave a pointer behind.
+// so a malformed cell can never leave a pointer behind. A cell that the plane
+// cuts short ends when its aligned state falls, and its pointer is freed once
+// the words already staged have been written.
 module cresset_intake (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -21,6 +23,7 @@ module cresset_intake (
   input  logic [7:0]            cell_h0,
   input  logic [7:0]            cell_h1,
   input  logic                  cell_crc_ok,
+  input  logic                  aligned,
 
   input  logic                  alloc_valid,
   input  logic [6:0]            alloc_ptr,
@@ -60,6 +63,7 @@ module cresset_intake (
 
   logic        start;
   logic        restart;
+  logic        cut;
   logic        take;
   logic        accept;
   logic        last;
@@ -75,6 +79,11 @@ module cresset_intake (
   assign take = start & alloc_valid;
   assign accept = cell_valid & (in_cell | take);
   assign last = cell_valid & in_cell & !restart & (word == 4'd15);
+
+  // The plane's aligned state falls in the cycle of a cut cell's last word or
+  // in the one after, and a cell_sop in that cycle starts a cell that the
+  // next cycle cuts.
+  assign cut = in_cell & !aligned & !restart & !last;
   assign index = (in_cell & !restart) ? word : 4'd0;
   assign row_ptr = in_cell ? ptr : alloc_ptr;
   assign row_parity = in_cell ? parity : !parity;
@@ -95,7 +104,7 @@ module cresset_intake (
         parity <= !parity;
       end else if (restart) begin
         word <= 4'd1;
-      end else if (last) begin
+      end else if (last | cut) begin
         in_cell <= 1'b0;
         word <= 4'd0;
       end else if (accept) begin
@@ -217,6 +226,22 @@ module cresset_intake (
     end
   end
 
+  // Cut cell waiting for its staged words
+  logic       drop_wait;
+  logic [6:0] drop_ptr;
+  logic       drop_parity;
+  logic       drop_written;
+  logic       drop_free;
+
+  always_ff @(posedge clk) begin
+    if (cut) begin
+      drop_ptr <= ptr;
+      drop_parity <= parity;
+    end
+  end
+
+  assign drop_written = !(|(stage_valid & ~(stage_parity ^ {8{drop_parity}})));
+
   // Hand-off to the engine. A cell is judged against eng_ready here, once it
   // is complete, so one that started during the clear walk or before a drain
   // is kept or dropped by the state at its end.
@@ -224,15 +249,18 @@ module cresset_intake (
 
   assign desc_valid = pend_offer & eng_ready;
   assign refused = pend_offer & (!eng_ready | desc_full);
+  assign drop_free = drop_wait & drop_written & !refused;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drop_wait <= 1'b0;
       free_valid <= 1'b0;
       free_ptr <= 7'd0;
       noroom_refuse <= 1'b0;
     end else begin
-      free_valid <= refused;
-      free_ptr <= desc_ptr;
+      drop_wait <= cut | (drop_wait & !drop_free);
+      free_valid <= refused | drop_free;
+      free_ptr <= refused ? desc_ptr : drop_ptr;
       noroom_refuse <= refused;
     end
   end

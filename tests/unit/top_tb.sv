@@ -109,6 +109,7 @@ module top_tb;
       .cell_h0       (cell_h0[p]),
       .cell_h1       (cell_h1[p]),
       .cell_crc_ok   (cell_crc_ok[p]),
+      .aligned       (1'b1),
       .alloc_valid   (alloc_valid[p]),
       .alloc_ptr     (alloc_ptr[p]),
       .alloc_take    (alloc_take[p]),
