@@ -62,7 +62,8 @@ largest programmed time (127 units) plus the longest time between two visits
 of the aging walk, so it takes 8 bits. The stamp is written on every update:
 with the aging time base when the window ends empty, with the hold time base
 when a cell is held in an empty window or ``E`` advances with cells still
-held, and unchanged otherwise.
+held, and unchanged otherwise. A lower cell that joins a context not yet in
+sequence moves ``E`` down to its number, which is no advance.
 
 A 128-bit record in flops keeps, for every pointer, whether the cell held
 under it has a CRC error. It is written whenever a cell is held. It is read
@@ -169,11 +170,13 @@ cells are judged in the order their last words were written.
 
 At each issue slot the engine takes, in this order: the second step of a
 relocation burst; the oldest descriptor; a maintenance step (a pending skip
-first, then relocation or the aging walk). After four
-lookups in a row the slot goes to an aging step while descriptors wait, so
-that the walk keeps going at full load. Lookups then take four slots in five,
-one cell in 3.75 cycles, against one in four from the planes. Idle slots
-alternate between relocation (while the CAM holds a flow) and the aging walk.
+first, then relocation or the aging walk). After four slots of lookups and
+relocation the next slot goes to an aging step while descriptors wait, so
+that the walk keeps going at full load. A relocation burst counts three slots
+(its two steps and the wait for the first one's choice) and starts only where
+it fits in the four. Lookups then take four slots in five, one cell in 3.75
+cycles, against one in four from the planes. Idle slots alternate between
+relocation (while the CAM holds a flow) and the aging walk.
 
 Relocation
 ----------
@@ -203,7 +206,9 @@ step. A step frees every context of the row that is in sequence, holds no
 cell and whose age stamp is more than the aging time behind the aging time
 base. It also names one window whose hold stamp is more than the hold time
 behind the hold time base, and the row is visited again while another
-window of it waits.
+window of it waits. A CAM entry whose window has expired while another skip
+is pending is visited again in the same way. The skip op leaves the walk
+where it is.
 
 Skipping a gap needs the CRC verdict of every held cell, because ``E`` moves
 to the lowest held good cell, held cells with a CRC error below it are
@@ -236,17 +241,20 @@ programmed time and at most one unit more, plus the wait for the walk. A gap
 is skipped within a few slots after the visit that names it (the eight cycles
 of the CRC record read and the next maintenance slot).
 
-One walk takes 272 steps: 816 cycles with no traffic, and 4,080 cycles at
-full load (a step in every fifth slot). It takes longer in three cases.
-A relocation burst can come between two steps whenever the queues empty
-just before a maintenance slot, which gives up to 36 cycles a step and
-9,792 cycles a walk. Each window whose hold time runs out costs a revisit
-of its row and a skip op. The release unit holds the engine while three
-jobs wait, but it passes one release a cycle, so it adds at most a cycle
-for every cell released or dropped meanwhile. By our count, a walk in which
-the windows that held cells at its start expire (128 pointers at most) ends
-within about 26,000 cycles. This bound is reasoned from the issue rules and
-has not been measured.
+One walk takes 272 steps. With an empty CAM it takes 816 cycles with no
+traffic and 4,080 at full load (a step in every fifth slot). While a flow
+waits in the CAM, idle slots alternate a relocation burst with a step, which
+gives 2,448 cycles a walk when the burst ends at its first step and 3,264
+when it takes its second. At full load the burst takes slots among the four
+that lookups could use, so the walk still takes at most 4,080 cycles. It
+takes longer in two cases. Each window whose hold time runs out costs a
+skip op (one slot) and, while the skip waits for the CRC record, visits of
+its row or CAM entry again, which is at most 18 cycles a window. The release
+unit holds the engine while three jobs wait, but it passes one release a
+cycle, so it adds at most a cycle for every cell released or dropped
+meanwhile. By our count, a walk in which the windows that held cells at its
+start expire (128 pointers at most) ends within about 6,500 cycles. This
+bound is reasoned from the issue rules and has not been measured.
 
 Stamps are 8 bits and are compared modulo 256, so a stamp that the walk
 misses for 128 units beyond the largest programmed time reads young again.
@@ -256,17 +264,16 @@ wrap. The walk itself stops only while the release unit holds the engine,
 and at the top that is always brief. The egress release queue has a place
 for every cell pointer, so ``rel_ready`` is low only while that queue holds
 all 128 pointers, and then no release can be waiting. Outside a stall the
-walk comes back within the 26,000 cycles above, about 25 aging units.
+walk comes back within the 6,500 cycles above, about seven aging units.
 
-Two cases fall outside these figures. The walk revisits a row for as long as
+One case falls outside these figures. The walk revisits a row for as long as
 another of its windows has expired, and nothing bounds the number of
 revisits. Flows in one row that keep losing cells under a short hold time
 could hold the walk on that row, and a stamp elsewhere would wrap if this
 lasted 128 aging units. The hold stamp also has less margin than the age
-stamp. Its 128 units are only 8,192 cycles, which the longer walks above
-exceed, so a skip can be missed on one visit and made on a later one. With
-a hold time of 102 units or less the 9,792-cycle walk cannot miss it. The
-bench reaches neither case.
+stamp. Its 128 units are only 8,192 cycles, which a walk held up in this way
+could exceed, so that a skip is missed on one visit and made on a later one.
+The bench does not reach it.
 
 Aging counts from the later of the last cell and the release of the last
 held cell, since the stamp is the hold stamp until the window empties.

@@ -61,7 +61,9 @@ What each reset does on its own:
    reset with ``rst_core_n`` (see the integration notes). A register access in
    progress is never abandoned without an acknowledge. One that the core side
    had not acknowledged before the reset is performed once the reset is
-   released, and ``cfg_ack`` then rises as usual.
+   released, and ``cfg_ack`` then rises as usual. One that the core side
+   acknowledged before the reset is not performed again, and its ``cfg_ack``
+   rises as usual, also while ``rst_core_n`` is low.
 
 ``rst_cfg_n``
    Only the cfg side of the register port is reset: ``cfg_ack`` goes low and
@@ -195,8 +197,13 @@ The lanes of one plane may be skewed against each other by up to
 tolerates 16 words (20.48 ns); the depths 12 to 24 in even steps are built and
 tested.
 Greater skew is not absorbed. While deskew searches for a pair of markers, a
-marker that waits while the other lane drops ``EB_DEPTH - 6`` words is
-dropped as well, so the plane stays Out-of-Sync rather than overflowing. A
+marker waits at the head of its lane while the other lane drops the words
+before its own marker. The marker is dropped as well once the other lane has
+dropped ``EB_DEPTH - 6`` words more than it held beyond the waiting lane when
+the wait began (fewer, when it held less), or once the waiting lane holds
+``EB_DEPTH - 4`` words, so the plane stays Out-of-Sync rather than
+overflowing. A backlog that one lane keeps after an earlier marker was
+dropped therefore does not count as skew. A
 lane that sends nothing drops nothing, though, so when one lane starts about
 ``EB_DEPTH`` words or more after the other, the early lane's buffer overflows
 before the first word of the late lane arrives, and the plane flushes and
@@ -367,9 +374,13 @@ the egress port holds a beat that is not taken (``egress_tvalid`` high,
 the cells held behind a lost number can be what keeps that plane Busy, and
 with the fabric stopped only the hold time can release them. The skip comes
 at the earliest one hold-time unit before the programmed time has passed and
-at the latest one unit plus 4,096 core cycles after it, because the block
-finds expired windows on a walk through the table that takes 816 cycles with
-no traffic and up to 4,080 at full load.
+at the latest one unit plus 4,096 core cycles after it. The block finds
+expired windows on a walk through the table, which takes 816 cycles with no
+traffic, up to 3,264 while a flow waits in the CAM to be relocated, and up to
+4,080 at full load. The walk, and with it the bound, is longer by up to 18
+cycles for each other window skipped meanwhile and by up to one cycle for
+each held cell released meanwhile. A lower cell that joins the span of a
+context not yet in sequence moves ``E`` down, which is no advance.
 
 Aging. A context that holds no cell is freed once its flow has been idle for
 longer than the aging time. The idle time counts from the later of the flow's
@@ -379,9 +390,7 @@ Busy and in every cycle in which the egress port holds a beat that is not
 taken (``egress_tvalid`` high, ``egress_tready`` low). An egress stall of any
 length therefore adds nothing to a flow's idle time. The context is freed by
 the same walk, after more than the aging time and at most one aging unit
-later, plus the time the walk takes to reach it. That is 816 core cycles with
-no traffic and 4,080 at full load, and longer while relocation and hold-time
-skips share the walk's slots (Context engine, section Aging and hold time).
+later, plus the time the walk takes to reach it (see Hold time above).
 The aging time must be longer than the longest time that a cell can spend
 between the sender and reassembly, including its wait for a stopped plane. A
 cell that arrives after its context was freed is judged as a new flow, and its
@@ -711,8 +720,12 @@ necessarily consecutive. There is no back-pressure. From a lane pin to
 ``cell_word`` takes at most 12 core cycles plus the skew absorbed by deskew.
 
 A cell cut short by a flush, by a restart of deskew or by a marker inside it
-ends without ``cell_eop``. The top then drops it and starts a new cell at the
-next ``cell_sop``, even on the same pointer.
+ends without ``cell_eop``. A marker inside a cell starts the next cell with
+``cell_sop`` at once when its format code is good, and the top starts that
+cell on the cut cell's pointer. Otherwise ``state_aligned`` falls in the
+cycle of the cut cell's last word or in the one after, and the top drops the
+cell and frees its pointer and charge once its words have reached the
+buffer.
 
 The plane itself needs only two cycles of each reset. The minimum lengths in
 Clocks and resets stand for the block, since they cover the top as well.

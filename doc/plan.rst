@@ -89,7 +89,9 @@ up with the lane rate, and the core side runs 1.4 times faster.
      - core
      - locks when both heads hold a marker and then pops both lanes
        together. A marker on one lane only unlocks, and a marker that waits
-       while the other lane drops ``EB_DEPTH - 6`` words is dropped.
+       is dropped once the other lane has dropped ``EB_DEPTH - 6`` words
+       more than it held beyond the waiting lane, or once its own buffer
+       holds ``EB_DEPTH - 4`` words.
    * - delineation (``cresset_delineate``)
      - core
      - a cell is 16 words from a marker, and a bad format code drops the cell
@@ -127,9 +129,11 @@ The top's units are listed with their signals in Unit boundaries. In short:
   to eight words until their SRAMs' write slots come, and hands the
   descriptor to the engine after the last word is written. This way egress
   can never read a row before it is written. ``eng_ready`` and the room in
-  the descriptor queue are judged at that hand-off. A ``cell_sop`` inside a
-  cell starts the cell over on the same pointer, since a flush in the plane
-  can cut a cell short without ``cell_eop``.
+  the descriptor queue are judged at that hand-off. A flush or a restart of
+  deskew in the plane can cut a cell short without ``cell_eop``. The intake
+  then drops the cell when the plane's ``state_aligned`` falls, and frees its
+  pointer once its staged words are written. A ``cell_sop`` inside a cell (a
+  marker inside it) starts the cell over on the same pointer.
 * The free list holds the 128 pointers, prefetches one for each intake,
   keeps each pointer's plane and CRC verdict, and counts the cells charged to
   each plane. Every pointer is at any time in exactly one of the free list,
@@ -1044,7 +1048,7 @@ The three runs that derive a skew from the depth, ppm, skew and reset_lane,
 first find the depth that the planes were built with. They bring the planes up at
 16 words of skew, the tolerance of depth 24. A plane built at 24 must align
 there, and a plane of depth 20 or less cannot, because its deskew gives a
-waiting marker up after ``EB_DEPTH - 6`` dropped words. If any plane aligns,
+waiting marker up after about ``EB_DEPTH - 6`` dropped words. If any plane aligns,
 the depth is 24 and a plane that does not align fails the run. If none
 aligns, the depth is the define's, and the skew is cut to its tolerance. The
 search may overflow a buffer of 12 before the lagging lane sends its first
@@ -1465,13 +1469,12 @@ Known weaknesses
   less room than two independent rows would give.
 * The aging time base now stops on a stalled egress beat as well as on
   Busy, so an egress stall of any length cannot make a stamp look young
-  (run long_stall). Two cases remain open, neither reached by a bench: the
+  (run long_stall). One case remains open, not reached by a bench: the
   walk revisits a row for as long as another window in it has expired, so
   flows that keep losing cells under a short hold time could hold the walk
-  on one row while a stamp elsewhere wraps after 128 aging units; and a hold
-  stamp wraps after 8,192 cycles, which the longest walks (up to 9,792
-  cycles with relocation bursts) exceed, so with a hold time over 102 units
-  a hold-time skip can be missed on one visit and made on the next.
+  on one row while a stamp elsewhere wraps after 128 aging units, and a
+  hold stamp, which wraps after 8,192 cycles, could then be missed on one
+  visit and skipped on the next.
 * The middle cut holds with a margin of 6% at placement (3,147 nets for
   3,361 tracks), and the count moves by 5 to 10% between placements of
   nearly the same netlist. After the tree and hold repair the global route
@@ -1532,7 +1535,7 @@ Known weaknesses
   sixth lane edge after the release the reset_lane run fails on header and
   CRC counts and overflow bits (Runs, Top bench: sustained throughput at
   egress and the ppm run at its extremes). A taken word whose marker finds
-  no partner within ``EB_DEPTH - 6`` words is given up and leaves no trace.
+  no partner within the deskew's allowance is given up and leaves no trace.
 * In Verilator, an event control on ``clk_lane[lane]`` with ``lane`` an
   argument of an automatic task did not wake the task, so the bench ends
   its first-cycle marker from each lane's own process. The unused task
