@@ -266,6 +266,15 @@ module plane_tb;
   bit  overflow_allowed = 1'b0;
   real latency_max = 0.0;
 
+  // Alignment after a restart of deskew
+  bit      restart_armed = 1'b0;
+  string   restart_name;
+  int      restart_discarded [2] = '{-1, -1};
+  realtime restart_run_ps = -1.0;
+  int      restart_until = -1;
+  bit      link_down_before = 1'b0;
+  string   restart_cells = "";
+
   task automatic fail(input string text);
     errors++;
     $display("%0.3f ns ERROR %s", $realtime / 1000.0, text);
@@ -286,6 +295,67 @@ module plane_tb;
     end
     if (cell_eop !== (w == 15)) begin
       fail($sformatf("cell %0d word %0d end of cell wrong", c, w));
+    end
+  endtask
+
+  task automatic expect_restart(input string name, input int discarded0 = -1, input int discarded1 = -1);
+    restart_armed = 1'b1;
+    restart_name = name;
+    restart_discarded = '{discarded0, discarded1};
+    restart_run_ps = -1.0;
+    restart_until = -1;
+  endtask
+
+  // Deskew must align on the first marker pair that both lanes write after
+  // the flush, with either lane late by up to SKEW words. Both holds have
+  // fallen by the core edge that takes the later fall, three edges before
+  // state_link_down falls, so a marker taken from then on is written. Late
+  // synchronizers and the lane input register can move the earlier release
+  // by about two edges of each clock, and a marker taken in that window may
+  // go either way.
+  task automatic check_restart(input int found);
+    realtime taken_ps;
+    realtime held_ps;
+    int      first;
+    bit      allowed;
+    bit      seen;
+    bit      lost;
+
+    restart_armed = 1'b0;
+    restart_cells = $sformatf("%s %0d", restart_cells, found);
+    if (restart_run_ps < 0.0) begin
+      fail($sformatf("%s: cell %0d delivered before the plane ran again", restart_name, found));
+      return;
+    end
+    taken_ps = restart_run_ps - 3.0 * CORE_PS;
+    held_ps = taken_ps - 3.0 * CORE_PS - 3.0 * LANE_PS[0];
+
+    first = -1;
+    allowed = 1'b0;
+    for (int c = expected; c < CELLS && first < 0; c++) begin
+      if (marker[c]) begin
+        seen = 1'b1;
+        lost = 1'b0;
+        for (int l = 0; l < 2; l++) begin
+          seen = seen && capture[l][16 * c] >= taken_ps && 16 * c > restart_discarded[l];
+          lost = lost || capture[l][16 * c] < held_ps || 16 * c <= restart_discarded[l];
+        end
+        if (c == found && !lost) begin
+          allowed = 1'b1;
+        end
+        if (seen) begin
+          first = c;
+        end
+      end
+    end
+    if (!allowed) begin
+      fail($sformatf("%s: aligned on cell %0d, first marker pair after the restart is cell %0d", restart_name, found, first));
+    end
+
+    // the cells up to the next marker follow in full
+    restart_until = found + 1;
+    while (restart_until < CELLS && !marker[restart_until]) begin
+      restart_until++;
     end
   endtask
 
@@ -314,6 +384,16 @@ module plane_tb;
         if (steady) begin
           fail($sformatf("cell %0d lost in steady state", c));
         end
+      end
+    end
+    if (restart_armed) begin
+      check_restart(found);
+    end else if (found <= restart_until) begin
+      if (current >= 0) begin
+        fail($sformatf("%s: cell %0d cut short after the restart", restart_name, current));
+      end
+      if (found != expected) begin
+        fail($sformatf("%s: cells %0d to %0d lost after the restart", restart_name, expected, found - 1));
       end
     end
     if (!format_good[found]) begin
@@ -371,6 +451,10 @@ module plane_tb;
           fail("overflow");
         end
       end
+      if (link_down_before === 1'b1 && state_link_down === 1'b0) begin
+        restart_run_ps = $realtime - CORE_PS / 2.0;
+      end
+      link_down_before = state_link_down;
       header_errors += state_hdr_err === 1'b1;
       resyncs += state_resync === 1'b1;
     end
@@ -597,6 +681,44 @@ module plane_tb;
     end
   endtask
 
+  task automatic wait_lane_negedge(input int l);
+    if (l == 0) begin
+      @(negedge clk_lane0);
+    end else begin
+      @(negedge clk_lane1);
+    end
+  endtask
+
+  // waits until lane l has put word g on its pins
+  task automatic wait_word_sent(input int l, input int g);
+    wait_word(l, 0, g);
+    while (lane_next(l) <= g) begin
+      wait_lane_negedge(l);
+      #(100.0);
+    end
+  endtask
+
+  task automatic set_lane_reset(input int l, input logic value);
+    if (l == 0) begin
+      rst_lane0_n = value;
+    end else begin
+      rst_lane1_n = value;
+    end
+  endtask
+
+  // Lane l is reset for 16 words and released just before the edge that
+  // takes the marker word of cell c, which is discarded. The early lane may
+  // stop meanwhile, which takes shrink words off the skew.
+  task automatic reset_lane_on_marker(input int l, input int c, input int early, input int shrink);
+    wait_word_sent(l, 16 * c - 16);
+    set_lane_reset(l, 1'b0);
+    lane_skew[early] += shrink * WORD_PS;
+    wait_word_sent(l, 16 * c);
+    set_lane_reset(l, 1'b1);
+    expect_restart($sformatf("lane %0d reset released on cell %0d, skew %0d", l, c, SKEW - shrink),
+                   l == 0 ? 16 * c : -1, l == 1 ? 16 * c : -1);
+  endtask
+
   task automatic reset_core(input int length = 16);
     @(posedge clk_core);
     #($urandom_range(0, 913));
@@ -614,9 +736,14 @@ module plane_tb;
   initial begin
     int seed;
     int excess;
+    int shrink;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+
+    // words taken off the skew for the second reset on a marker
+    shrink = seed < 3 ? 0 : 1 + (seed * 7) % SKEW;
+
     if (!$value$plusargs("excess=%d", excess)) begin
       excess = 6;
     end
@@ -655,6 +782,12 @@ module plane_tb;
     wait_word(1, 60, 7);
     check_aligned("before lane 1 reset");
     reset_lane(1);
+
+    // lane 0 reset released on a marker, lane 1 late by SKEW words
+    wait_word(0, 76, 0);
+    check_aligned("before lane 0 reset on a marker");
+    reset_lane_on_marker(0, 80, 0, 0);
+
     wait_word(0, 100, 3);
     check_aligned("before lane 0 reset");
     reset_lane(0);
@@ -677,13 +810,21 @@ module plane_tb;
       end
     join
 
+    // Either lane's reset released on a marker, with lane 0 late by SKEW
+    // words or fewer. The skew is restored once the plane is aligned.
+    wait_word(0, 196, 0);
+    check_aligned("before lane reset on a marker");
+    reset_lane_on_marker(seed % 2, 200, 1, shrink);
+    wait_word(0, 212, 0);
+    lane_skew[0] += shrink * WORD_PS;
+
     // skew beyond the tolerance overflows, and the plane recovers after it
     wait_word(0, 220, 0);
     check_aligned("before excess skew");
     overflow_allowed = 1'b1;
-    lane_skew[0] = (2 * SKEW + excess) * WORD_PS;
+    lane_skew[0] = lane_skew[1] + (SKEW + excess) * WORD_PS;
     wait_word(0, 300, 0);
-    lane_skew[1] = (SKEW + excess) * WORD_PS;
+    lane_skew[1] = lane_skew[0] - SKEW * WORD_PS;
     wait_word(0, 316, 0);
     overflow_allowed = 1'b0;
 
@@ -744,6 +885,7 @@ module plane_tb;
     if (expected != CELLS) begin
       fail($sformatf("last cell %0d", expected - 1));
     end
+    $display("restart aligned on cells%s", restart_cells);
     $display("depth %0d skew %0d: %0d cells, %0d lost, %0d cut, %0d CRC errors, %0d overflows, %0d resyncs, latency %0.1f ps (%0.2f core cycles)",
              DEPTH, SKEW, cells_done, cells_lost, cells_cut, crc_errors, overflows, resyncs, latency_max, latency_max / CORE_PS);
     if (errors == 0) begin
