@@ -273,6 +273,7 @@ module plane_tb;
   realtime restart_run_ps = -1.0;
   int      restart_until = -1;
   bit      link_down_before = 1'b0;
+  bit      overflow_restarts = 1'b0;
   string   restart_cells = "";
 
   task automatic fail(input string text);
@@ -449,6 +450,9 @@ module plane_tb;
         overflows++;
         if (!overflow_allowed) begin
           fail("overflow");
+        end
+        if (overflow_restarts) begin
+          expect_restart($sformatf("restart after overflow %0d", overflows));
         end
       end
       if (link_down_before === 1'b1 && state_link_down === 1'b0) begin
@@ -719,6 +723,34 @@ module plane_tb;
                    l == 0 ? 16 * c : -1, l == 1 ? 16 * c : -1);
   endtask
 
+  // Lane 1, late by SKEW words, stops for 14 words, so lane 0's buffer
+  // overflows with its marker of cell c unpaired, and lane 0 then stops as
+  // long to bring the skew back. The overflow shows about 14 words after
+  // lane 1 stops, at every depth. Lane 1 stops 12 words ahead of lane 0's
+  // marker so that the marker goes in before lane 0 stops, and lane 0 runs
+  // again before lane 1's marker comes. A marker that waits on a stopped lane
+  // overflows its own buffer at depth 12.
+  task automatic overflow_on_marker(input int c);
+    int count;
+    int cycles;
+    wait_word_sent(0, 16 * c - 12);
+    count = overflows;
+    overflow_allowed = 1'b1;
+    overflow_restarts = 1'b1;
+    lane_skew[1] += 14 * WORD_PS;
+    cycles = 0;
+    while (overflows == count && cycles < 60) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (overflows == count) begin
+      fail($sformatf("no overflow with lane 1 stopped before cell %0d", c));
+    end
+    lane_skew[0] += 14 * WORD_PS;
+    overflow_allowed = 1'b0;
+    overflow_restarts = 1'b0;
+  endtask
+
   task automatic reset_core(input int length = 16);
     @(posedge clk_core);
     #($urandom_range(0, 913));
@@ -792,6 +824,11 @@ module plane_tb;
     check_aligned("before lane 0 reset");
     reset_lane(0);
 
+    // overflow with lane 0's marker in its buffer, lane 1 late by SKEW words
+    wait_word(0, 106, 0);
+    check_aligned("before overflow on a marker");
+    overflow_on_marker(108);
+
     // the stray marker on lane 1 pairs wrongly and overflows once
     wait_word(1, 120, 0);
     check_aligned("before stray marker");
@@ -806,7 +843,7 @@ module plane_tb;
       reset_core();
       begin
         #(3000.0);
-        lane_skew[0] = 2 * SKEW * WORD_PS;
+        lane_skew[0] = lane_skew[1] + SKEW * WORD_PS;
       end
     join
 
