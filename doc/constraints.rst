@@ -239,7 +239,7 @@ release 1.3) it gives, in ps, the same table as on release 1.3's:
 
 The open timer, run by the same script on the sign-off's own database,
 gave every figure within 0.8 ps. The worst of each column is the room that
-the SRAM's view has before a path fails:
+the SRAM's view had on release 1.4's build before a path fails:
 
 .. list-table::
    :header-rows: 1
@@ -275,13 +275,22 @@ the SRAM's view has before a path fails:
      - +40% on 50 ps
      - ``u_cell_ram7``
 
-So the SRAMs could be 47% slower at SS, as the flop is, in clock to output
-and in setup with a wide margin, and 28% faster at FF in clock to output.
-The hold time into the SRAMs is the tight side. The 14.9 ps of slack into
-``u_cell_ram7`` covers a hold time up to 40% above the typical view's, not
-47%. These figures are estimates, because they rest on the typical-only
-views with the 10% derate, and a real SRAM's hold time at FF is not known
-from them.
+On release 1.4's build the SRAMs could be 47% slower at SS, as the flop
+is, in clock to output and in setup with a wide margin, and 28% faster at FF
+in clock to output. The hold time into the SRAMs was the tight side, and the
+14.9 ps of slack into ``u_cell_ram7`` covered a hold time up to 40% above
+the typical view's.
+
+Release 1.6 clocks each SRAM through a clock gate on ``ce``, and its
+sign-off (``make signoff`` in a clean checkout of 05c2f3d) reads hold
++0.8 ps at FF into ``u_cell_ram1``, on the cell buffer's write data. With
+the hold time timed at 55.0 ps, that path fails at 55.8 ps, which is 1.5%
+above the derated view and 12% above the typical view's 50 ps. So a real
+SRAM's hold time at FF may be only about a tenth above the typical view's.
+The two tables above are release 1.4's and were not measured again on
+release 1.6. All these figures are estimates, because they rest on the
+typical-only views with the 10% derate, and a real SRAM's hold time at FF
+is not known from them.
 
 Slew
 ~~~~
@@ -759,8 +768,9 @@ Open points
 * The budgets between the planes and the top are still the estimates of
   Plane budgets. The measured arrivals at the plane pins have not been
   compared with them.
-* Hold into the SRAMs at FF covers a hold time only 40% above the typical
-  view's (SRAM views), and the views say nothing of a real SRAM's hold.
+* Hold into the SRAMs at FF covers a hold time only 12% above the typical
+  view's in release 1.6 (+0.8 ps into ``u_cell_ram1``, SRAM views), and the
+  views say nothing of a real SRAM's hold.
 * The count check on the planes' ``clk_core`` pins holds the number of
   planes, not their names. A renamed instance that still matches
   ``u_plane*`` passes it (Runs, Top constraints: the planes' clock pins on

@@ -46,9 +46,9 @@ What each reset does on its own:
    words are discarded. The core side of the plane sees the reset, flushes both
    elastic buffers of the plane, drops delineation and restarts deskew at the
    next marker seen on both lanes. The plane reports Error while a lane is in
-   reset and Out-of-Sync until it is aligned again. Cells already passed to the
-   top are not affected. A cell cut short by the reset is dropped at the top
-   and never reaches egress.
+   reset and while the buffers are flushed after it, and Out-of-Sync until it
+   is aligned again. Cells already passed to the top are not affected. A cell
+   cut short by the reset is dropped at the top and never reaches egress.
 
 ``rst_core_n``
    All core-domain logic of the top and of the four planes is reset. Every
@@ -384,7 +384,8 @@ context not yet in sequence moves ``E`` down, which is no advance.
 
 Aging. A context that holds no cell is freed once its flow has been idle for
 longer than the aging time. The idle time counts from the later of the flow's
-last cell and the release of its last held cell, and only cycles in which the
+last cell (any cell that finds its context, whatever its outcome) and the
+release of its last held cell, and only cycles in which the
 aging time base runs count. The aging time base stops while any plane reports
 Busy and in every cycle in which the egress port holds a beat that is not
 taken (``egress_tvalid`` high, ``egress_tready`` low). An egress stall of any
@@ -396,9 +397,8 @@ between the sender and reassembly, including its wait for a stopped plane. A
 cell that arrives after its context was freed is judged as a new flow, and its
 number can then leave a second time.
 
-One point is open. "Reports Busy" can mean a status code of Busy or the Busy
-condition, which Error and Out-of-Sync hide with their higher priority. The
-RTL stops the aging time base on the registered Busy code.
+The aging time base stops while any ``statusP`` shows the Busy code; a Busy
+condition hidden by Error or Out-of-Sync does not stop it.
 
 The gap flag in ``egress_tuser`` is set on a cell released in sequence when
 numbers between it and the previous cell released by the same context were
@@ -455,8 +455,8 @@ cycle. Every cell is sent whole, header and CRC bytes included.
 
 Egress starts reading a cell from the buffer only in even core cycles. The
 cell's pointer is free again three cycles after its last beat is read, which
-is before that beat has left the port, so ``FREE`` and ``CHARGE`` can count a
-cell as gone while its last beats still wait for ``egress_tready``.
+is before that beat has left the port, so ``FREE`` and ``CHARGE`` can count up
+to two cells as gone while their beats still wait for ``egress_tready``.
 
 .. list-table:: egress_tuser, the same on all four beats
    :header-rows: 1
@@ -493,7 +493,7 @@ that applies:
    * - Error
      - ``4'b1100``
      - a lane of the plane is in reset, or its elastic buffers are being
-       flushed after an overflow
+       flushed (after a lane reset, an overflow or a core reset)
    * - Out-of-Sync
      - ``4'b0010``
      - the plane's lanes are not aligned or delineation is lost
@@ -538,7 +538,9 @@ the core side has dropped its own acknowledge. A new request may start once
 ``cfg_ack`` is low. ``cfg_rdata`` is not reset. Registers live in the core
 domain.
 Addresses are byte addresses of 32-bit registers; reads of unused addresses
-return 0 and writes to them are ignored.
+return 0 and writes to them are ignored. An address that is not a multiple
+of 4 is unused. Bits outside the fields listed below read as 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -652,8 +654,9 @@ Disabling the table. Writing ``table_enable`` to 0 starts a drain: the planes
 report Busy, cells that arrive from then on are dropped and counted, the
 descriptor queues are worked off, every held cell in the windows and the CAM
 is released through egress in order with gaps skipped, and then all rows and
-the CAM are cleared. The numbers skipped between held cells are counted in
-``CNT_LOST``. A cell handed to reassembly in the cycle in which
+the CAM are cleared. The numbers skipped from ``E`` up to the highest held
+cell are counted in ``CNT_LOST``, and the first cell released after them
+carries the gap flag. A cell handed to reassembly in the cycle in which
 ``table_enable`` falls is still judged. ``STATE`` bit 1 is high until the
 clear has finished. Only then may ``SEED`` be written. Writing
 ``table_enable`` to 1 makes the table ready again. A core reset leaves the table enabled and runs the clear walk.
