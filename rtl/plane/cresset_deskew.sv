@@ -52,7 +52,8 @@ module cresset_deskew #(
   // one lane holds a marker and the other does not
   assign waiting[0] = head_valid[0] && am0 && !(head_valid[1] && am1);
   assign waiting[1] = head_valid[1] && am1 && !(head_valid[0] && am0);
-  assign give_up = (|waiting) && !wait_start && (allowance <= 0 || |(waiting & nearly_full));
+  assign give_up = (|waiting) && !wait_start
+                   && (allowance <= 0 || |(waiting & nearly_full & {head_valid[0], head_valid[1]}));
 
   always_comb begin
     if (locked) begin
@@ -85,10 +86,10 @@ module cresset_deskew #(
     end
   end
 
-  // A marker is also dropped when its own lane is about to overflow
-  always_ff @(posedge clk_core) begin
-    nearly_full <= {level1 >= LEVEL_WIDTH'(FULL_LEVEL), level0 >= LEVEL_WIDTH'(FULL_LEVEL)};
-  end
+  // A marker is also dropped when its own lane is about to overflow while
+  // the other lane still drops words. A silent other lane drops nothing, so
+  // the waiting lane overflows and the plane restarts deskew.
+  assign nearly_full = {level1 >= LEVEL_WIDTH'(FULL_LEVEL), level0 >= LEVEL_WIDTH'(FULL_LEVEL)};
 
   always_ff @(posedge clk_core) begin
     if (!run || locked || !(|waiting) || give_up) begin

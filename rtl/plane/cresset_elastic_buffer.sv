@@ -158,8 +158,10 @@ module cresset_elastic_buffer #(
     .gray  (read_gray)
   );
 
-  // words held on the core side, the head included
+  // Words held on the core side, the head included, with the write pointer
+  // decoded a cycle late to keep the Gray decode off the deskew's paths
   logic [WIDTH-1:0] write_biased;
+  logic [WIDTH-1:0] write_index_core;
   logic [WIDTH:0]   stored;
 
   always_comb begin
@@ -167,7 +169,18 @@ module cresset_elastic_buffer #(
     for (int b = WIDTH - 2; b >= 0; b--) begin
       write_biased[b] = write_biased[b+1] ^ write_gray_core[b];
     end
-    stored = {1'b0, write_biased} - {1'b0, BIAS} - {1'b0, read_index};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_run) begin
+      write_index_core <= '0;
+    end else begin
+      write_index_core <= write_biased - BIAS;
+    end
+  end
+
+  always_comb begin
+    stored = {1'b0, write_index_core} - {1'b0, read_index};
     if (stored[WIDTH]) begin
       stored = stored + (WIDTH+1)'(PERIOD);
     end
