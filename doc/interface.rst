@@ -201,9 +201,9 @@ marker waits at the head of its lane while the other lane drops the words
 before its own marker. The marker is dropped as well once the other lane has
 dropped ``EB_DEPTH - 6`` words more than it held beyond the waiting lane when
 the wait began (fewer, when it held less), or once the waiting lane holds
-``EB_DEPTH - 4`` words, so the plane stays Out-of-Sync rather than
-overflowing. A backlog that one lane keeps after an earlier marker was
-dropped therefore does not count as skew. A
+``EB_DEPTH - 4`` words while the other lane still drops words, so the plane
+stays Out-of-Sync rather than overflowing. A backlog that one lane keeps
+after an earlier marker was dropped therefore does not count as skew. A
 lane that sends nothing drops nothing, though, so when one lane starts about
 ``EB_DEPTH`` words or more after the other, the early lane's buffer overflows
 before the first word of the late lane arrives, and the plane flushes and

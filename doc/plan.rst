@@ -91,7 +91,7 @@ up with the lane rate, and the core side runs 1.4 times faster.
        together. A marker on one lane only unlocks, and a marker that waits
        is dropped once the other lane has dropped ``EB_DEPTH - 6`` words
        more than it held beyond the waiting lane, or once its own buffer
-       holds ``EB_DEPTH - 4`` words.
+       holds ``EB_DEPTH - 4`` words while the other lane still drops.
    * - delineation (``cresset_delineate``)
      - core
      - a cell is 16 words from a marker, and a bad format code drops the cell
