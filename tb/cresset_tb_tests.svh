@@ -1840,6 +1840,202 @@
     end
     cells(10.0);
     checkpoint("cfg resets");
+    register_reset_case();
+  endtask
+
+  // Run: register writes across a core reset ----------------------------------------------
+
+  // Planes aligned again after a core reset, then idle with every status Ready
+  task automatic realign(string label);
+    traffic_start(16, 2);
+    wait_aligned(label, 6000);
+    cells(4.0);
+    stop_traffic();
+  endtask
+
+  // The requester lowers cfg_req hold_edges clk_cfg edges after it saw
+  // cfg_ack, and rst_core_n falls delay ns after that edge. The core side
+  // has performed the write by then, so the reset must undo it and nothing
+  // may perform it again.
+  task automatic acked_write_reset(input bit [15:0] addr, input bit [31:0] value, input realtime delay, input int hold_edges,
+                                   input string label);
+    bit [31:0] data;
+    int waited;
+    @(negedge clk_cfg);
+    cfg_addr = addr;
+    cfg_we = 1'b1;
+    cfg_wdata = value;
+    cfg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < cfg_timeout);
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("%s: no cfg_ack for the write", label));
+    end
+    fork
+      begin
+        #(delay);
+        pulse_core_reset(16);
+      end
+      begin
+        wait_cfg(hold_edges);
+        @(negedge clk_cfg);
+        cfg_req = 1'b0;
+      end
+    join
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited < cfg_timeout) begin
+      @(posedge clk_cfg);
+      waited++;
+    end
+    if (cfg_ack !== 1'b0) begin
+      fail($sformatf("%s: cfg_ack stays high after cfg_req fell", label));
+    end
+
+    // Past the clear walk
+    wait_core(320);
+    cfg_read(RegCtrl, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("%s: CTRL reads 0x%08h after the core reset, table_enable is not its reset value 1", label, data));
+      cfg_write(RegCtrl, 32'd1);
+    end
+    cfg_read(RegThresh, data);
+    if (data[13:0] !== 14'h0F0A) begin
+      fail($sformatf("%s: THRESH reads 0x%08h after the core reset, not its reset value 0x00000F0A", label, data));
+      set_thresholds(10, 15);
+    end
+    cfg_read(RegState, data);
+    if (data[1:0] !== 2'b01) begin
+      fail($sformatf("%s: STATE bits 1:0 read %b after the core reset and the clear walk, not table ready", label, data[1:0]));
+      wait_table_ready(label);
+    end
+  endtask
+
+  // A write of THRESH with a Warning threshold of 0, which turns every Ready
+  // status into Warning once the core side performs it. rst_core_n falls
+  // delay ns after cfg_req rose, before or after that point. If every status
+  // showed Warning before the fall, the write was performed and the reset
+  // must undo it. Otherwise it may be performed after the release. Either
+  // way cfg_ack must come.
+  task automatic write_over_reset(input realtime delay, input string label, inout int undone, inout int redone);
+    bit [31:0] data;
+    bit warned;
+    int waited;
+    @(negedge clk_cfg);
+    cfg_addr = RegThresh;
+    cfg_we = 1'b1;
+    cfg_wdata = 32'h0000_0F00;
+    cfg_req = 1'b1;
+    warned = 1'b0;
+    fork
+      begin
+        #(delay);
+        pulse_core_reset(16);
+      end
+      begin
+        while (rst_core_n === 1'b1) begin
+          @(posedge clk_core);
+          if (rst_core_n === 1'b1 && status[0] === StatusWarning && status[1] === StatusWarning && status[2] === StatusWarning &&
+              status[3] === StatusWarning) begin
+            warned = 1'b1;
+          end
+        end
+      end
+    join
+    waited = 0;
+    while (cfg_ack !== 1'b1 && waited < cfg_timeout) begin
+      @(posedge clk_cfg);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("%s: no cfg_ack for a write cut by a core reset", label));
+    end
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited < cfg_timeout) begin
+      @(posedge clk_cfg);
+      waited++;
+    end
+    wait_core(320);
+    cfg_read(RegThresh, data);
+    if (data[13:0] === 14'h0F0A) begin
+      undone++;
+    end else if (data[13:0] === 14'h0F00 && !warned) begin
+      redone++;
+    end else if (data[13:0] === 14'h0F00) begin
+      fail($sformatf("%s: THRESH reads 0x%08h: the write was performed before the core reset (every status showed Warning) and again after it",
+                     label, data));
+    end else begin
+      fail($sformatf("%s: THRESH reads 0x%08h, neither its reset value nor the value written", label, data));
+    end
+    if (data[13:0] !== 14'h0F0A) begin
+      set_thresholds(10, 15);
+    end
+  endtask
+
+  task automatic register_reset_case();
+    realtime delay;
+    int undone;
+    int redone;
+    bit [27:0] key [4];
+    cell_rec probe [4];
+    cfg_protocol_checks = 1'b0;
+
+    // rst_core_n falls 0 to 2 clk_cfg cycles after cfg_ack rose, and cfg_req
+    // stays up for 4 to 14 cycles after it
+    for (int trial = 0; trial < 12; trial++) begin
+      bit [15:0] addr;
+      bit [31:0] value;
+      int hold_edges;
+      addr = trial < 9 ? RegCtrl : RegThresh;
+      value = trial < 9 ? 32'd0 : 32'h0000_2A1C;
+      hold_edges = 4 + 5 * (trial % 3);
+      delay = (trial / 3 % 3) * 0.9 * CfgPeriod + 0.1 + (trial % 5) * 0.1;
+      acked_write_reset(addr, value, delay, hold_edges,
+                        $sformatf("%s written, rst_core_n %0.2f ns after cfg_ack, cfg_req %0d cycles after it", trial < 9 ? "CTRL" : "THRESH",
+                                  delay, hold_edges));
+    end
+
+    // rst_core_n stepped over the crossing of the write and of its acknowledge
+    undone = 0;
+    redone = 0;
+    for (int p = 0; p < 4; p++) begin
+      tx[p].marker_min = 4;
+      tx[p].marker_max = 8;
+    end
+    for (int trial = 0; trial < 5; trial++) begin
+      realign($sformatf("register write over a core reset, trial %0d", trial));
+      delay = 5.0 + 2.0 * trial;
+      write_over_reset(delay, $sformatf("THRESH written, rst_core_n %0.1f ns after cfg_req", delay), undone, redone);
+    end
+    note($sformatf("register writes over a core reset: %0d undone by the reset, %0d performed after it", undone, redone));
+    cfg_protocol_checks = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      tx[p].marker_min = 4;
+      tx[p].marker_max = 64;
+    end
+
+    // The table takes cells after the last reset
+    realign("register write over a core reset, after the last trial");
+    for (int p = 0; p < 4; p++) begin
+      key[p] = fresh_key();
+      probe[p] = send(p, key[p], 0, 1'b1);
+    end
+    cells(8.0);
+    for (int p = 0; p < 4; p++) begin
+      if (!probe[p].delivered) begin
+        fail($sformatf("a cell on plane %0d did not leave egress after the register writes over core resets", p));
+      end
+    end
+  endtask
+
+  task automatic test_reset_register();
+    watchdog_ns = 40000.0;
+    bring_up("reset_register");
+    register_reset_case();
   endtask
 
   // Run: every reset together ------------------------------------------------------------
@@ -1897,6 +2093,7 @@
       "reset_cfg": test_reset_cfg();
       "reset_all": test_reset_all();
       "long_stall": test_long_stall();
+      "reset_register": test_reset_register();
       default: fail({"unknown test ", test_name});
     endcase
     checkpoint("end of run");
