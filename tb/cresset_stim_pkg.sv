@@ -191,6 +191,10 @@ package cresset_stim_pkg;
     bit cut_next;
     int cut_count;
 
+    // The cell and word number last sent on the lead lane
+    cell_rec lead_cell;
+    int lead_word;
+
     // Sources: cells queued by a test, a late line, then the generator
     cell_rec queue [$];
     cell_rec late_line [$];
@@ -319,6 +323,10 @@ package cresset_stim_pkg;
         markers_sent++;
       end
       item = owner[index];
+      if (side == lead) begin
+        lead_cell = item;
+        lead_word = word_number[index];
+      end
       if (word_number[index] == 0 && side == lead) begin
         item.t_first = cycle;
         item.rt_first = now;

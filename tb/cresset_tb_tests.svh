@@ -1735,6 +1735,7 @@
     end
     cells(20.0);
     checkpoint("lane resets across a marker");
+    cut_cell_case();
   endtask
 
   // Start a lane reset only where the next marker is far enough away that a
@@ -2038,6 +2039,66 @@
     register_reset_case();
   endtask
 
+  // Run: cells cut short ------------------------------------------------------------------
+
+  // Plane p starts a cell, and a reset of one of its lanes cuts it once
+  // words of its words have left the pins. The plane sends nothing after it.
+  task automatic cut_by_lane_reset(int p, int side, int words);
+    cell_rec item;
+    int waited;
+    item = send(p, fresh_key(), 0, 1'b1);
+    waited = 0;
+    while (!(tx[p].lead_cell == item && tx[p].lead_word >= words - 1) && waited < 2000) begin
+      wait_lane(2 * p + tx[p].lead, 1);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("the cell to be cut on plane %0d never left the pins", p));
+    end
+
+    // The lagging lane sends the same words skew lane cycles later, and the
+    // cut comes clear of the edge that takes the last of them
+    wait_lane(2 * p + 1 - tx[p].lead, tx[p].skew);
+    #(0.2);
+    pulse_lane_reset(2 * p + side, 16);
+  endtask
+
+  // A cut cell is dropped, so its pointer and its charge are back once it is gone
+  task automatic expect_cut_gone(string label);
+    bit [31:0] data;
+    wait_core(2000);
+    cfg_read(RegFree, data);
+    if (data[7:0] != 128) begin
+      fail($sformatf("%s: FREE reads %0d 2,000 cycles later with no cell held, not 128", label, data[7:0]));
+    end
+    cfg_read(RegCharge, data);
+    if (data != 0) begin
+      fail($sformatf("%s: CHARGE reads 0x%08h 2,000 cycles later with no cell held, not 0", label, data));
+    end
+  endtask
+
+  task automatic cut_cell_case();
+    int p;
+    p = $urandom_range(3, 0);
+    cut_by_lane_reset(p, p % 2, 8);
+    expect_cut_gone($sformatf("a cell on plane %0d cut after 8 words by a reset of lane %0d", p, 2 * p + p % 2));
+    realign("after a cell cut by a lane reset");
+
+    for (int q = 0; q < 4; q++) begin
+      cut_by_lane_reset(q, 1 - q % 2, 8 + q);
+    end
+    expect_cut_gone("a cell cut by a lane reset on every plane");
+    realign("after cells cut by lane resets on every plane");
+    checkpoint("cells cut by lane resets");
+  endtask
+
+  task automatic test_cut_short();
+    watchdog_ns = 30000.0;
+    bring_up("cut_short");
+    align_planes("cut_short");
+    cut_cell_case();
+  endtask
+
   // Run: every reset together ------------------------------------------------------------
 
   task automatic test_reset_all();
@@ -2094,6 +2155,7 @@
       "reset_all": test_reset_all();
       "long_stall": test_long_stall();
       "reset_register": test_reset_register();
+      "cut_short": test_cut_short();
       default: fail({"unknown test ", test_name});
     endcase
     checkpoint("end of run");
