@@ -773,6 +773,7 @@
     end
     checkpoint("order: lost count stops at 0xFFFF");
     start_copy_case();
+    hold_lower_case();
   endtask
 
   // Flow start on a number that a waiting context already holds. The held
@@ -2099,6 +2100,85 @@
     cut_cell_case();
   endtask
 
+  // Run: hold time of a waiting context -----------------------------------------------------
+
+  // Cycles from a cell's last word at the pins to its first beat at egress
+  // with nothing else in flight (30 in the latency probe), with margin
+  localparam int PinsToEgress = 64;
+
+  // Send a cell so that its last word leaves the pins at about cycle at
+  task automatic send_at(int p, bit [27:0] key, int seq, longint at, output cell_rec item);
+    if (at - 24 > cyc) begin
+      wait_core(int'(at - 24 - cyc));
+    end
+    item = send(p, key, seq, 1'b0);
+  endtask
+
+  // A new flow without flow start: 500 is held and the context waits. Lower
+  // numbers then join the held span. A lower cell moves E down, which is no
+  // advance, so the hold timer keeps running from the first hold, and the
+  // context must be put in sequence within the hold time, one unit and the
+  // walk's 4,096 cycles of it. The cells below that come after are late.
+  task automatic hold_lower_case();
+    bit [27:0] key;
+    cell_rec item [5];
+    longint held_at;
+    longint deadline;
+    longint first_out;
+    set_times(127, 32);
+    key = fresh_key();
+    item[0] = send(1, key, 500, 1'b0);
+    while (item[0].t_last == 0) begin
+      wait_core(1);
+    end
+    held_at = item[0].t_last;
+    deadline = held_at + 32 * 64 + 64 + 4096 + PinsToEgress;
+    for (int k = 1; k <= 4; k++) begin
+      send_at(k % 4, key, 500 - k, held_at + 1900 * k, item[k]);
+      if (k == 3) begin
+        while (cyc < deadline) begin
+          wait_core(1);
+        end
+        first_out = -1;
+        foreach (item[i]) begin
+          if (item[i] != null && first_beat_cycle.exists(item[i].id) && (first_out < 0 || first_beat_cycle[item[i].id] < first_out)) begin
+            first_out = first_beat_cycle[item[i].id];
+          end
+        end
+        if (first_out < 0) begin
+          fail($sformatf("a waiting context released nothing within %0d cycles of its first hold, with a hold time of 2,048 cycles and lower cells joining its span",
+                         deadline - held_at));
+        end else begin
+          note($sformatf("the waiting context was put in sequence, its first cell out %0d cycles after the first hold", first_out - held_at));
+        end
+      end
+    end
+    while (cyc < held_at + 4 * 1900 + 4000) begin
+      wait_core(16);
+    end
+    if (first_beat_cycle.exists(item[4].id)) begin
+      fail($sformatf("cell 496 of a waiting context, sent %0d cycles after its first hold, left egress instead of being dropped as late",
+                     item[4].t_last - held_at));
+    end
+    if (first_out < 0) begin
+      foreach (item[i]) begin
+        if (first_beat_cycle.exists(item[i].id)) begin
+          note($sformatf("cell %0d of the waiting context left %0d cycles after the first hold", item[i].seq,
+                         first_beat_cycle[item[i].id] - held_at));
+        end
+      end
+    end
+    set_times(16, 32);
+    checkpoint("a waiting context, lower cells joining its span");
+  endtask
+
+  task automatic test_hold_lower();
+    watchdog_ns = 30000.0;
+    bring_up("hold_lower");
+    align_planes("hold_lower");
+    hold_lower_case();
+  endtask
+
   // Run: every reset together ------------------------------------------------------------
 
   task automatic test_reset_all();
@@ -2156,6 +2236,7 @@
       "long_stall": test_long_stall();
       "reset_register": test_reset_register();
       "cut_short": test_cut_short();
+      "hold_lower": test_hold_lower();
       default: fail({"unknown test ", test_name});
     endcase
     checkpoint("end of run");
