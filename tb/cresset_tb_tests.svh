@@ -1096,7 +1096,7 @@
     bit [27:0] full_keys [$];
     bit [27:0] single_keys [$];
     int live;
-    watchdog_ns = 90000.0;
+    watchdog_ns = 130000.0;
     bring_up("load");
     set_times(5, 32);
     align_planes("load");
@@ -1159,6 +1159,8 @@
     end
     checkpoint("load: 768 flows with churn");
     note($sformatf("load: %0d flows retired and %0d added", gen.retired, gen.added));
+    change_seeds(seed0, seed1, "load: table cleared for the hold-time skips");
+    hold_walk_case();
   endtask
 
   // Egress_tready rises over a backlog: from the first beat on, one beat a
@@ -2179,6 +2181,120 @@
     hold_lower_case();
   endtask
 
+  // Run: hold-time skips found by the walk ----------------------------------------------------
+
+  // Each flow holds cell seq + 1 behind the missing seq, in a context that
+  // flow start has opened before. The skip of each gap must come within the
+  // hold time, one unit and the walk's 4,096 cycles of its hold. Egress adds
+  // the pins' latency and four beats for each held cell released with it.
+  task automatic open_flows(bit [27:0] keys [$]);
+    foreach (keys[i]) begin
+      void'(send(i % 4, keys[i], 0, 1'b1));
+    end
+    drain_queues();
+  endtask
+
+  task automatic hold_gaps(bit [27:0] keys [$], int seq, ref cell_rec held [$]);
+    foreach (keys[i]) begin
+      held.push_back(send(i % 4, keys[i], seq + 1, 1'b0));
+    end
+  endtask
+
+  task automatic expect_skips(cell_rec held [$], int hold_value, string label);
+    longint bound;
+    longint latest;
+    longint delay;
+    int missing;
+    int late;
+    longint worst;
+    bound = hold_value * 64 + 64 + 4096 + PinsToEgress + 4 * held.size();
+    latest = 0;
+    foreach (held[i]) begin
+      while (held[i].t_last == 0) begin
+        wait_core(16);
+      end
+      if (held[i].t_last > latest) begin
+        latest = held[i].t_last;
+      end
+    end
+    do begin
+      wait_core(64);
+      missing = 0;
+      foreach (held[i]) begin
+        missing += !first_beat_cycle.exists(held[i].id);
+      end
+    end while (missing > 0 && cyc < latest + bound + 1024);
+    late = 0;
+    worst = 0;
+    foreach (held[i]) begin
+      if (first_beat_cycle.exists(held[i].id)) begin
+        delay = first_beat_cycle[held[i].id] - held[i].t_last;
+        if (delay > worst) begin
+          worst = delay;
+        end
+        if (delay > bound) begin
+          late++;
+          fail($sformatf("%s: cell %0d of flow %07h, held behind a gap, left egress %0d cycles after the pins, beyond %0d (hold time %0d cycles)",
+                         label, held[i].seq, held[i].key(), delay, bound, hold_value * 64));
+        end
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%s: %0d of %0d cells held behind a gap had not left egress %0d cycles after the last hold", label, missing,
+                     held.size(), bound + 1024));
+    end
+    note($sformatf("%s: %0d of %0d gaps skipped within the wait, %0d of them late, the last %0d cycles after the pins", label,
+                   held.size() - missing, held.size(), late, worst));
+  endtask
+
+  // Every held cell out, before the same flows hold again
+  task automatic wait_out(cell_rec held [$], int most_cycles);
+    int missing;
+    longint from_cycle;
+    from_cycle = cyc;
+    do begin
+      wait_core(64);
+      missing = 0;
+      foreach (held[i]) begin
+        missing += !first_beat_cycle.exists(held[i].id);
+      end
+    end while (missing > 0 && cyc < from_cycle + most_cycles);
+  endtask
+
+  // 24 flows on one pair of rows put eight contexts in the rows and sixteen
+  // in the CAM, which keeps relocation busy since neither row has room. All
+  // of them hold a gap at once, with no traffic and then under full load.
+  task automatic hold_walk_case();
+    bit [7:0] row_a;
+    bit [7:0] row_b;
+    bit [27:0] keys [$];
+    cell_rec held [$];
+    set_times(127, 16);
+    row_a = 8'($urandom);
+    row_b = partner(row_a, row_a + 8'd1, 1'b0);
+    solver.find(row_a, row_b, 24, key_used, keys);
+    open_flows(keys);
+    hold_gaps(keys, 1, held);
+    expect_skips(held, 16, $sformatf("24 flows on rows %0d and %0d, no traffic", row_a, row_b));
+    wait_out(held, 20000);
+
+    traffic_start(400, 1);
+    gen.round_robin = 1'b1;
+    cells(20.0);
+    held.delete();
+    hold_gaps(keys, 3, held);
+    expect_skips(held, 16, $sformatf("24 flows on rows %0d and %0d, 400 more at full load", row_a, row_b));
+    set_times(16, 32);
+    checkpoint("hold-time skips");
+  endtask
+
+  task automatic test_hold_walk();
+    watchdog_ns = 60000.0;
+    bring_up("hold_walk");
+    align_planes("hold_walk");
+    hold_walk_case();
+  endtask
+
   // Run: every reset together ------------------------------------------------------------
 
   task automatic test_reset_all();
@@ -2237,6 +2353,7 @@
       "reset_register": test_reset_register();
       "cut_short": test_cut_short();
       "hold_lower": test_hold_lower();
+      "hold_walk": test_hold_walk();
       default: fail({"unknown test ", test_name});
     endcase
     checkpoint("end of run");
