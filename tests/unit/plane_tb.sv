@@ -276,6 +276,10 @@ module plane_tb;
   bit      overflow_restarts = 1'b0;
   string   restart_cells = "";
 
+  // Alignment after a marker pair beyond the allowance
+  int      beyond_expected = -1;
+  int      beyond_found = -1;
+
   task automatic fail(input string text);
     errors++;
     $display("%0.3f ns ERROR %s", $realtime / 1000.0, text);
@@ -389,6 +393,14 @@ module plane_tb;
     end
     if (restart_armed) begin
       check_restart(found);
+    end else if (beyond_expected >= 0) begin
+      beyond_found = found;
+      if (found != beyond_expected) begin
+        fail($sformatf("marker beyond the allowance: aligned on cell %0d, cell %0d expected", found, beyond_expected));
+      end
+      beyond_expected = -1;
+      restart_name = "marker beyond the allowance";
+      restart_until = found + 4;
     end else if (found <= restart_until) begin
       if (current >= 0) begin
         fail($sformatf("%s: cell %0d cut short after the restart", restart_name, current));
@@ -751,6 +763,39 @@ module plane_tb;
     overflow_restarts = 1'b0;
   endtask
 
+  // Lane 1 is reset and comes back late by DEPTH - 1 words, with a gap that
+  // leaves its buffer empty while lane 0's marker of cell c reaches the head.
+  // The wait then starts with lane 1 holding nothing and lane 0 only its
+  // marker, so the marker is given up after DEPTH - 7 words dropped on lane 1.
+  // Lane 1 sends DEPTH - 6 words before its own marker, one more than that,
+  // and the plane must align on cell c + 4. The pair is decided by word
+  // counts alone, not by the synchronizers. Lane 0 pauses after its marker,
+  // to keep clear of its full guard and to leave lane 1 late by SKEW words.
+  task automatic marker_beyond_allowance(input int c);
+    int dropped;
+    dropped = DEPTH - 6;
+    fork
+      begin
+        wait_word_sent(0, 16 * c - 56);
+        rst_lane1_n = 1'b0;
+        repeat (16) @(posedge clk_lane1);
+        rst_lane1_n = 1'b1;
+        beyond_expected = c + 4;
+      end
+      begin
+        wait_word_sent(1, 16 * c - dropped - 1);
+        if (lane0_next > 16 * c - 5) begin
+          fail($sformatf("marker beyond the allowance: lane 1 too late before cell %0d", c));
+        end
+        lane_skew[1] = lane_skew[0] + (dropped + 5) * WORD_PS;
+      end
+      begin
+        wait_word_sent(0, 16 * c);
+        lane_skew[0] = lane_skew[1] - SKEW * WORD_PS;
+      end
+    join
+  endtask
+
   task automatic reset_core(input int length = 16);
     @(posedge clk_core);
     #($urandom_range(0, 913));
@@ -769,6 +814,7 @@ module plane_tb;
     int seed;
     int excess;
     int shrink;
+    int beyond;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -901,6 +947,16 @@ module plane_tb;
       fail("random resets ran too long");
     end
 
+    // a marker pair beyond the allowance, once the plane is aligned again
+    beyond = 4 * (lane0_next / 64 + 4);
+    if (beyond + 8 > CELLS) begin
+      fail($sformatf("no room for a marker beyond the allowance on cell %0d", beyond));
+    end else begin
+      wait_word(0, beyond - 4, 0);
+      check_aligned("before a marker beyond the allowance");
+      marker_beyond_allowance(beyond);
+    end
+
     while (lane0_next < WORDS || lane1_next < WORDS) begin
       @(posedge clk_core);
     end
@@ -919,10 +975,14 @@ module plane_tb;
     if (crc_errors != 4) begin
       fail($sformatf("%0d CRC errors reported, 4 sent", crc_errors));
     end
+    if (beyond_expected >= 0) begin
+      fail($sformatf("marker beyond the allowance: not aligned after cell %0d", beyond));
+    end
     if (expected != CELLS) begin
       fail($sformatf("last cell %0d", expected - 1));
     end
     $display("restart aligned on cells%s", restart_cells);
+    $display("marker beyond the allowance on cell %0d, aligned on cell %0d", beyond, beyond_found);
     $display("depth %0d skew %0d: %0d cells, %0d lost, %0d cut, %0d CRC errors, %0d overflows, %0d resyncs, latency %0.1f ps (%0.2f core cycles)",
              DEPTH, SKEW, cells_done, cells_lost, cells_cut, crc_errors, overflows, resyncs, latency_max, latency_max / CORE_PS);
     if (errors == 0) begin
