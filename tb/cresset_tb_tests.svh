@@ -2278,7 +2278,22 @@
     expect_skips(held, 16, $sformatf("24 flows on rows %0d and %0d, no traffic", row_a, row_b));
     wait_out(held, 20000);
 
-    traffic_start(400, 1);
+    // The CAM is full of the 24 flows, so the load keeps off their rows and
+    // adds no flows, and every new flow finds room in a row
+    gen.clear();
+    gen.churn_permille = 0;
+    while (gen.active.size() < 400) begin
+      bit [27:0] key;
+      sender_flow flow;
+      key = fresh_key();
+      if (!(hash0(key, seed0) inside {row_a, row_b}) && !(hash1(key, seed1) inside {row_a, row_b})) begin
+        flow = new(key);
+        gen.active.push_back(flow);
+        gen.added++;
+      end
+    end
+    gen.burst_max = 1;
+    gen.enabled = 1'b1;
     gen.round_robin = 1'b1;
     cells(20.0);
     held.delete();
