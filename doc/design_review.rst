@@ -244,8 +244,9 @@ First review
        release 1.6 the global route keeps 95% of M6 at placement and after
        the tree, since the detailed router of release 1.5 filled up to every
        M6 track of a gcell (99th percentile 92%) where 75% had been assumed.
-       That leaves 797 tracks after the tree, at the ends of the cell-buffer
-       SRAM columns and at most two over any gcell edge. A model from the
+       That left 797 tracks after the tree in release 1.6, at the ends of
+       the cell-buffer SRAM columns and at most two over any gcell edge, and
+       290 in release 1.7. A model from the
        router's use of every layer left 245 tracks and a flat 0.15 left
        3,761 (Floorplan, Middle cut; Runs, Release 1.6).
    * - DR-13

@@ -543,8 +543,9 @@ its tracks. Both stages now keep 95% of M6 and 75% of the other layers.
 In a trial of release 1.6's flow with a quarter off M6 as well, the
 global route after the tree overflowed by 21,009 tracks, 15,482 of them on
 M6. With 5% off M6, release 1.6 overflows by 797, at the ends of the
-cell-buffer SRAM columns, and the detailed router closes them. Capacities taken from the 99.9th percentile of every
-layer left 245 tracks.
+cell-buffer SRAM columns, and release 1.7 by 290, and the detailed router
+closes them. Capacities taken from the 99.9th percentile of every layer
+left 245 tracks.
 
 The via stacks are the power grid's M5 to M8 connections. Each blocks M6 where
 it stands, for its height in rows of cuts, and they stand in rows under every

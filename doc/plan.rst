@@ -1120,36 +1120,25 @@ design,bench,coverage`` gave 32.8 s. The plane's ``--only
 design,bench,coverage`` gave 18.9 s.
 
 The sign-off's mutant check (``--only mutants``) passes at both levels.
-``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the
-bench of this commit caught 28 of 30 drawn mutants (93.3%) and 19 of 20 in
-control logic (95%) at the top, and 29 of 30 (96.7%) and 17 of 20 (85%) at
-the plane, whose count includes the unit bench. Release 1.5's ``make
-signoff`` (9edec42), with the unit bench's restart cases, gave the plane 29
-of 30 (96.7%) and 18 of 20 (90%), and 85% in control by the design's own
-bench, and the top the same figures as before. A release counts the
-design's own bench alone. At the top, ``signoff run signoff/cresset.toml
---only lock,design,bench,coverage,mutants`` on the bench of this commit
-caught 28 of 30 (93.3%) and 19 of 20 (95%) by the design's own bench, where
-``--only mutants`` on the bench before the depth probe caught 27 of 30 (90%)
-and 19 of 20. The mutant gained inverts bit 2 of the full pointer's Gray copy
-in lane 0 of plane 0, which moves that buffer's full point. The own bench's
-skew run used to give the 24-deep planes of the mutant check only 4 words of
-skew, and the mutant was caught by the extra bench alone. The run now finds
-the depth first and holds 16 words, and plane 0 overflows at its first
-checkpoint. The top ran on a copy of the
-RTL with the aging fix, because the check needs every run to pass with no
-mutant on, and the long_stall run fails without the fix. Every survivor
-but the two on the core reset's direct path into the lane hold either
-changes nothing that the ports can show under the interface's rules, or
-changes behaviour only beyond the skew tolerance, where the interface
-leaves the outcome open. So no test that keeps to the interface can catch
-them, and we give the reason for each instead. Of the two on the direct
-path, the hold's ``core_rst_n`` stuck at 1 is now caught by the plane's unit
-bench, which checks the restart edge that the interface gives after a core
-reset, and the second synchronizer stage never reset is not caught. The
-reasons are arguments from the RTL, and only the deskew
-counter's is checked by enumeration. The sign-off's own proof left each
-of them undecided.
+Release 1.7's RTL draws new mutants, since the draw follows the RTL. On
+the layouts of release 1.7, ``signoff run signoff/cresset.toml --record``
+caught 26 of 30 drawn mutants (86.7%) and 19 of 20 in control logic (95%)
+at the top, by the design's own bench. The plane's check caught 28 of 30
+(93.3%) and 19 of 20 (95%) with its unit bench before the case of the
+marker beyond the deskew allowance, and ``signoff run signoff/plane.toml
+--only lock,design,bench,mutants`` on the bench of e6d02e0 caught 29 of 30
+(96.7%) and 19 of 20 (95%) with it. A release counts the design's own bench
+alone, which gives the plane 93.3% and 85%. The top's two new survivors
+are drawn in a plane's deskew and elastic buffer, where only the top's
+bench runs, and that bench accepts either outcome of a restart of deskew.
+Each of the two, put into a copy of the plane's RTL, fails the plane's
+unit bench. Every other survivor either changes nothing that the ports can
+show under the interface's rules, or changes behaviour only beyond the skew
+tolerance, where the interface leaves the outcome open, and we give the
+reason for each. The second synchronizer stage never reset, on the core
+reset's direct path into the lane hold, is not caught. The reasons are
+arguments from the RTL. The sign-off's own proof left each of them
+undecided.
 
 .. list-table::
    :header-rows: 1
@@ -1157,6 +1146,18 @@ of them undecided.
    * - level
      - survivor
      - why no test catches it
+   * - top
+     - bit 0 of the deskew's starting allowance inverted in plane 3
+       (``allowance_now + level1``), and bit 4 of lane 0's decoded write
+       pointer taken as 1 in plane 1 (``write_biased``)
+     - Not caught by the top's bench, which cannot see the planes' outputs
+       and accepts either outcome of a restart of deskew, since until a
+       plane has seen a marker pair the bench cannot tell which cells it
+       takes. Both change which marker pair a plane aligns on after a
+       restart. Put into a copy of the plane's RTL (lane 0 only for the
+       second), each fails the plane's unit bench at depth 24: the first on
+       the marker one word beyond the allowance, the second on the restart
+       after a lane reset.
    * - top
      - ``u_plane1.g_lane_reset[1].u_core_reset_lane.stage2`` never reset,
        the second stage of the core reset's synchronizer into a lane domain
@@ -1218,26 +1219,15 @@ of them undecided.
        change at depth 24, seeds 1 to 3, as do the top bench's ppm, skew and
        reset_lane runs with seeds 2 and 3.
    * - plane
-     - ``wait_count[3]`` inverted in the deskew's ``wait_count + 1'b1``
-     - Equivalent, by enumeration. The counter clears whenever no marker
-       waits, and from 0 the changed counter runs 0, 9, 2, 11, 4, 13, 6, 15,
-       8, 1, 10, 3, 12, 5, 14, 7, 16, 25, 18. It reaches the limit of 18 (``EB_DEPTH - 6``)
-       on the 18th dropped word, as the true count does, and no earlier
-       value equals it, so the marker is given up on the same word. The same
-       holds at every even depth from 14 to 22, and at 12 the counter has no
-       bit 3.
-   * - plane
-     - ``core_rst_n`` stuck at 1 in the lane receiver's hold
+     - bit 1 of the deskew's starting allowance stuck at 1
      - Caught by the plane's unit bench, which the release does not count.
-       With a core reset of two ``clk_core`` cycles just after the request
-       drops or while the plane runs, lane 1's hold without the term is
-       still low when the core side first samples it, and the plane runs on
-       C14 where the interface's restart rule gives C12 or C13 (Interface,
-       Flush handshake). ``signoff run -j 4 signoff/plane.toml --only
-       mutants`` on the bench of e62651d caught it with seed 2, which raised
-       the control draw to 18 of 20 (90%) with the unit bench. By the design's
-       own bench alone it is still a survivor, and the release figures
-       stay at 96.7% and 85% (Runs, Plane restart after a core reset).
+       After a lane 1 reset, lane 1 comes back silent while lane 0's marker
+       reaches its head, and then sends one word more before its own marker
+       than the interface's allowance lets lane 0's marker wait. The mended
+       plane gives the pair up and aligns on the next, and the changed
+       allowance pairs it. ``signoff run signoff/plane.toml --only
+       lock,design,bench,mutants`` on the bench of e6d02e0 caught it with
+       seed 2.
 
 Unit testbenches, proofs and models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1257,10 +1247,15 @@ Unit testbenches, proofs and models
        errors, latency against 12 core cycles on every word, and 66 restart
        cases after core resets of two and 16 core cycles, in every cycle of
        a flush handshake and after it, each checked against the restart edge
-       of the interface with exact synchronizers. The plane's sign-off
+       of the interface with exact synchronizers. After two lane resets and
+       an overflow it checks that the plane aligns on the first marker pair
+       that both lanes wrote after the flush, and after a late lane reset
+       that a marker one word beyond the deskew allowance is given up. The
+       plane's sign-off
        configuration runs it as an extra bench at depth 24, seeds 1 to 3, in
        its coverage and mutant checks, with the RTL's own synchronizer
-     - passing, latency 7.62 to 7.67 core cycles; 7.40 under the sign-off.
+     - passing, latency 7.62 to 10.32 core cycles (the higher figures after
+       a restart of deskew at 24 with both lanes holding a backlog).
        Behind five more output stages (``tests/cases/latency_slow``) it fails
        on every word, 12.16 core cycles and more. Restarts on C11 to C13 in
        ``make unit-plane``, as the rule gives, and on a copy of the RTL
