@@ -774,6 +774,26 @@ has the engine's committed RTL.
      - 797 tracks
      - 0
      - 14,777
+   * - `release-1.7 <release-1.7.rst>`_ (``make signoff`` from a clean checkout; five RTL faults mended, each with its test)
+     - plane
+     - f03c432
+     - sign-off, SIGNOFF PASS
+     - +84.4 (sign-off)
+     - 0
+     - +10.1 fast (sign-off)
+     - 0
+     - 0
+     - 2,304
+   * - `release-1.7 <release-1.7.rst>`_ (``make signoff`` from a clean checkout; five RTL faults mended, each with its test)
+     - top
+     - f03c432
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +40.6 (sign-off)
+     - 0
+     - +0.7 fast (sign-off)
+     - 290 tracks
+     - 0
+     - 14,823
    * - `hold-buffer-causes <hold-buffer-causes.rst>`_ (release 1.5's 7,092 hold buffers by stage, end, scene and class; both repairs replayed)
      - top
      - 5f4a4cc on the build of 9edec42
