@@ -725,10 +725,13 @@ necessarily consecutive. There is no back-pressure. From a lane pin to
 A cell cut short by a flush, by a restart of deskew or by a marker inside it
 ends without ``cell_eop``. A marker inside a cell starts the next cell with
 ``cell_sop`` at once when its format code is good, and the top starts that
-cell on the cut cell's pointer. Otherwise ``state_aligned`` falls in the
-cycle of the cut cell's last word or in the one after, and the top drops the
-cell and frees its pointer and charge once its words have reached the
-buffer.
+cell on the cut cell's pointer. Otherwise ``state_aligned`` falls when the
+flush, the restart of deskew or the marker ends the cell. That can be many
+cycles after the cut cell's last word. When one lane stops inside a cell,
+for example, the plane delivers no more words at once but is flushed only
+when the other lane's buffer overflows, and a lane reset can come after a
+long run of idle cycles inside a cell. The top then drops the cell, and frees
+its pointer and charge once its words have reached the buffer.
 
 The plane itself needs only two cycles of each reset. The minimum lengths in
 Clocks and resets stand for the block, since they cover the top as well.

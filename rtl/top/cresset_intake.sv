@@ -80,9 +80,9 @@ module cresset_intake (
   assign accept = cell_valid & (in_cell | take);
   assign last = cell_valid & in_cell & !restart & (word == 4'd15);
 
-  // The plane's aligned state falls in the cycle of a cut cell's last word or
-  // in the one after, and a cell_sop in that cycle starts a cell that the
-  // next cycle cuts.
+  // Aligned falls when the flush, deskew restart or bad marker ends the cell,
+  // which can be long after its last word. A cell_sop while it is low starts
+  // a cell that the next cycle cuts if it stays low.
   assign cut = in_cell & !aligned & !restart & !last;
   assign index = (in_cell & !restart) ? word : 4'd0;
   assign row_ptr = in_cell ? ptr : alloc_ptr;
