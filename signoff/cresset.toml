@@ -1,6 +1,11 @@
 include = "signoff/cresset.limits.toml"
 design = "design.json"
 
+# The top's timing audit at SS (6,850 port delays, one thread) took 60
+# minutes alone in release 1.7's clean run, the length of its time-out, so
+# every tool of the top's sign-off gets twice its time
+patience = 2
+
 [vars]
 plane_views = "build/plane/views"
 
