@@ -776,8 +776,8 @@ has the engine's committed RTL.
      - 14,777
    * - `release-1.7 <release-1.7.rst>`_ (``make signoff`` from a clean checkout; five RTL faults mended, each with its test)
      - plane
-     - f03c432
-     - sign-off, SIGNOFF PASS
+     - f03c432, again at 2be5d58
+     - sign-off, SIGNOFF PASS (and with ``--release`` at 2be5d58)
      - +84.4 (sign-off)
      - 0
      - +10.1 fast (sign-off)
@@ -786,8 +786,8 @@ has the engine's committed RTL.
      - 2,304
    * - `release-1.7 <release-1.7.rst>`_ (``make signoff`` from a clean checkout; five RTL faults mended, each with its test)
      - top
-     - f03c432
-     - sign-off, SIGNOFF PASS; every own check passes
+     - f03c432, again at 2be5d58
+     - sign-off, SIGNOFF PASS (and with ``--release`` at 2be5d58); every own check passes
      - +40.6 (sign-off)
      - 0
      - +0.7 fast (sign-off)

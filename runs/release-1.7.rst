@@ -69,11 +69,41 @@ timing audit at SS had not finished after 60 minutes, which failed
 ``sdc``, ``exceptions``, ``clocks`` and ``constrained``, and the
 ``record`` check then missed the four figures that they measure. Every
 other check passed, mutants included (86.7% and 95.0%). The same audit
-ran to the end in the clean run, whose ``make signoff`` is the sign-off of
-this release. The top's ``--release`` run was not repeated alone.
+ran to the end in the clean run, in 60 minutes on one thread. The top's
+``--release`` run passed later on a second clean build (below).
 
 Continuous integration (``.ci/run``, which runs ``make check``) passed on a
 fresh clone of f03c432 with an empty ``HOME`` in 991 s.
+
+Second clean run and the release bars
+-------------------------------------
+
+After f03c432 a comment in the cell intake was corrected (fc9b04c), and
+the top's sign-off configuration was given a patience of 2, which doubles
+every time-out of the top's sign-off, because its timing audit at SS had
+taken the whole of its 60 minutes (2be5d58). ``make signoff`` ran again as
+one piece in a fresh clone of 2be5d58 with an empty ``HOME``, from 12:55
+to 14:47 UTC (112 minutes, with continuous-integration runs beside it for
+its first 39). It ended with exit status 0, SIGNOFF PASS on both levels (27 and 29
+checks, ``record`` included) and every own check passing, with the same
+last lines as above. Both levels' synthesized netlists and final DEFs equal
+those of the clean run of f03c432 byte for byte, and so do both sign-off
+figure lines.
+
+On that build ``signoff run --release`` ended SIGNOFF PASS on both levels::
+
+   SIGNOFF PASS plane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cresset: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The plane's ran beside the clean run's top run, and the top's alone, from
+14:47 to 15:39 UTC. The top's mutant check caught 26 of 30 (86.7%) and 19
+of 20 in control (95.0%) with survivors 6, 13, 14, 28 and 100, as in the
+first clean run, and its bench runs took 45 s against the check's 40 s.
+The top's timing audit at SS took 44 minutes alone in the release run and
+56 minutes in the clean run beside the plane's release run.
+
+Continuous integration passed on a fresh clone of 2be5d58 with an empty
+``HOME`` in 1,251 s.
 
 The layout picture ``runs/release-1.7.png`` is drawn from the top's final
 DEF of the working build, which equals the clean run's byte for byte.
@@ -229,7 +259,7 @@ The top's mutant figure fell to the bar (26 of 30) with the new draw. Two
 of the four survivors are drawn in the planes' deskew and elastic buffer,
 where the top's bench runs and accepts either outcome of a restart of
 deskew. Each, put into a copy of the plane's RTL, fails the plane's unit
-bench (doc/plan.rst, mutant table).
+bench (specification, section Testbench runs, mutant table).
 
 What was not checked
 --------------------
@@ -251,5 +281,5 @@ What was not checked
 - The cut by an overflow's flush is tested in the plane's unit bench (the
   plane side) but not at the top, where only the lane reset's cut is.
 - The top's bench check took 59 s of simulation against its budget of
-  40 s, which slows the gate-level and mutant checks; the check notes it and
-  passes.
+  40 s (45 s in the top's release run alone), which slows the gate-level
+  and mutant checks. The check notes it and passes.
