@@ -49,7 +49,7 @@ set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Data slew
 # A quarter of the core period, so that no data pin is slower than the
-# cells' tables are dense (doc/constraints.rst, Slew).
+# cells' tables are dense (constraints document, Slew).
 set_max_transition -data_path 228 [all_clocks]
 
 # Scan enable
@@ -130,7 +130,7 @@ time_chain [at_mean_arrival cfg] 24
 # and inside the planes. A release reaches every synchronizer within 640 ps,
 # well within a core cycle, and the removal (hold) check is not timed because
 # a synchronizer releases cleanly one or two edges later whichever edge its
-# first stage takes (proof in tests/formal/reset, doc/constraints.rst,
+# first stage takes (proof in tests/formal/reset, constraints document,
 # Resets).
 set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -25,7 +25,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Data slew
-# A quarter of the core period (doc/constraints.rst, Slew).
+# A quarter of the core period (constraints document, Slew).
 set_max_transition -data_path 228 [all_clocks]
 
 # Scan enable
@@ -87,7 +87,7 @@ time_chain $outside 3
 # takes 240 from its pins and the top 400 to them. The removal (hold) check
 # is not timed because a synchronizer releases cleanly one or two edges later
 # whichever edge its first stage takes (proof in tests/formal/reset,
-# doc/constraints.rst, Resets).
+# constraints document, Resets).
 set_max_delay 240 -ignore_clock_latency -from [get_ports {rst_core_n rst_lane0_n rst_lane1_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_lane0_n rst_lane1_n}]
 

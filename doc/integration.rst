@@ -522,7 +522,7 @@ the mirrored positions for a mirrored copy.
 
 That is about 233 mA on each rail of a copy, and about 0.93 A for the four
 copies. The figures come from the sign-off command's power check on
-release 1.6's layouts (``runs/release-1.6.rst``), with every pin of the top
+release 1.6's layouts (run record Release 1.6), with every pin of the top
 annotated from the workload run. Each SRAM is clocked through a clock gate
 on ``ce`` from release 1.6, which took 18.2 mW off the SRAMs' Liberty power
 (50.6 mW in release 1.5). Note that the plane's 4.46 mW comes from the

@@ -35,7 +35,7 @@ $(B)/stamps/2_floorplan.sha: $(PLANE_LEF)
 # Synthesis
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
-# Floorplan: every size below is derived in doc/floorplan.rst
+# Floorplan: every size below is derived in the floorplan document
 FLOORPLAN_DIE := 416.88 208.44
 FLOORPLAN_MARGIN := 2.16
 # The feedthrough columns take 1.08 um from the ends beside them, so that
@@ -62,7 +62,7 @@ FLOORPLAN_SRAM_PAIRS := u_cell_ram0+u_cell_ram4 u_cell_ram1+u_cell_ram5 \
 FLOORPLAN_MIDDLE_BAY := 2
 # Two SRAMs stacked in a column stand 12 M4 tracks apart: abutted, the top pin
 # of the lower one had no legal access beside the upper one's obstruction
-# (runs/cresset-first-route.rst)
+# (run record Top: first route)
 FLOORPLAN_SRAM_STACK_GAP := 0.576
 FLOORPLAN_HALO := 0.54 0.27
 FLOORPLAN_ROW_MIN_WIDTH := 1.08
@@ -172,10 +172,10 @@ $(B)/picture.png: $(B)/5_place.def flow/common/picture.tcl
 # Clock tree
 # Clock wires are estimated with the layer mix of release 1.5's routed
 # trees, weighted by length: M2 6%, M3 17%, M4 13%, M5 11%, M6 30% and M7
-# 24% of 79.3 mm, within 4% of M5's values (doc/floorplan.rst, Clock
+# 24% of 79.3 mm, within 4% of M5's values (floorplan document, Clock
 # tree). The tree is built of LVT buffers: with RVT it reached 500 ps, and the 5% derates on
 # that much tree, where launch and capture part early, cost hold margin at
-# every register pair (runs/cresset-first-tree.rst).
+# every register pair (run record Top: first clock tree).
 CTS_WIRE_RC := 0.0200 0.1671
 CTS_SHIFT_SDC := constraints/cresset_shift.sdc
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
@@ -199,7 +199,7 @@ CTS_SINK_OFFSETS := u_cell_ram*.u_macro/clk:-70 u_ctx_ram*.u_macro/clk:-70 \
   u_rob_ram*.u_macro/clk:-70 u_feedthrough.west*/CLK:-15 u_feedthrough.east_n*/CLK:15
 # The stage fails where an SRAM's clock leads the registers that drive its
 # write data by less than this at FF: 55 ps of hold with the derate and 8 ps
-# of uncertainty against about 50 ps of clock to output (doc/floorplan.rst,
+# of uncertainty against about 50 ps of clock to output (floorplan document,
 # Clock)
 CTS_SRAM_LEAD_MIN := 13
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
@@ -207,7 +207,7 @@ CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # west column's flops are aimed 15 ps ahead of it (above), and the clocks
 # check reports where they land at SS and FF. A delay cell as their port
 # buffer keeps hold on a flop that lands late, with no cell added
-# (doc/floorplan.rst, Feedthrough).
+# (floorplan document, Feedthrough).
 CTS_PORT_DELAY_PORTS := fwd_in*
 CTS_PORT_DELAY_BUFFER := HB4xp67_ASAP7_75t_R
 # Every port that switches gets a buffer, sign-off's rule
@@ -219,7 +219,7 @@ CTS_SETUP_MARGIN := 10
 # M6 keeps 95% of its tracks. The router filled up to every M6 track of a
 # gcell in release 1.5 (99th percentile 92%), over the SRAM columns and the
 # planes, where M6 has no pins or vias down, while 75% left 15,482 tracks of
-# overflow on M6 alone (doc/floorplan.rst, Middle cut)
+# overflow on M6 alone (floorplan document, Middle cut)
 GROUTE_ADJUSTMENT := M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.05 M7:0.25
 GROUTE_SETUP_MARGIN := 5
 # Hold repair keeps to the cells that every other repair may use. With the
@@ -229,7 +229,7 @@ GROUTE_HOLD_CELLS :=
 # Hold is repaired twice: here on the global route's wires, and in the ECO
 # stage on extracted wires, each with the margin that the next reading may
 # take away, and the planes' outputs read 5% earlier on top of the
-# constraints' derate (doc/constraints.rst, Hold margins). The fast corner
+# constraints' derate (constraints document, Hold margins). The fast corner
 # reads the plane's fast model here as in the ECO.
 GROUTE_HOLD_MARGIN := 6
 GROUTE_BLOCK_EARLY_DERATE := 0.90

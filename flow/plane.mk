@@ -57,8 +57,8 @@ FLOORPLAN_PIN_MIN_DISTANCE := 0.144
 # The M5 straps repeat at half the pitch of the top's M8 over the planes, so
 # that every strap crosses each M8 strap of its net and takes a via stack
 # there. At the full pitch of 10.8 um the drop along the rails between
-# straps was 0.82% (runs/plane-signoff.rst). M4 forms the ring only
-# (flow/plane/3_pdn.tcl says why).
+# straps was 0.82% (run record Plane: first whole sign-off runs). M4 forms
+# the ring only (flow/plane/3_pdn.tcl says why).
 PDN_RAIL_WIDTH := 0.018
 PDN_RING_WIDTH := 0.12
 PDN_RING_SPACING := 0.072
@@ -108,7 +108,7 @@ CHECK_SCAN_ENABLE_FANOUT := 40
 # Clock wires are estimated with the layer mix of release 1.5's routed
 # trees, weighted by length: M2 7%, M3 32%, M4 36% and M5 24% of 12.4 mm.
 # That is 41% more resistive than M5 alone, and half the platform's mean
-# clock wire (doc/floorplan.rst, Clock tree).
+# clock wire (floorplan document, Clock tree).
 CTS_WIRE_RC := 0.0272 0.1735
 # Repair from the tree on also holds the scan shift mode
 CTS_SHIFT_SDC := constraints/plane_shift.sdc
@@ -121,7 +121,7 @@ CTS_LANE_SPREAD := 70
 CTS_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # Each lane input gets a held delay cell at its pin for the hold that the
 # lane tree's insertion asks, since setup has 512 of 1,280 ps there
-# (doc/floorplan.rst, Plane, Lane inputs)
+# (floorplan document, Plane, Lane inputs)
 CTS_BUFFERED_PORTS := scan_out* rst_* lane0_* lane1_*
 CTS_PORT_DELAY_PORTS := lane0_* lane1_*
 CTS_PORT_DELAY_BUFFER := HB4xp67_ASAP7_75t_R
@@ -131,12 +131,12 @@ CTS_SETUP_MARGIN := 10
 GROUTE_ADJUSTMENT := M2:0.3 M3:0.3 M4:0.3 M5:0.3
 GROUTE_SETUP_MARGIN := 5
 # Hold repair may use the kit's delay cells, which the top keeps from its
-# SRAM channels' ends; the plane has no SRAMs (doc/constraints.rst, Hold
+# SRAM channels' ends; the plane has no SRAMs (constraints document, Hold
 # margins)
 GROUTE_HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 # Hold is repaired on the global route's wires and again in the ECO stage on
 # extracted wires. The plane keeps 10 ps at sign-off, since hold inside a
-# block reads up to 6 ps worse in flat timing (doc/constraints.rst, Hold
+# block reads up to 6 ps worse in flat timing (constraints document, Hold
 # margins).
 GROUTE_HOLD_MARGIN := 12
 

@@ -71,7 +71,7 @@ tables, each with the run that justified it.
    The layout tool's hold repair padded such ends on its own, which was
    2,526 of the top's 6,178 global-route buffers and all of the plane's ECO
    buffers. The option lives in ``tools/layout.tcl``.
-#. The margins are ordered and derived (doc/constraints.rst, Hold margins):
+#. The margins are ordered and derived (constraints document, Hold margins):
    6 ps at the top's global route and 4 ps in its ECO, from sign-off's
    reading 2.7 ps under the ECO's in the first trial with 5 and 3 ps. Both
    repairs read the planes' arcs with an early derate of 0.90 instead of
@@ -87,12 +87,12 @@ tables, each with the run that justified it.
    route put 937 buffers in front of the planes' lane pins in a trial.
 #. Clock wires are estimated with the layer mix that the routed trees of
    release 1.5 use (top 20.0 ohm/um and 0.167 fF/um, plane 27.2 ohm/um and
-   0.174 fF/um), instead of M5 alone (doc/floorplan.rst, Clock).
+   0.174 fF/um), instead of M5 alone (floorplan document, Clock).
 #. The tree stage of the top reports each SRAM's clock lead over the
    registers that drive its write data at FF, and fails under 13 ps.
 #. The global route keeps 95% of M6 and 75% of the other layers, at
    placement and after the tree alike, from the detailed router's own use
-   of each layer in release 1.5 (doc/floorplan.rst, Middle cut).
+   of each layer in release 1.5 (floorplan document, Middle cut).
 #. The ECO stage keeps the feedthrough's fixed repeaters fixed (a driver
    that would overlap another fixed cell when upsized is left as it is),
    steps up inverters as well as buffers, splits held ends under the
@@ -240,7 +240,7 @@ planes, soft blockages over the plane channels' north ends) changed the
 layout, not the capacity model, and reached 11,508 at best. This release
 measured what the detailed router used on each layer in release 1.5 and
 set the capacity from it, at placement and after the tree alike
-(doc/floorplan.rst, Middle cut). Three capacity models were tried on the
+(floorplan document, Middle cut). Three capacity models were tried on the
 same trees:
 
 .. list-table::

@@ -16,9 +16,10 @@ XRESET_PLANE_NETLIST ?= build/plane/final.v
 XRESET_TOP_NETLIST ?= $(SHIFT_TOP_NETLIST)
 XRESET_CELL_MODELS ?= $(SHIFT_CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 
-# Control outputs, as doc/interface.rst defines them: the valid, first and
-# last flags, the CRC verdict and the state outputs of the plane; the egress
-# valid and last, the status codes and the register acknowledge of the top.
+# Control outputs, as the interface specification defines them: the valid,
+# first and last flags, the CRC verdict and the state outputs of the plane;
+# the egress valid and last, the status codes and the register acknowledge
+# of the top.
 XRESET_PLANE_CONTROL := cell_valid cell_sop cell_eop cell_crc_ok state_aligned state_link_down \
   state_overflow state_hdr_err state_resync
 XRESET_TOP_CONTROL := egress_tvalid egress_tlast status0 status1 status2 status3 cfg_ack

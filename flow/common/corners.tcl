@@ -73,7 +73,7 @@ proc read_constraints_again {} {
 
 # Hold repair reads the hardened blocks' outputs early by BLOCK_EARLY_DERATE
 # (GROUTE_ or ECO_), since flat timing reads the ends behind them worse
-# than the block's timing model does (doc/constraints.rst, Hold margins).
+# than the block's timing model does (constraints document, Hold margins).
 # Setup is not touched: only early data arcs of the blocks are derated.
 proc derate_block_outputs {derate} {
   if {$derate eq ""} {

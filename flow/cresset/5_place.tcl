@@ -183,7 +183,7 @@ foreach box [dict get [floorplan_geometry] sram_channels] {
 # channel between planes 0 and 1 stood at 51.6% after placement and 53.2%
 # once routed. One row in every PLACE_PLANE_CHANNEL_ROW_STEP is kept from
 # global placement, which brings the channels back to the placement density
-# (doc/floorplan.rst, Regions). The placer takes no partial density on a
+# (floorplan document, Regions). The placer takes no partial density on a
 # blockage, so the rows are blocked whole.
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]

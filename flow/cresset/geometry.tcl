@@ -136,7 +136,7 @@ proc floorplan_geometry {} {
   # The outer columns stand at the planes' outer edges, on a strip of rows
   # that the floorplan keeps in the south band's ends, and in the bays
   # between the first and the last two SRAM pairs above. That splits every
-  # bit into six segments of 60 to 76 um (doc/floorplan.rst, Feedthrough).
+  # bit into six segments of 60 to 76 um (floorplan document, Feedthrough).
   set feed_strip $::env(FLOORPLAN_FEED_STRIP)
   set first_plane [lindex $planes 0 0]
   set last_plane [lindex $planes end 2]
